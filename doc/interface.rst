@@ -1,0 +1,461 @@
+Langur-BEV interface
+====================
+
+This page gives what you see at the ports and registers of ``langur_bev``,
+and the ports of the partition ``langur_stripe``. Number formats and the
+computation are in ``plan.rst``.
+
+Top-level ports
+---------------
+
+Every port is registered at the block edge. The stream ``tready`` outputs come
+from skid buffers. Budgets count from the mean clock arrival at the port
+registers, with a BUFx4 driver and a 4 fF load at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 4.0 ns
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``feat_tvalid``, ``feat_tready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - feature stream handshake
+   * - ``feat_tdata``
+     - in
+     - 128
+     - ``clk``
+     - features of one cell, channel c in bits 8c + 7 to 8c
+   * - ``feat_tlast``, ``feat_tuser``
+     - in
+     - 1, 1
+     - ``clk``
+     - end of row, start of frame
+   * - ``hprev_tvalid``, ``hprev_tready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - previous state handshake
+   * - ``hprev_tdata``
+     - in
+     - 128
+     - ``clk``
+     - previous state of one cell
+   * - ``hprev_tlast``, ``hprev_tuser``
+     - in
+     - 1, 1
+     - ``clk``
+     - end of row, start of frame
+   * - ``hnew_tvalid``, ``hnew_tready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - new state handshake
+   * - ``hnew_tdata``
+     - out
+     - 128
+     - ``clk``
+     - new state of one cell
+   * - ``hnew_tlast``
+     - out
+     - 1
+     - ``clk``
+     - end of row
+   * - ``hnew_tuser``
+     - out
+     - 9
+     - ``clk``
+     - bit 8 start of frame, bits 7 to 0 the column
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - ``reg_clk``
+     - access request, write
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``reg_clk``
+     - register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - access complete
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is 1
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - ``clk``, chain 8 on ``reg_clk``
+     - scan chains; outputs are 0 until scan insertion
+
+Streams
+-------
+
+The three streams are AXI4-Stream. A beat transfers at a rising edge of
+``clk`` at which ``tvalid`` and ``tready`` are both 1. Once ``tvalid`` is 1 it
+must stay 1, with the beat unchanged, until the beat transfers. ``tready`` may
+rise and fall at any time. The streams are independent: the SoC must be able
+to send ``feat`` and ``hprev`` while ``hnew`` waits, and to take ``hnew`` while
+the inputs wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Beats a frame
+     - Order
+     - ``tuser``
+     - ``tlast``
+   * - ``feat``
+     - 192 H
+     - raster: beat 192 y + x is cell (x, y)
+     - 1 on beat 0
+     - 1 on x = 191
+   * - ``hprev``
+     - 192 H
+     - beat i of row y is column 48 (i mod 4) + floor(i / 4)
+     - 1 on beat 0
+     - 1 on i = 191
+   * - ``hnew``
+     - 192 H
+     - the same as ``hprev``
+     - bit 8 on beat 0, bits 7 to 0 the column
+     - 1 on i = 191
+
+The block takes beats by position. The input ``tready`` outputs are 0 while
+no frame runs, and rise within a few cycles of the frame's start. Each input
+stream takes exactly 192 H beats a frame, and ``tready`` stays 0 after the
+last one until the next frame starts. A ``tuser`` or ``tlast`` bit that
+disagrees with the beat's position sets that stream's ``STATUS.FRAMING``
+bit. The beat is still used by its position.
+
+The block may hold either input ``tready`` low for a long time within a
+frame: features are taken at most two rows ahead of the warp, and state at
+most nine rows ahead. A beat may wait in a stream's skid buffer while its
+clock gate is closed; it is then used in the next frame. Beats offered
+outside a frame wait until the next frame starts.
+
+``hnew`` carries 192 beats for every row, also in a parking frame, where the
+beats of a stopped stripe are zero. While ``hnew_tready`` is 0 the block
+holds its beat and stalls the cell schedule once its output buffer is full.
+A frame ends, and ``STATUS.BUSY`` falls, only after the last ``hnew`` beat of
+the frame has transferred.
+
+Register port
+-------------
+
+An access transfers at a rising edge of ``reg_clk`` at which ``reg_req`` and
+``reg_ack`` are both 1. Hold ``reg_we``, ``reg_addr`` and ``reg_wdata``
+stable, and ``reg_req`` high, until that edge. ``reg_ack`` is 1 for one cycle
+an access, and ``reg_rdata`` is valid in that cycle. The block raises
+``reg_ack`` two edges after its port register first holds the request when
+the FIFO has room, so an access takes three ``reg_clk`` cycles from the edge
+at which ``reg_req`` is first sampled. A request held high after its
+transfer is taken as the next access from the following cycle.
+
+Every write is posted into an asynchronous FIFO of 8 entries and applied in
+the ``clk`` domain in order. Reads return the ``reg_clk`` copy of a register
+at once. A write that finds the FIFO full waits, with ``reg_ack`` low, until
+an entry drains. ``STATUS.PENDING`` is 1 while the FIFO holds a write, so
+software that needs a write to have taken effect polls it.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses on ``reg_addr``. An unmapped address reads 0
+and ignores writes. A write to a read-only register is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C42_5631
+     - identification
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0x0000_C00F
+     - [3:0] ``STRIPE_EN``, stripe p runs when bit p is 1; [15:8]
+       ``FRAME_ROWS`` H, where 0 and values above 192 mean 192
+   * - 0x002
+     - ``COMMAND``
+     - WO
+     - 0
+     - [0] ``START`` a frame; [1] ``MBIST`` start memory BIST; reads 0
+   * - 0x003
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``BUSY`` frame running; [1] ``MBIST_BUSY``; [2] ``MBIST_DONE``;
+       [3] ``PENDING`` FIFO not empty; [7:4] ``OVERRUN`` per stripe;
+       [9:8] ``FRAMING`` for ``feat`` (bit 8) and ``hprev`` (bit 9)
+   * - 0x004
+     - ``MBIST_FAIL``
+     - RO
+     - 0
+     - [5:0] weight store SRAMs, bank A 0 to 2 then bank B 0 to 2; [7:6]
+       row buffer 0 and 1; [8 + 6p + k] stripe p SRAM k, with k of 0 to 3 the
+       window bank 2 (row parity) + (column parity) and 4 and 5 the line
+       buffers
+   * - 0x008
+     - ``POSE_COS``
+     - RW
+     - 0x4000
+     - [15:0] C, signed, 14 fraction bits
+   * - 0x009
+     - ``POSE_SIN``
+     - RW
+     - 0
+     - [15:0] S, signed, 14 fraction bits
+   * - 0x00A
+     - ``POSE_TX``
+     - RW
+     - 0
+     - [15:0] TX, signed, 8 fraction bits
+   * - 0x00B
+     - ``POSE_TY``
+     - RW
+     - 0
+     - [15:0] TY, signed, 8 fraction bits
+   * - 0x010
+     - ``WEIGHT_ADDR``
+     - RW
+     - 0
+     - [11:3] weight word, [2:0] 32-bit part 0 to 5
+   * - 0x011
+     - ``WEIGHT_DATA``
+     - WO
+     - 0
+     - [31:0] bits 32q + 31 to 32q of word w, for ``WEIGHT_ADDR`` = {w, q};
+       then ``WEIGHT_ADDR`` steps to part q + 1, or to part 0 of word w + 1
+       after part 5; reads 0
+
+Bits not listed read 0. ``OVERRUN``, ``FRAMING`` and ``MBIST_FAIL`` hold their
+values until the next frame or BIST run starts. ``MBIST_FAIL`` is valid once
+``MBIST_DONE`` is 1. The read value of a status bit lags the core by up to
+three ``reg_clk`` cycles.
+
+Weights are written as 64-bit pairs. A write of an even part q is held, and
+the following write of part q + 1 of the same word writes both halves into
+SRAM q / 2 of bank (w mod 2) at address floor(w / 2). Write the even part
+first. An odd part whose even part was not the previous weight write takes
+whatever even half is held.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write of any register while a frame runs
+     - it waits in the FIFO and is applied after the frame ends, in order.
+       The read-back value changes at once
+   * - ``START`` while a frame runs
+     - the next frame starts after this one ends
+   * - ``START`` while BIST runs, or ``MBIST`` while a frame runs
+     - the second waits in the FIFO until the first ends
+   * - A ninth write while the FIFO holds eight
+     - ``reg_ack`` stays low until an entry drains, so behind a running frame
+       the port waits until the frame ends
+   * - ``START`` after weight or pose writes
+     - the frame uses every earlier write, because they drain in order
+   * - An access while ``reg_rst_n``, or the ``reg_clk`` copy of ``rst_n``, is
+       asserted
+     - ``reg_ack`` stays 0 and nothing is written; hold the request and it
+       completes after the reset ends
+   * - A stream beat while ``rst_n`` is asserted
+     - ``feat_tready``, ``hprev_tready`` and ``hnew_tvalid`` are 0, so no
+       beat transfers
+   * - ``reg_rst_n`` during a frame
+     - the frame runs to its end; writes still in the FIFO are lost and the
+       registers return to their reset values
+   * - A stream stalled in the middle of a row
+     - the warp of the rows that need the missing beats waits, and the cell
+       schedule stops at the next row boundary; no beat is lost or repeated
+   * - ``hnew_tready`` low across the end of a frame
+     - the last beat is held until it transfers; the frame's gates close
+       after it
+   * - A weight write during BIST
+     - waits in the FIFO until BIST ends, then overwrites the pattern that
+       BIST left
+
+BIST writes every SRAM, so you must load the weights again after it. It takes
+10 passes over the largest SRAM, about 2,600 ``clk`` cycles.
+
+Partition ports
+---------------
+
+``langur_stripe`` has ``clk`` only. Every input is registered at the
+partition pins, and every output leaves a register. Its pins are all on the
+north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - the stripe's root-gated clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's synchronizer
+   * - ``stripe_id``
+     - in
+     - 2
+     - static, p of the instance
+   * - ``frame_rows``
+     - in
+     - 8
+     - H, 1 to 192, static during a frame
+   * - ``frame_start``
+     - in
+     - 1
+     - one-cycle pulse at the start of a frame, clears ``overrun``
+   * - ``wt_valid``, ``wt_first``, ``wt_last``
+     - in
+     - 1 each
+     - weight word valid, first and last word of a cell
+   * - ``wt_pass``
+     - in
+     - 2
+     - 0 pass A, 1 pass B, 2 pass C
+   * - ``wt_data``
+     - in
+     - 192
+     - one weight word, lane l in bits 8l + 7 to 8l
+   * - ``cmd_valid``
+     - in
+     - 1
+     - command valid
+   * - ``cmd_op``
+     - in
+     - 2
+     - 0 ``WARP``, 1 ``ZERO``, 2 ``WRITE``, 3 ``SHIFT``
+   * - ``cmd_col``
+     - in
+     - 6
+     - ``WARP``, ``ZERO``: local column j, 0 to 49; ``WRITE``: window column,
+       0 to 63
+   * - ``cmd_row``
+     - in
+     - 9
+     - signed grid row: of the cell for ``WARP`` and ``ZERO``, of the state
+       for ``WRITE``
+   * - ``cmd_u``, ``cmd_v``
+     - in
+     - 18, 18
+     - ``WARP``: the source point
+   * - ``cmd_data``
+     - in
+     - 128
+     - ``WARP``: the cell's features; ``WRITE``: previous state
+   * - ``out_valid``
+     - out
+     - 1
+     - one new state cell
+   * - ``out_data``
+     - out
+     - 128
+     - the new state of the stripe's next cell
+   * - ``overrun``
+     - out
+     - 1
+     - sticky overrun flag of this frame
+   * - ``mbist_start``
+     - in
+     - 1
+     - one-cycle pulse, starts BIST
+   * - ``mbist_done``
+     - out
+     - 1
+     - BIST finished, until the next start
+   * - ``mbist_fail``
+     - out
+     - 6
+     - one bit for each SRAM, valid with ``mbist_done``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains; outputs are 0 until scan insertion
+
+Partition commands
+~~~~~~~~~~~~~~~~~~
+
+One command arrives in a cycle, so a window write never meets a warp read.
+The top sends the same ``WARP``, ``ZERO`` and ``SHIFT`` commands to all active
+stripes in the same cycle, and at most one command to a stripe every 4
+cycles, which covers the longest command.
+
+- ``WARP`` warps cell x = 48p - 1 + ``cmd_col`` of row w = ``cmd_row``. It
+  reads line buffer w mod 2 (row w - 2) and line buffer (w - 1) mod 2
+  (row w - 1) at column j, writes the warped state and ``cmd_data`` into line
+  buffer w mod 2 at column j, and puts the three entries into the operand
+  window's next column.
+- ``ZERO`` is the same for a cell outside the grid, with a zero entry and no
+  window read.
+- ``WRITE`` writes ``cmd_data`` into window column ``cmd_col`` of row slot
+  ``cmd_row`` mod 16.
+- ``SHIFT`` shifts the next column into the operand window. The window also
+  shifts by itself after the last word of each cell.
+
+The top issues the ``WARP`` of column j + 3 at least 40 cycles before the last
+word of cell j reaches the partition pins. Weight words follow the schedule in
+``plan.rst``; the stripe counts words from ``wt_first``. The stripe's
+``out_valid`` pulses once a cell, a fixed number of cycles after the cell's
+last word, and the top accepts it in every cycle.

@@ -1,0 +1,574 @@
+Langur-BEV design specification
+===============================
+
+Langur-BEV is the recurrent bird's-eye-view feature aligner of the vision SoC.
+Each frame it warps the previous hidden-state grid by the ego pose with a
+bilinear gather, and fuses the result with the current BEV features in a
+convolutional gated recurrent cell. The grid is 192 x 192 cells of 16 INT8
+channels, so one cell is one 128-bit stream beat. The block is one top level,
+``langur_bev``, and four copies of one hardened partition, ``langur_stripe``.
+Partition ``u_stripe<p>`` computes the 48-column stripe of columns 48p to
+48p + 47. The block is built in ASAP7 and closes at 943 ps at the slow corner
+(SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers is specified in ``interface.rst``.
+This page gives the computation, its number formats, the schedule, the
+floorplan and the clocking.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Top level
+     - ``langur_bev``
+     - about 14,000 instances of its own, 8 SRAMs
+   * - Partition
+     - ``langur_stripe``
+     - four instances ``u_stripe0`` to ``u_stripe3``, 6 SRAMs each
+   * - Core clock
+     - ``clk``
+     - 943 ps, datapath, SRAMs and partitions
+   * - Register port clock
+     - ``reg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+   * - Modes
+     - ``func``, ``shift``
+     - shift runs both clocks at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``
+     - active low, synchronized in both edges in each receiving domain
+   * - Corners
+     - SS, TT, FF
+     - RC maximum at SS and minimum at FF
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes. Timing
+uses 5% OCV derates on cells and nets, and 10% on the SRAMs, which have a
+typical view only. The partition has ``clk`` only.
+
+Function
+--------
+
+Each output cell (x, y) is computed in five steps.
+
+1. The pose generator maps the cell to a source point (u, v).
+2. The interpolator reads the four neighbours of (u, v) from the state window
+   in one read of its four banks, and blends them for all 16 channels. The
+   result is the warped state of the cell.
+3. The warped state and the features of the cell are written as one 256-bit
+   line buffer entry.
+4. The MAC array computes the update gate z and the reset gate r by 3 x 3
+   convolution over 32 input channels, then the candidate n by 1 x 1
+   convolution over the features and r times the warped state.
+5. The gate unit applies piecewise-linear sigmoid and tanh functions and forms
+   the new state h = (1 - z) h_warped + z n, saturated to INT8.
+
+The frame height H is programmable (``CONTROL.FRAME_ROWS``, 192 after reset),
+so that you can shorten a frame in bring-up and simulation. Rows H and above
+are outside the grid. The hardware is the same at every height.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every value is an integer. ``>>>`` is an arithmetic shift right, which rounds
+toward minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Features, state
+     - INT8, 16 channels a cell
+     - channel c is bits 8c + 7 to 8c of the beat
+   * - Pose rotation C, S
+     - signed 16 bit, 14 fraction bits
+     - C = round(16384 cos theta), S = round(16384 sin theta)
+   * - Pose offset TX, TY
+     - signed 16 bit, 8 fraction bits
+     - in cells
+   * - Source point u, v
+     - signed 18 bit, 8 fraction bits
+     - clamped to -131072 to 131071
+   * - Bilinear weights
+     - unsigned 17 bit
+     - four weights sum to 65536
+   * - Accumulators
+     - signed 24 bit
+     - no overflow is possible (at most 288 x 128 x 128)
+   * - Gate outputs z, r
+     - unsigned, 0 to 256
+     - 256 stands for 1.0
+   * - Candidate n
+     - signed, -256 to 256
+     - 256 stands for 1.0
+   * - New state
+     - INT8
+     - saturated to -128 to 127
+
+Pose
+~~~~
+
+The rotation pivot is cell (96, 96). For a cell (x, y):
+
+.. code-block:: none
+
+   u = clamp18(((C * (x - 96) - S * (y - 96) + 32) >>> 6) + 24576 + TX)
+   v = clamp18(((S * (x - 96) + C * (y - 96) + 32) >>> 6) + 24576 + TY)
+
+Interpolation
+~~~~~~~~~~~~~
+
+With u0 = u >>> 8, fu = u & 255, v0 = v >>> 8 and fv = v & 255, the four taps
+are T00 = h(u0, v0), T10 = h(u0 + 1, v0), T01 = h(u0, v0 + 1) and
+T11 = h(u0 + 1, v0 + 1), where h(col, row) is the previous state of that cell.
+For each channel:
+
+.. code-block:: none
+
+   w00 = (256 - fu) * (256 - fv)      w10 = fu * (256 - fv)
+   w01 = (256 - fu) * fv              w11 = fu * fv
+   h_warped = (w00*T00 + w10*T10 + w01*T01 + w11*T11 + 32768) >>> 16
+
+A tap outside the grid (column outside 0 to 191, or row outside 0 to H - 1)
+reads zero. A tap inside the grid but outside the stripe's window also reads
+zero, and sets the stripe's sticky overrun flag. When row w is warped, the
+window holds rows w - 7 to w + 7 complete and columns 48p - 8 to 48p + 55.
+All four taps are checked, whatever their weights.
+
+Pose limits follow from the window. Every source point must lie less than 7
+rows and less than 7 columns from its own cell, that is |u - 256x| < 1792 and
+|v - 256y| < 1792 for every cell, including the halo columns x = 48p - 1 and
+x = 48p + 48. A pose that breaks the limits gives zeros for the taps beyond
+the window and sets ``STATUS.OVERRUN`` of the stripe concerned.
+
+Zero padding
+~~~~~~~~~~~~
+
+The convolution pads the grid with zeros. Cells of column -1 or 192, and of
+row -1 or H, are written to the line buffer as zero in both halves, and their
+row buffer read is skipped.
+
+Convolution
+~~~~~~~~~~~
+
+The 288 gate inputs of a cell are indexed i = 32k + c. The neighbour
+k = 3 (dy + 1) + (dx + 1) is cell (x + dx, y + dy). Channel c of 0 to 15 is
+feature c of that cell, and c of 16 to 31 is its warped state channel c - 16.
+Gate outputs g of 0 to 15 are r channels 0 to 15, and g of 16 to 31 are z
+channels 0 to 15.
+
+.. code-block:: none
+
+   r_pre[o] = sum over i of W[o][i] * a[i]
+   z_pre[o] = sum over i of W[16 + o][i] * a[i]
+   rh[o]    = (sigma(r_pre[o]) * h_warped_centre[o] + 128) >>> 8
+   n_pre[o] = sum over t < 16 of Wc[o][t] * x_centre[t]
+            + sum over t < 16 of Wc[o][16 + t] * rh[t]
+
+There are no bias terms.
+
+Gate functions
+~~~~~~~~~~~~~~
+
+The sigmoid is the usual four-segment piecewise-linear curve of shifts and
+adds. For a 24-bit pre-activation a, the input scale is 4096 per unit:
+
+.. code-block:: none
+
+   m     = |a| >> 4
+   y(m)  = 256              if m >= 1280
+         = (m >> 5) + 216   if m >= 608
+         = (m >> 3) + 160   if m >= 256
+         = (m >> 2) + 128   otherwise
+   sigma(a) = a < 0 ? 256 - y(m) : y(m)
+   tanh(a)  = t = 2 * y(|a| >> 3) - 256,  a < 0 ? -t : t
+
+The state update for channel o, with z = sigma(z_pre[o]), n = tanh(n_pre[o])
+and hw = h_warped_centre[o]:
+
+.. code-block:: none
+
+   h_new = sat8(((256 - z) * hw * 2 + z * n + 256) >>> 9)
+
+MAC schedule
+------------
+
+The gates need 9,216 products and the candidate 512, 9,728 in all. The MAC
+array has ``MAC_LANES`` = L lanes, and one weight word of the store holds one
+INT8 weight for each lane (lane l in bits 8l + 7 to 8l). The schedule has
+three passes:
+
+.. code-block:: none
+
+   A = floor(32 / L)        rounds of pass A, 288 words each
+   R = 32 - A * L           gate outputs left for pass B
+   G = floor(L / R)         lane groups of pass B (R > 0)
+   B = ceil(288 / G)        words of pass B
+   W = 288 * A + B + 32     words per cell
+
+- Pass A, round a, word t: lane l computes gate g = aL + l on input i = t.
+  Every lane takes the same activation byte.
+- Pass B, word t: lane l < GR belongs to group q = floor(l / R) and computes
+  gate g = AL + (l mod R) on input i = qB + t. An input index of 288 or more,
+  and every lane from GR up, takes weight 0.
+- Pass C, word t: lane l < 16 computes n_pre[l], on x_centre[t] for t < 16 and
+  on rh[t - 16] for t >= 16. Lanes from 16 up take weight 0.
+
+Pass B partial sums are added in the gate unit. With L = 24 the passes take
+288, 96 and 32 cycles, so W = 416. The weight store holds 512 words of 192
+bits, so L is at most 24 and W at most 512. The throughput goal (L x W at most
+10,240) then leaves L = 22 (W = 464) and L = 24 (W = 416). Lane counts from
+16 to 21 and 23 break either the store size or the goal.
+
+Every weight is used once per cell, so the weight stream restarts at each
+cell, and all four partitions take the same word in the same cycle. Cells
+stream back to back: the first word of a cell follows the last word of the
+previous one.
+
+Row schedule
+~~~~~~~~~~~~
+
+The warp runs one row ahead of the convolution. Before output row 0, rows -1
+and 0 are warped into the two line buffers. While output row y is computed,
+the warped state and features of row y + 1 are produced column by column and
+written into the line buffer that holds row y - 1, just after the operand
+window has read that entry. Each stripe computes its 48 cells and warps 50
+columns, 48p - 1 to 48p + 48.
+
+For each output row the sequencer first warps columns 0, 1 and 2 of the
+stripe's 50 (local index j = x - 48p + 1), shifting each into the operand
+window. It then runs the 48 cells. During cell c it warps column j = c + 3,
+and the operand window shifts that column in after the cell's last word. So
+a row costs 48 W cycles plus the three leading warps.
+
+The window advances one row as each warped row finishes. Row w may be warped
+once hprev rows up to min(w + 7, H - 1) and feature row w have arrived. The
+state loader may write hprev row r once the warp of row r - 9 has finished,
+because the slot it needs holds row r - 16 until then.
+
+Output order
+~~~~~~~~~~~~
+
+A row leaves as 192 beats in the order in which the four stripes finish it,
+cells (48p + c, y) for p = 0 to 3 at each c. Beat i of a row is column
+48 (i mod 4) + floor(i / 4). The SoC stores the stream and returns it
+unchanged as the next frame's ``hprev``, so the state loader takes beat i of
+an ``hprev`` row as the same column.
+
+Workloads
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - ``CONTROL.STRIPE_EN``
+     - What runs
+   * - Full load
+     - ``1111``
+     - all four stripes, 50,000 cycles of steady processing
+   * - Parking
+     - ``0110``
+     - stripes 1 and 2; stripes 0 and 3 stopped at their root gates
+   * - Idle
+     - any
+     - no frame; leakage, the register port and the clock root
+
+A stopped stripe gets no commands, its SRAMs stay disabled, and its output
+beats leave as zero state, so every frame sends 192 beats a row in the fixed
+order. The window of an active stripe still takes its halo columns from the
+``hprev`` beats of a stopped neighbour, so the outputs of active stripes are
+the same as at full load.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Contents
+   * - Top
+     - Register port
+     - register file and status on ``reg_clk``, every write posted through an
+       asynchronous FIFO
+   * - Top
+     - Sequencer
+     - frame, row and cell counters, stripe enables, root gate enables, the
+       weight address and its control bits
+   * - Top
+     - Pose generator
+     - the source point of each stripe's next cell
+   * - Top
+     - Weight store
+     - six ``fakeram_256x64`` in two banks of three; even words in bank A,
+       odd words in bank B
+   * - Top
+     - Feature row buffer
+     - two ``fakeram_256x128``, one row each
+   * - Top
+     - State loader
+     - routes each ``hprev`` beat to the one or two windows that hold its
+       column
+   * - Top
+     - Output collector
+     - gathers the four stripes' cells onto ``hnew``
+   * - Top
+     - MBIST
+     - March C- on the eight top SRAMs
+   * - Partition
+     - State window
+     - four ``fakeram_256x128``, bank = (row parity, column parity), 16 row
+       slots by 64 columns
+   * - Partition
+     - Interpolator
+     - bank outputs registered beside each bank, then the blend
+   * - Partition
+     - Line buffers
+     - two ``fakeram7_64x256``, one row of 50 cells each
+   * - Partition
+     - Operand window
+     - the 3 x 3 x 32 activations of the current cell, and the next column
+   * - Partition
+     - MAC array
+     - L lanes, each an INT8 multiplier, a product register and a 24-bit
+       accumulator
+   * - Partition
+     - Gate unit
+     - pass B partial sums, PWL functions, rh, state update
+   * - Partition
+     - MBIST
+     - March C- on the six partition SRAMs
+
+Window addressing
+~~~~~~~~~~~~~~~~~
+
+Window column k = col - (48p - 8) runs from 0 to 63 and row slot s = row mod
+16. The cell lies in bank (s mod 2, k mod 2) at address 32 floor(s / 2) +
+floor(k / 2). The four taps of a source point always fall in four different
+banks, so one read of the four banks returns them.
+
+Weight delivery
+---------------
+
+Weight delivery is exactly five cycles from the store address register to
+every MAC operand register, and equal in all partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - weight address and control bits
+     - spine centre
+   * - 1
+     - SRAM read
+     - weight store
+   * - 2
+     - broadcast register, one copy a stripe
+     - beside the SRAMs
+   * - 3
+     - stripe input register
+     - at the partition pins
+   * - 4
+     - distribution register
+     - MAC band
+   * - 5
+     - lane operand register, weight and activation
+     - each lane
+
+The control bits (word valid, pass, first and last word) travel with the data
+through the same stages. A stopped stripe's broadcast register is clock-gated,
+so its wires do not toggle. An assertion in the RTL checks the five edges.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 6
+     - weight store
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2 + 16
+     - feature row buffer, state windows
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 8
+     - line buffers
+
+Each SRAM sits behind a wrapper with its MBIST multiplexer. An SRAM is
+enabled only on a cycle with a write, or with a read whose data is used, and
+read data is taken only in the cycle after the read. An assertion in each
+wrapper checks the first rule against a used-data flag that the owner gives.
+The kit's models of these macros are incomplete (``fakeram7_64x256`` has
+none, and the others OR a write into the old word), so the project's own
+models in ``rtl/models`` stand in for them in simulation. Their read data is
+unknown in every cycle but the one after a read.
+
+Floorplan
+---------
+
+The partition's core is derived from its area. With about 3,500 um2 of
+standard cells and taps, and 8,730 um2 of macros (four 16.72 x 84.0 and two
+33.25 x 46.8), the core at 56% utilization is about 21,800 um2. At 1.5 : 1
+that is about 181 x 121 um. Every pin is on the north edge.
+
+- The four window banks stand along the south edge in the west half, as two
+  back-to-back pairs that share a pin channel, with the interpolator between
+  the pairs.
+- The two line buffers stand along the south edge in the east half, pins
+  facing the operand window.
+- The MAC array fills a band under the north edge, centred on the weight pins,
+  which sit at the middle of the edge beside the ``clk`` pin.
+
+The top places ``u_stripe0`` and ``u_stripe1`` below the spine at R0, and
+``u_stripe2`` and ``u_stripe3`` above it mirrored (MX), so every partition
+faces the spine with its pins. The two partitions of a row are at most 10 um
+apart. The spine is about 96 um high and holds, from west to east, the stream
+registers, the row buffer, the state loader and output collector, the weight
+store, sequencer, pose generator and root clock gates at the die centre, and
+the register port at the east end. Streams enter at the west end of the spine
+with ``clk``, and the register port at the east end with ``reg_clk``. The die
+is then about 376 x 342 um. Paths from the west end to the east partitions
+(about 300 um) have a register stage in the spine.
+
+Partitions route on M1 to M6 and the top on M1 to M7. The partition grid
+uses M1 rails, M2 followpins, M5 straps over the rows and SRAMs, and M6
+straps that are its supply pins. The top adds M7 straps over the whole die,
+which join the partitions' M6, and wide M8 and M9 straps. The supply comes
+from bumps over the whole die, each rail on its own 50 um grid, with VSS
+offset from VDD by 25 um in both directions. Drop analysis feeds the M9
+straps under each bump's pad (about 16 um square) and nowhere else.
+
+Clocking and power management
+-----------------------------
+
+``clk`` runs from the west end to the spine centre, where one clock gate for
+each partition drives that partition's ``clk`` pin and the top's own tree
+branches off. Each root gate's enable comes from a register beside the gate,
+clocked from the ungated root. The sequencer decides each enable one cycle
+ahead, so the enable path is one short wire with nearly a full cycle. Local
+gates behind wrappers cover every register bank with an enable. At least 90%
+of the flops are behind a gate.
+
+A small island on the ungated root stays clocked at all times. It holds the
+reset synchronizers, the crossing synchronizers, the FIFO's read side, the
+core copies of the registers and the gate enable logic. The weight store's
+gate opens whenever the FIFO holds an entry, and a frame's gates close only
+after its last ``hnew`` beat has been accepted.
+
+An input stream's port register and skid buffer sit behind a unit gate. Its
+``tready`` is driven low one cycle before that gate closes, and a beat taken
+in that cycle is kept. It rises again only in the cycle after the gate has
+reopened. So a closed gate never leaves ``tready`` frozen high.
+
+The SRAM clock pins are taken off the register tree and driven at least 25 ps
+ahead of the registers that drive their inputs at the fast corner, because
+every fakeram input needs 50 ps of hold. The read side has over 500 ps of
+slack to give.
+
+Resets
+------
+
+Both resets are active low and asynchronous to every clock at the pins. Each
+receiving domain synchronizes both edges through two flip-flops on its
+ungated root clock, and every register other than those synchronizers uses a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+stream ``tready`` and ``tvalid`` outputs and ``reg_ack`` are ANDed after their
+port registers with the synchronized reset of the logic behind them, so no
+port completes a transfer while that logic is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves running
+   * - ``rst_n`` alone
+     - every ``clk`` register, the frame in progress, the stream ports, the
+       partitions, both halves of the weight FIFO, the core copies of the
+       registers and every ``reg_clk`` register
+     - nothing; weight store and window contents are kept but undefined for
+       the next frame until reloaded
+   * - ``reg_rst_n`` alone
+     - every ``reg_clk`` register, both halves of the weight FIFO and the
+       core copies of the registers
+     - a frame in progress, which keeps the pose and settings it latched at
+       its start; the weight store contents
+   * - both
+     - all of the above
+     -
+
+Either reset opens every clock gate, so that every register sees the reset
+edges, and holds every SRAM disabled. Writes still in the FIFO when a reset
+arrives are lost. A FIFO read and a crossing event are blocked in the cycle
+in which either half of the crossing sees its reset, so no half clears while
+the other moves.
+
+Each reset must be held low for at least 32 ns (8 ``reg_clk`` cycles) with both
+clocks running. The longest chain it must clear is ``rst_n`` into the
+``reg_clk`` domain: three ``reg_clk`` edges through the synchronizer, then one
+edge to clear the registers, 16 ns in all. In the ``clk`` domain, ``rst_n``
+takes three edges through its synchronizer, one for the root gate enables, one
+for the gate latches and two more for the partitions' reset register and local
+gates, under 8 ns. The minimum doubles the longer chain. After a reset ends,
+the register port accepts an access once the synchronized reset has released
+in ``reg_clk`` (within 4 ``reg_clk`` cycles), and the input streams raise
+``tready`` only when a frame starts.
+
+Test
+----
+
+Each partition has eight scan chains on ``clk``. The top stitches top chain k
+through its own ``clk`` segment and then through chain k of each partition in
+turn, with a lockup latch at every hop between clock branches. Chain 8 holds
+the ``reg_clk`` registers. Clock gates pass the clock when ``test_mode`` is 1.
+The scan ports stand in the RTL, with outputs tied low until insertion. MBIST
+runs at speed in the functional mode and reports pass or fail for each SRAM
+through the register port.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Register to register
+     - 943 - 28 = 915 ps, with 5% OCV
+   * - MAC lane
+     - multiply in one cycle, 24-bit add and select in the next
+   * - Bank read to interpolator
+     - one register stage at each bank
+   * - Input ports
+     - 943 - 380 - 28 = 535 ps to the first register
+   * - Output ports
+     - 943 - 425 - 28 = 490 ps from the last register
+   * - Static drop at 1.0 x full load
+     - top 1.8%, partition 0.6%, so 3.0% at 1.25 x when scaled
+   * - SLVT
+     - at most 25% of instances
+   * - Hold buffers
+     - under 8% of cell area
+   * - Idle, parking
+     - 15% and 65% of full-load standard-cell power
+   * - Throughput
+     - L x W at most 10,240 lane-cycles a cell; frame at most 5.6 ms
