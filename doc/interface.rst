@@ -275,7 +275,8 @@ and ignores writes. A write to a read-only register is ignored.
        then ``WEIGHT_ADDR`` steps to part q + 1, or to part 0 of word w + 1
        after part 5; reads 0
 
-Bits not listed read 0. ``OVERRUN``, ``FRAMING`` and ``MBIST_FAIL`` hold their
+Bits not listed read 0. The ``OVERRUN`` bit of a stripe that the frame did
+not run reads 0. ``OVERRUN``, ``FRAMING`` and ``MBIST_FAIL`` hold their
 values until the next frame or BIST run starts. ``MBIST_FAIL`` is valid once
 ``MBIST_DONE`` is 1. The read value of a status bit lags the core by up to
 three ``reg_clk`` cycles.
