@@ -169,8 +169,8 @@ bit. The beat is still used by its position.
 
 The block may hold either input ``tready`` low for a long time within a
 frame: features are taken at most two rows ahead of the warp, and state at
-most nine rows ahead. A beat may wait in a stream's skid buffer while its
-clock gate is closed; it is then used in the next frame. Beats offered
+most nine rows ahead. Because each stream takes exactly its frame's beats, no
+beat is left in a skid buffer when the frame's gates close. Beats offered
 outside a frame wait until the next frame starts.
 
 ``hnew`` carries 192 beats for every row, also in a parking frame, where the
@@ -273,13 +273,20 @@ and ignores writes. A write to a read-only register is ignored.
      - 0
      - [31:0] bits 32q + 31 to 32q of word w, for ``WEIGHT_ADDR`` = {w, q};
        then ``WEIGHT_ADDR`` steps to part q + 1, or to part 0 of word w + 1
-       after part 5; reads 0
+       after part 5; word 511 steps to word 0; a write to part 6 or 7 is
+       ignored and steps to part 0 of the next word; reads 0
 
-Bits not listed read 0. The ``OVERRUN`` bit of a stripe that the frame did
+Bits not listed read 0. ``STATUS`` and ``MBIST_FAIL`` are kept in the
+``clk`` domain and copied into ``reg_clk`` all the time, so ``reg_rst_n``
+alone does not clear them. The ``OVERRUN`` bit of a stripe that the frame did
 not run reads 0. ``OVERRUN``, ``FRAMING`` and ``MBIST_FAIL`` hold their
 values until the next frame or BIST run starts. ``MBIST_FAIL`` is valid once
 ``MBIST_DONE`` is 1. The read value of a status bit lags the core by up to
-three ``reg_clk`` cycles.
+three ``reg_clk`` cycles. The core removes a ``COMMAND`` write from the FIFO
+only 12 ``clk`` cycles after it has set ``BUSY`` or ``MBIST_BUSY``, so the
+``reg_clk`` copy of that bit is 1 before ``PENDING`` falls. A frame or BIST
+run has therefore ended when one read shows ``PENDING``, ``BUSY`` and
+``MBIST_BUSY`` all 0.
 
 Weights are written as 64-bit pairs. A write of an even part q is held, and
 the following write of part q + 1 of the same word writes both halves into
@@ -311,9 +318,12 @@ Where requests meet
        asserted
      - ``reg_ack`` stays 0 and nothing is written; hold the request and it
        completes after the reset ends
-   * - A stream beat while ``rst_n`` is asserted
-     - ``feat_tready``, ``hprev_tready`` and ``hnew_tvalid`` are 0, so no
-       beat transfers
+   * - A stream beat while ``rst_n`` is low
+     - ``feat_tready``, ``hprev_tready`` and ``hnew_tvalid`` are 0 from the
+       third ``clk`` edge after ``rst_n`` falls until the synchronized reset
+       releases, so no beat transfers while the logic behind the port is in
+       reset. A beat may still transfer at the first two edges, and is then
+       discarded by the reset
    * - ``reg_rst_n`` during a frame
      - the frame runs to its end; writes still in the FIFO are lost and the
        registers return to their reset values
@@ -447,7 +457,8 @@ cycles, which covers the longest command.
   reads line buffer w mod 2 (row w - 2) and line buffer (w - 1) mod 2
   (row w - 1) at column j, writes the warped state and ``cmd_data`` into line
   buffer w mod 2 at column j, and puts the three entries into the operand
-  window's next column.
+  window's next column. For w of 0 or less the line buffer reads are
+  skipped and their entries taken as zero, because no cell uses them.
 - ``ZERO`` is the same for a cell outside the grid, with a zero entry and no
   window read.
 - ``WRITE`` writes ``cmd_data`` into window column ``cmd_col`` of row slot

@@ -1,0 +1,233 @@
+Integration notes
+=================
+
+``langur_bev`` is a hard block that warps the previous hidden-state grid of the
+BEV network by the ego pose and fuses it with the current features. It takes
+the features and the previous state on two AXI4-Stream inputs, returns the new
+state on a third, and is programmed through a 32-bit request and acknowledge
+register port. At full load a frame of 192 rows takes about 3.6 ms at 943 ps,
+and the specification's limit is 5.6 ms, so the block idles with its clocks
+gated for most of the 33 ms frame time.
+
+The port list, the register map and the stream formats are in the
+*Langur-BEV interface*. These notes cover what you need to connect and drive
+the block in the SoC.
+
+Ports and budgets
+-----------------
+
+Every port is registered at the block edge. The budgets below are the part of
+the cycle that the block leaves to the SoC outside its pins. The block is
+timed with a BUFx4 driver and a 4 fF load at each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Die edge
+     - Budget outside the block
+   * - Feature stream
+     - ``feat_*``
+     - ``clk``
+     - west end of the spine
+     - 380 ps on inputs, 425 ps on outputs
+   * - Previous state
+     - ``hprev_*``
+     - ``clk``
+     - west end of the spine
+     - 380 ps on inputs, 425 ps on outputs
+   * - New state
+     - ``hnew_*``
+     - ``clk``
+     - west end of the spine
+     - 380 ps on inputs, 425 ps on outputs
+   * - Register port
+     - ``reg_*``
+     - ``reg_clk``
+     - east end of the spine
+     - 2.0 ns each way
+   * - Scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``, chain 8 on ``reg_clk``
+     -
+     - 4.0 ns each way in the ``shift`` mode
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock at 943 ps and enters at the west end with the
+streams. ``reg_clk`` is the register port clock at 4.0 ns and enters at the
+east end. The two clocks are asynchronous to each other. In the ``shift``
+mode both run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+
+Both resets, ``rst_n`` and ``reg_rst_n``, are active low and can be asserted
+and released at any time and in any order. Hold each one low for at least
+32 ns (8 ``reg_clk`` cycles) with both clocks running. The block synchronizes
+both edges in each clock domain, and the ports are masked once the reset has
+passed the synchronizer of their clock, within three of its edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears the whole block, both clock domains included. The weight store
+       keeps its contents, but you must load the weights again before the
+       next frame.
+   * - ``reg_rst_n``
+     - Clears the register port, the write FIFO and the core copies of the
+       registers. A running frame finishes with the settings that it took at
+       its start, and the weights stay valid.
+
+Writes still in the FIFO when either reset arrives are lost. After a reset the
+register port accepts an access within 4 ``reg_clk`` cycles, and the input
+streams raise ``tready`` only when a frame starts.
+
+Streams
+-------
+
+The three streams move one cell of 16 INT8 channels per 128-bit beat. The
+frame height H comes from ``CONTROL.FRAME_ROWS``. It is 192 in normal use, and
+you can lower it for bring-up. Each input takes 192 H beats a frame and
+``hnew`` sends 192 H beats, parking frames included.
+
+Features arrive in raster order. ``hnew`` leaves in the order in which the
+four stripes finish a row, so beat i of a row is column
+48 (i mod 4) + floor(i / 4), and ``hnew_tuser`` carries the column. Store the
+``hnew`` stream as it leaves and return it unchanged as the next frame's
+``hprev``. Do not reorder it to raster, because the block takes ``hprev``
+beats by position.
+
+The three streams must flow independently of each other. You must be able to
+send ``feat`` and ``hprev`` while ``hnew`` waits, and to take ``hnew`` while
+the inputs wait. Note that the block runs ``hprev`` well ahead of ``feat``. At
+the start of a frame it takes ``hprev`` rows 0 to 7 (1,536 beats) before it
+takes in feature row 2, so a source that interleaves the two inputs row by row
+will deadlock.
+
+A ``tuser`` or ``tlast`` bit in the wrong place sets the stream's
+``STATUS.FRAMING`` bit, and the beat is still used by its position.
+Back-pressure on ``hnew`` stalls the block, and a frame ends only after its
+last ``hnew`` beat has transferred.
+
+Programming a frame
+-------------------
+
+Every write is posted into an 8-entry FIFO and applied in the ``clk`` domain in
+order. Writes made while a frame runs are applied after it ends, so you can
+queue the next frame's pose and ``START`` during the current frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Register
+     - Write
+   * - 1
+     - ``WEIGHT_ADDR``
+     - 0, once after reset or BIST
+   * - 2
+     - ``WEIGHT_DATA``
+     - six writes a weight word, even part first, for all words
+   * - 3
+     - ``POSE_COS``, ``POSE_SIN``, ``POSE_TX``, ``POSE_TY``
+     - the pose of this frame
+   * - 4
+     - ``CONTROL``
+     - ``STRIPE_EN`` and ``FRAME_ROWS``
+   * - 5
+     - ``COMMAND``
+     - ``START`` (bit 0)
+   * - 6
+     - ``STATUS``
+     - read until ``BUSY`` and ``PENDING`` are 0, then read ``OVERRUN`` and
+       ``FRAMING``
+
+``WEIGHT_ADDR`` steps by itself after each ``WEIGHT_DATA`` write. At 24 lanes
+a cell uses 416 words, so a full load is 2,496 data writes, about 30 us at
+three ``reg_clk`` cycles an access. The weights stay loaded from frame to
+frame, so steps 3 to 6 are enough for each later frame.
+
+The status bits lag the core by up to three ``reg_clk`` cycles, and ``BUSY``
+can appear one cycle later than ``PENDING`` falls. To avoid taking a frame as
+finished before it has started, accept the end of a frame only when two
+``STATUS`` reads in a row show ``BUSY`` and ``PENDING`` at 0.
+
+A ninth write into a full FIFO waits with ``reg_ack`` low until an entry
+drains, which behind a running frame means until the frame ends. Reads do not
+wait.
+
+Memory BIST
+-----------
+
+Write ``COMMAND.MBIST`` (bit 1) while no frame runs. The March C- test covers
+all 32 SRAMs and takes about 2,600 ``clk`` cycles. When ``STATUS.MBIST_DONE``
+is 1, ``MBIST_FAIL`` has one bit for each SRAM, with the map given in the
+*Langur-BEV interface*, section Registers. BIST overwrites every SRAM, so you
+must load the weights again before the next frame. Read ``MBIST_FAIL``
+before you assert ``reg_rst_n``, because the specification does not yet say
+that the result survives a reset of the register port alone.
+
+Power management
+----------------
+
+The block manages its own clocks. After the last ``hnew`` beat of a frame
+the root gates and the unit gates of the top close, and idle power is
+leakage, the register port and the clock root. The weight store's gate opens
+whenever the FIFO holds a write, so you need not wake the block before you
+program it. Keep ``clk`` running in idle, because posted writes drain and the
+status bits update on ``clk``.
+
+For the parking workload, set ``CONTROL.STRIPE_EN`` to 0110. Stripes 0 and 3
+then stay behind their closed root gates with their SRAMs disabled, and their
+``hnew`` beats are zero. The outputs of stripes 1 and 2 are the same as at
+full load. The targets are 15% of full-load standard-cell power in idle and
+65% in parking.
+
+Pose limits
+-----------
+
+The pose rotates about cell (96, 96). ``POSE_COS`` and ``POSE_SIN`` hold
+round(16384 cos theta) and round(16384 sin theta), and ``POSE_TX`` and
+``POSE_TY`` hold the translation in cells with 8 fraction bits. Every source
+point must lie less than 7 rows and 7 columns from its own cell, as the
+*Langur-BEV design specification*, section Interpolation, states. With no
+translation that allows a rotation of up to 4.0 degrees a frame, and each cell
+of translation takes about 0.6 degrees off it. A pose beyond the limits gives
+zero for the taps outside the window and sets ``STATUS.OVERRUN`` of the
+stripes concerned.
+
+Hand-off views
+--------------
+
+``make handoff`` will build the views below for each level, where ``<level>``
+is ``langur_bev`` or ``langur_stripe``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Path
+   * - Layout
+     - ``build/handoff/<level>/<level>.gds``
+   * - Abstract
+     - ``build/handoff/<level>/<level>.lef``
+   * - Timing model, SS, TT and FF
+     - ``build/handoff/<level>/<level>_<corner>.lib``
+   * - Netlist
+     - ``build/handoff/<level>/<level>.v``
+   * - Parasitics, maximum and minimum RC
+     - ``build/handoff/<level>/<level>_<corner>.spef``
+   * - Constraints, ``func`` and ``shift``
+     - ``build/handoff/<level>/<level>.<mode>.sdc``
+
+Status
+------
+
+Sign-off has not run yet at this stage, and no figure in these notes has been
+measured. The sizes and times given here come from the specification. The
+SRAMs have a typical timing view only, so figures that rest on them will
+be an estimate. Items that are still open stand in ``signoff/pending``.

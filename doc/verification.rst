@@ -1,0 +1,253 @@
+Verification plan
+=================
+
+Langur-BEV is checked at its top level, beat by beat, against a bit-exact
+reference model. The model writes test vectors from the specification, a
+self-checking testbench drives them through ``langur_bev`` as the SoC would,
+and sign-off runs that testbench on the RTL and on both netlists. A few
+scripts of the project cover the targets that sign-off does not measure.
+Nothing in this plan has been run yet.
+
+Reference model
+---------------
+
+The model in ``model/langur_model.py`` is written in Python with NumPy from
+the *Langur-BEV design specification* and the *Langur-BEV interface* only. It
+computes a frame of any height with any stripe enables: the pose, the
+interpolation with its grid and window rules and the overrun flag of each
+stripe, the zero padding, both convolutions, the gate functions and the state
+update. The convolution sums are computed directly, so the MAC schedule cannot
+change a result. Packing the weights into store words for L lanes is a
+separate step, which a round trip checks at 22 and 24 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make model``
+     - regenerates the cases in ``tests/cases/`` with ``model/gen_cases.py``,
+       at the lane count of ``rtl/langur_config.vh``
+   * - ``make model-test``
+     - runs the self-test in ``model/test_model.py``
+
+The self-test covers the packing round trip, the gate functions at their
+segment boundaries, the bilinear weights, the ``hnew`` order, parking against
+full load on the active columns, and the overrun flags of a pose beyond the
+limits.
+
+Test vectors
+------------
+
+Each case is a folder of ``$readmemh`` files generated with fixed seeds. You
+must not edit them. Run ``make model`` again when the lane count or the model
+changes, and commit the result. The ``README`` of each case gives its pose,
+height, stripe enables, lane count and seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames, H
+     - What it sets up
+   * - ``workload``
+     - 1, 4
+     - full load, random weights, features and state, small rotation and
+       translation
+   * - ``parking``
+     - 1, 3
+     - ``STRIPE_EN`` = 0110
+   * - ``park_to_full``
+     - 2, 3
+     - a parking frame whose ``hnew`` is the ``hprev`` of a full-load frame
+   * - ``closed_loop``
+     - 2, 3
+     - two full-load frames, the first frame's ``hnew`` returned as ``hprev``
+   * - ``pose_limit_pos``, ``pose_limit_neg``
+     - 1, 9
+     - TX = TY = +1791 and -1791, all cells at the pose limit, no overrun
+   * - ``pose_beyond_pos``, ``pose_beyond_neg``
+     - 1, 9
+     - TX = TY = +1920 and -1920, half a row beyond the limit, overrun in
+       all four stripes
+   * - ``border_t20``, ``border_t0m2``
+     - 1, 4
+     - t = (2, 0) and t = (0, -2) without rotation, border rows and columns
+
+A case holds ``setup.hex`` (the register writes before frame 0, weights
+included), and for each frame k the files ``frame<k>_regs.hex``,
+``frame<k>_feat.hex``, ``frame<k>_hprev.hex``, ``frame<k>_hnew.hex`` and
+``frame<k>_status.hex``. ``case.hex`` gives the number of frames and the
+height of each.
+
+Testbench
+---------
+
+The testbench in ``tb/langur_bev_tb.sv`` follows the specification and uses
+nothing of the RTL but its ports. It drives the three streams and the
+register port by their protocols, with optional random stalls, checks each
+``hnew`` beat and the ``STATUS`` bits against the vectors, and reports its
+progress as it runs. A run passes when its last line is ``BENCH PASS``.
+A watchdog fails a run that stops making progress. You can run one test with
+``make sim TEST=workload``.
+
+Assertions in the RTL are active in all runs. They check that weight delivery
+takes five edges from the store address register to the lane operand
+registers in each stripe, that the data of an SRAM read is taken in the
+next cycle, and that no SRAM is enabled while its logic is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``+test=workload``
+     - Full load for at least 50,000 cycles of steady processing, with each
+       beat checked. Prints ``FIGURE cell_cycles``, ``FIGURE mac_lanes``
+       and the bounds of the steady window for the power analysis.
+     - R11, S8, full-load activity
+   * - ``+test=parking``
+     - Stripes 1 and 2 only, zero beats from the stopped stripes.
+     - S1, parking activity
+   * - ``+test=idle``
+     - Register setup, then a long stretch without a frame. Prints the bounds
+       of the idle window.
+     - idle activity
+   * - ``+test=closed_loop``
+     - The second frame is fed the ``hnew`` captured from the first.
+     - R7
+   * - ``+test=park_to_full``
+     - A parking frame, then a full-load frame fed its ``hnew``.
+     - S1
+   * - ``+test=pose``
+     - The four pose cases, outputs and ``STATUS.OVERRUN`` of each stripe.
+       A parking frame after ``pose_beyond_pos`` checks the flags of stopped
+       stripes.
+     - R5, S6
+   * - ``+test=border``
+     - Both border cases against the zero-padded model.
+     - R6
+   * - ``+test=resets``
+     - ``rst_n`` alone, ``reg_rst_n`` alone and both, each at the minimum
+       length, from a random state, in mid-frame, while idle, while parked and
+       in each cycle of a posted write. An access in the first ``reg_clk``
+       cycle after each reset, then a short frame. No handshake completes
+       while the logic behind its port is in reset.
+     - R1, R2, R4, S3, S5
+   * - ``+test=gating``
+     - A weight load and a ``START`` while idle, ``hnew_tready`` held low
+       across the end of a frame, and input beats offered before a frame and
+       across a gate closing.
+     - R3, S2
+   * - ``+test=regs``
+     - ``ID``, reset values, read-back, ``WEIGHT_ADDR`` stepping, unmapped and
+       read-only writes, ``PENDING``, a full FIFO behind a running frame, a
+       ``START`` during a frame and a BIST run with good models. ``STATUS``
+       is polled from a ``START`` to the end of its frame, and ``BUSY`` or
+       ``PENDING`` must read 1 throughout.
+     - S4
+   * - ``+test=stalls +seed=1``
+     - Random back-pressure on all three streams, including stalls in the
+       middle of a row.
+     - stream protocol
+   * - ``+test=mbist +sram_fault=...``
+     - A fault placed in one SRAM model sets exactly its ``MBIST_FAIL`` bit.
+       The result is read again after ``reg_rst_n`` alone, and a frame runs
+       after the weights are reloaded.
+     - S7, memory BIST
+
+The SRAM models in ``rtl/models`` take ``+sram_fault=`` with the end of an
+instance path. The matching model inverts bit 0 of each word read from
+address 5.
+
+Sign-off
+--------
+
+The ``signoff`` command runs the testbench through the checks below, from
+``signoff/langur_bev.toml``. CI runs
+``signoff run signoff/langur_bev.toml --only lock,design,bench`` on each
+landing. ``make signoff`` runs all checks at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it uses
+     - From
+   * - ``bench``
+     - the runs above on the RTL
+     - each landing
+   * - ``mutants``
+     - the runs, against mutants of the RTL
+     - the first landing whose testbench passes
+   * - ``coverage``
+     - line, branch and toggle coverage of all runs
+     - RTL freeze
+   * - ``gatesim``
+     - the runs on the synthesized and the final netlist, from random
+       starts and from all ones
+     - ``make signoff``
+   * - ``crossings``
+     - the crossing schemes of both clocks and both resets
+     - ``make signoff``
+   * - ``goals``
+     - the ``FIGURE`` lines of ``+test=workload``
+     - ``make signoff``
+   * - ``power``, ``ir``
+     - the activity of ``+test=workload``
+     - ``make signoff``
+
+The memory BIST simulation on the final netlists is the ``+test=mbist`` run
+of ``gatesim``.
+
+Scripts beyond sign-off
+-----------------------
+
+The scripts below are planned and not written yet. Each is run by
+``make signoff`` on the final layout of both levels. Until a target is met,
+its figure stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Target
+   * - Scan shift
+     - a pattern shifted through each chain of the final netlists in the
+       ``shift`` mode, lockup latches included
+     - the pattern leaves each chain after as many shifts as it has
+       flip-flops
+   * - Four-state reset
+     - an Icarus run of the final netlist from unknown state through both
+       resets
+     - no control output is unknown after reset
+   * - Flat timing
+     - the top with the partitions' netlists and parasitics, both modes, slow
+       and fast corners
+     - no negative setup or hold slack
+   * - SLVT share
+     - instances of the final netlists by threshold voltage
+     - at most 25%
+   * - Hold-buffer share
+     - area of the buffers inserted for hold, after the first clock tree and
+       on the final layout
+     - under 8% of cell area
+   * - Gated flops
+     - flip-flops behind a clock gate
+     - at least 90%
+   * - SRAM enables
+     - the idle and parking runs on the final netlist
+     - no SRAM enabled on a cycle without an access
+   * - Idle and parking power
+     - standard-cell power on the idle and parking windows against full load
+     - at most 15% and 65%
+   * - Static drop
+     - the drops of both levels added and scaled to 1.25 times full-load
+       power
+     - at most 3% a rail
+
+Figures that rest on the typical-only SRAM models are estimates, and the
+results will say so.
