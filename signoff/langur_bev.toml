@@ -1,0 +1,49 @@
+# Langur-BEV top level
+include = "signoff/langur_bev.limits.toml"
+design = "designs/langur_bev.json"
+patience = 4
+
+[files]
+synth = "build/flow/langur_bev/results/asap7/langur_bev/base/1_2_yosys.v"
+odb = "build/flow/langur_bev/results/asap7/langur_bev/base/6_final.odb"
+gds = "build/flow/langur_bev/results/asap7/langur_bev/base/6_final.gds"
+
+# Own SRAM models, since the kit's OR writes or are missing
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+# Hardened partition
+[[macro]]
+name = "langur_stripe"
+lef = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe.lef"
+gds = "build/flow/langur_stripe/results/asap7/langur_stripe/base/6_final.gds"
+lib = { slow = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_slow.lib", fast = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_fast.lib", typical = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/langur_bev.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/langur_bev.shift.sdc"]
+
+# Scan ports stand in the RTL and are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after placement"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

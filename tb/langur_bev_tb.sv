@@ -1,0 +1,1466 @@
+// Langur-BEV top-level testbench
+
+`timescale 1ns/1ps
+
+module langur_bev_tb;
+
+    // Register map
+    localparam logic [9:0] ADDR_ID          = 10'h000;
+    localparam logic [9:0] ADDR_CONTROL     = 10'h001;
+    localparam logic [9:0] ADDR_COMMAND     = 10'h002;
+    localparam logic [9:0] ADDR_STATUS      = 10'h003;
+    localparam logic [9:0] ADDR_MBIST_FAIL  = 10'h004;
+    localparam logic [9:0] ADDR_POSE_COS    = 10'h008;
+    localparam logic [9:0] ADDR_POSE_SIN    = 10'h009;
+    localparam logic [9:0] ADDR_POSE_TX     = 10'h00A;
+    localparam logic [9:0] ADDR_POSE_TY     = 10'h00B;
+    localparam logic [9:0] ADDR_WEIGHT_ADDR = 10'h010;
+    localparam logic [9:0] ADDR_WEIGHT_DATA = 10'h011;
+
+    // Register values
+    localparam logic [31:0] ID_VALUE      = 32'h4C42_5631;
+    localparam logic [31:0] CONTROL_RESET = 32'h0000_C00F;
+    localparam logic [31:0] COS_RESET     = 32'h0000_4000;
+    localparam logic [31:0] COMMAND_START = 32'h0000_0001;
+    localparam logic [31:0] COMMAND_MBIST = 32'h0000_0002;
+
+    // STATUS fields
+    localparam int BUSY       = 0;
+    localparam int MBIST_BUSY = 1;
+    localparam int MBIST_DONE = 2;
+    localparam int PENDING    = 3;
+    localparam logic [31:0] FRAMING_FEAT   = 32'h0000_0100;
+    localparam logic [31:0] FRAMING_HPREV  = 32'h0000_0200;
+    localparam logic [31:0] STATUS_CHECKED = 32'hFFFF_FFFB;
+
+    // Sizes
+    localparam int COLUMNS         = 192;
+    localparam int STRIPE_COLUMNS  = 48;
+    localparam int MAX_ROWS        = 16;
+    localparam int MAX_FRAME_BEATS = COLUMNS * MAX_ROWS;
+    localparam int QUEUE_BEATS     = 8192;
+    localparam int MAX_SETUP       = 4096;
+    localparam int MAX_CASE_FRAMES = 8;
+    localparam int MAX_RUN_FRAMES  = 32;
+    localparam int FEAT            = 0;
+    localparam int HPREV           = 1;
+    localparam int SINK            = 2;
+    localparam int DATA            = 3;
+
+    // Timing
+    localparam real RESET_NS         = 32.0;
+    localparam real REG_HALF_NS      = 2.0;
+    localparam real EDGE_GUARD_NS    = 0.1;
+    localparam int  SYNC_EDGES       = 2;
+    localparam int  ACCESS_CYCLES    = 3;
+    localparam int  RELEASE_CYCLES   = 4;
+    localparam int  SWEEP_POSITIONS  = 24;
+    localparam int  STEADY_CYCLES    = 50000;
+    localparam longint WATCHDOG_CYCLES = 60000;
+    localparam real TIME_LIMIT_NS    = 4.0e6;
+
+    // Ports
+    logic         clk = 1'b0;
+    logic         rst_n = 1'b0;
+    logic         reg_clk = 1'b0;
+    logic         reg_rst_n = 1'b0;
+    logic         feat_tvalid = 1'b0;
+    wire          feat_tready;
+    logic [127:0] feat_tdata = '0;
+    logic         feat_tlast = 1'b0;
+    logic         feat_tuser = 1'b0;
+    logic         hprev_tvalid = 1'b0;
+    wire          hprev_tready;
+    logic [127:0] hprev_tdata = '0;
+    logic         hprev_tlast = 1'b0;
+    logic         hprev_tuser = 1'b0;
+    wire          hnew_tvalid;
+    logic         hnew_tready = 1'b0;
+    wire  [127:0] hnew_tdata;
+    wire          hnew_tlast;
+    wire  [8:0]   hnew_tuser;
+    logic         reg_req = 1'b0;
+    logic         reg_we = 1'b0;
+    logic [9:0]   reg_addr = '0;
+    logic [31:0]  reg_wdata = '0;
+    wire          reg_ack;
+    wire  [31:0]  reg_rdata;
+    logic         scan_en = 1'b0;
+    logic         test_mode = 1'b0;
+    logic [8:0]   scan_in = '0;
+    wire  [8:0]   scan_out;
+
+    langur_bev dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .reg_clk     (reg_clk),
+        .reg_rst_n   (reg_rst_n),
+        .feat_tvalid (feat_tvalid),
+        .feat_tready (feat_tready),
+        .feat_tdata  (feat_tdata),
+        .feat_tlast  (feat_tlast),
+        .feat_tuser  (feat_tuser),
+        .hprev_tvalid(hprev_tvalid),
+        .hprev_tready(hprev_tready),
+        .hprev_tdata (hprev_tdata),
+        .hprev_tlast (hprev_tlast),
+        .hprev_tuser (hprev_tuser),
+        .hnew_tvalid (hnew_tvalid),
+        .hnew_tready (hnew_tready),
+        .hnew_tdata  (hnew_tdata),
+        .hnew_tlast  (hnew_tlast),
+        .hnew_tuser  (hnew_tuser),
+        .reg_req     (reg_req),
+        .reg_we      (reg_we),
+        .reg_addr    (reg_addr),
+        .reg_wdata   (reg_wdata),
+        .reg_ack     (reg_ack),
+        .reg_rdata   (reg_rdata),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // Run settings and scoreboard
+    string   test_name = "workload";
+    string   phase_name = "reset";
+    int      seed = 1;
+    int      errors = 0;
+    int      mismatches = 0;
+    longint  beats_checked = 0;
+    longint  progress_cycle = 0;
+    bit      bench_live = 1'b0;
+
+    // Clock state
+    bit      clocks_running = 1'b0;
+    real     clk_period_ns = 0.943;
+    real     clk_high_ns = 0.471;
+    realtime clk_posedge_time = 0.0;
+    longint  clk_cycle = 0;
+
+    // Reset state
+    int      clk_edges_in_reset = 0;
+    int      clk_edges_since_release = 0;
+    int      reg_edges_in_reset = 0;
+    int      reg_edges_since_release = 0;
+    realtime reset_start_time = 0.0;
+    realtime reset_release_time = 0.0;
+
+    // Input streams
+    logic [129:0] source_queue [2][QUEUE_BEATS];
+    int      source_queued [2] = '{0, 0};
+    int      source_taken [2] = '{0, 0};
+    int      source_limit [2] = '{0, 0};
+    bit      source_valid [2] = '{1'b0, 1'b0};
+    bit      source_transfer [2] = '{1'b0, 1'b0};
+    bit      source_flush [2] = '{1'b0, 1'b0};
+    int      source_stall_percent [2] = '{0, 0};
+    int      source_pause_beat [2] = '{-1, -1};
+    int      source_pause_length [2] = '{0, 0};
+    int      source_pause_left [2] = '{0, 0};
+    logic [31:0] random_state [4] = '{32'h1, 32'h2, 32'h3, 32'h4};
+
+    // Output stream
+    logic [138:0] expect_queue [QUEUE_BEATS];
+    int      expect_frame [QUEUE_BEATS];
+    int      sink_expected = 0;
+    int      sink_received = 0;
+    int      sink_discarded = 0;
+    bit      sink_discard = 1'b0;
+    int      sink_stall_percent = 0;
+    int      sink_pause_beat = -1;
+    int      sink_pause_length = 0;
+    int      sink_pause_left = 0;
+    bit      sink_block = 1'b0;
+    bit      hnew_pending = 1'b0;
+    logic [137:0] hnew_held = '0;
+    logic [127:0] capture [MAX_FRAME_BEATS];
+    int      capture_base = 0;
+
+    // Frames of this run
+    int      frame_count = 0;
+    string   frame_title [MAX_RUN_FRAMES];
+    int      frame_first_beat [MAX_RUN_FRAMES];
+    int      frame_beats [MAX_RUN_FRAMES];
+    int      frame_input_end [MAX_RUN_FRAMES];
+    realtime frame_first_time [MAX_RUN_FRAMES];
+    realtime frame_last_time [MAX_RUN_FRAMES];
+
+    // Register port master
+    logic [42:0] register_queue [$];
+    bit      register_busy = 1'b0;
+    bit      register_transfer = 1'b0;
+    logic [31:0] register_data = '0;
+    longint  register_done = 0;
+    realtime register_done_time = 0.0;
+
+    // Current case
+    string   case_name = "";
+    int      case_frames = 0;
+    int      case_rows [MAX_CASE_FRAMES];
+    logic [43:0] setup_list [MAX_SETUP];
+    int      setup_count = 0;
+    int      weight_first = 0;
+    int      weight_words = 0;
+    int      mac_lanes = 0;
+    logic [43:0] frame_register_list [64];
+    logic [127:0] file_beats [MAX_FRAME_BEATS];
+    logic [127:0] previous_hnew [MAX_FRAME_BEATS];
+    int      previous_hnew_beats = 0;
+    logic [31:0] loaded_weights [MAX_SETUP];
+    int      loaded_weight_writes = 0;
+    bit      weights_loaded = 1'b0;
+
+    // Reporting
+
+    function automatic void fail(string text);
+        errors++;
+        if (errors <= 30) begin
+            $display("ERROR at %0.3f ns in %s: %s", $realtime, phase_name, text);
+        end else if (errors == 31) begin
+            $display("ERROR further messages suppressed");
+        end
+    endfunction
+
+    function automatic void note_progress();
+        progress_cycle = clk_cycle;
+    endfunction
+
+    task automatic enter_phase(string name);
+        phase_name = name;
+        note_progress();
+        $display("[%0.1f ns] %s: %s", $realtime, test_name, name);
+    endtask
+
+    task automatic finish_run();
+        $display("%s: %0d hnew beats checked, %0d mismatches, %0d errors", test_name, beats_checked, mismatches, errors);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors, %0d mismatches", errors, mismatches);
+        end
+        $finish;
+    endtask
+
+    function automatic string stream_name(int stream);
+        return (stream == FEAT) ? "feat" : "hprev";
+    endfunction
+
+    // xorshift, so that runs repeat on any simulator
+    function automatic logic [31:0] next_random(int stream);
+        logic [31:0] value;
+        value = random_state[stream];
+        value = value ^ (value << 13);
+        value = value ^ (value >> 17);
+        value = value ^ (value << 5);
+        random_state[stream] = value;
+        return value;
+    endfunction
+
+    function automatic logic [127:0] random_beat();
+        return {next_random(DATA), next_random(DATA), next_random(DATA), next_random(DATA)};
+    endfunction
+
+    // Clocks
+
+    // Drive the inputs on the falling edge, then sample the outputs for the next rising edge.
+    // Every output leaves a register or the synchronized reset mask, so it holds from the falling edge
+    // to the rising edge; sampling there instead of just before the rising edge saves a time slot a cycle.
+    initial begin
+        wait (clocks_running);
+        forever begin
+            #(clk_period_ns - clk_high_ns);
+            clk = 1'b1;
+            clk_cycle++;
+            clk_posedge_time = $realtime;
+            count_clk_reset_edges();
+            #(clk_high_ns);
+            clk = 1'b0;
+            drive_streams();
+            sample_streams();
+            check_watchdog();
+        end
+    end
+
+    // Generate reg_clk at 4.0 ns
+    initial begin
+        wait (clocks_running);
+        forever begin
+            #(REG_HALF_NS);
+            reg_clk = 1'b1;
+            count_reg_reset_edges();
+            #(REG_HALF_NS);
+            reg_clk = 1'b0;
+            drive_register_port();
+            sample_register_port();
+        end
+    end
+
+    task automatic wait_clk(int cycles);
+        repeat (cycles) @(posedge clk);
+    endtask
+
+    task automatic wait_reg(int cycles);
+        repeat (cycles) @(posedge reg_clk);
+    endtask
+
+    task automatic check_watchdog();
+        if (clk_cycle - progress_cycle > WATCHDOG_CYCLES) begin
+            fail($sformatf("watchdog: no progress for %0d clk cycles", WATCHDOG_CYCLES));
+            finish_run();
+        end
+        if ($realtime > TIME_LIMIT_NS) begin
+            fail($sformatf("run still going at %0.0f ns", TIME_LIMIT_NS));
+            finish_run();
+        end
+    endtask
+
+    // Reset checks
+
+    function automatic void count_clk_reset_edges();
+        if (!rst_n) begin
+            clk_edges_in_reset++;
+            clk_edges_since_release = 0;
+        end else begin
+            clk_edges_in_reset = 0;
+            if (clk_edges_since_release < 1000) begin
+                clk_edges_since_release++;
+            end
+        end
+    endfunction
+
+    function automatic void count_reg_reset_edges();
+        if (!rst_n || !reg_rst_n) begin
+            reg_edges_in_reset++;
+            reg_edges_since_release = 0;
+        end else begin
+            reg_edges_in_reset = 0;
+            if (reg_edges_since_release < 1000) begin
+                reg_edges_since_release++;
+            end
+        end
+    endfunction
+
+    // Check that no stream handshake can complete while the core logic is in reset
+    function automatic void check_stream_ports_in_reset();
+        bit in_reset;
+        in_reset = (!rst_n && clk_edges_in_reset >= SYNC_EDGES) || (rst_n && clk_edges_since_release < SYNC_EDGES);
+        if (in_reset) begin
+            if (feat_tready !== 1'b0) begin
+                fail("feat_tready is not 0 while the core is in reset");
+            end
+            if (hprev_tready !== 1'b0) begin
+                fail("hprev_tready is not 0 while the core is in reset");
+            end
+            if (hnew_tvalid !== 1'b0) begin
+                fail("hnew_tvalid is not 0 while the core is in reset");
+            end
+        end
+    endfunction
+
+    // Check that no access can complete while the register port is in reset
+    function automatic void check_register_port_in_reset();
+        bit in_reset;
+        in_reset = ((!rst_n || !reg_rst_n) && reg_edges_in_reset >= SYNC_EDGES) || (rst_n && reg_rst_n && reg_edges_since_release < SYNC_EDGES);
+        if (in_reset && reg_ack !== 1'b0) begin
+            fail("reg_ack is not 0 while the register port is in reset");
+        end
+    endfunction
+
+    function automatic bit near_clock_edge(realtime time_ns);
+        real clk_phase;
+        real reg_phase;
+        clk_phase = (time_ns - clk_posedge_time) - clk_period_ns * $floor((time_ns - clk_posedge_time) / clk_period_ns);
+        reg_phase = (time_ns - REG_HALF_NS) - 2.0 * REG_HALF_NS * $floor((time_ns - REG_HALF_NS) / (2.0 * REG_HALF_NS));
+        return clk_phase < EDGE_GUARD_NS || clk_phase > clk_period_ns - EDGE_GUARD_NS
+            || reg_phase < EDGE_GUARD_NS || reg_phase > 2.0 * REG_HALF_NS - EDGE_GUARD_NS;
+    endfunction
+
+    // Keep both edges of the pulse clear of every rising clock edge, so the bench's edge counts hold
+    task automatic assert_resets(bit core, bit port);
+        while (near_clock_edge($realtime) || near_clock_edge($realtime + RESET_NS)) begin
+            #(0.05);
+        end
+        if (core) begin
+            rst_n = 1'b0;
+            weights_loaded = 1'b0;
+        end
+        if (port) begin
+            reg_rst_n = 1'b0;
+        end
+        reset_start_time = $realtime;
+    endtask
+
+    task automatic release_resets();
+        #(reset_start_time + RESET_NS - $realtime);
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        reset_release_time = $realtime;
+    endtask
+
+    // Pulse a reset at its minimum length with a read held across the release
+    task automatic reset_with_access(bit core, bit port, bit flush);
+        longint done_before;
+        logic [31:0] value;
+        assert_resets(core, port);
+        #(RESET_NS - 3.0 * REG_HALF_NS);
+        if (flush) begin
+            source_flush[FEAT] = 1'b1;
+            source_flush[HPREV] = 1'b1;
+        end
+        register_queue.push_back({1'b0, ADDR_ID, 32'h0});
+        release_resets();
+        done_before = register_done;
+        while (register_done == done_before) begin
+            @(posedge reg_clk);
+        end
+        if (register_done_time - reset_release_time > (RELEASE_CYCLES + ACCESS_CYCLES + 1) * 2.0 * REG_HALF_NS) begin
+            fail($sformatf("first access completed %0.1f ns after the reset ended", register_done_time - reset_release_time));
+        end
+        register_drain();
+        if (register_data !== ID_VALUE) begin
+            fail($sformatf("ID reads %h right after the reset", register_data));
+        end
+        expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after the reset");
+        register_read(ADDR_STATUS, value);
+        if (core && value[BUSY]) begin
+            fail("STATUS.BUSY is 1 after rst_n with no START written");
+        end
+    endtask
+
+    // Reset in the middle of a frame, dropping what the frame still had to send
+    task automatic kill_frame(bit core, bit port);
+        sink_discard = 1'b1;
+        reset_with_access(core, port, 1'b1);
+        wait_clk(8);
+        sink_expected = sink_received;
+        sink_discard = 1'b0;
+        $display("  reset ended, %0d hnew beats of the stopped frame dropped", sink_discarded);
+    endtask
+
+    // Streams
+
+    function automatic void sample_streams();
+        if (!bench_live) begin
+            source_transfer[FEAT] = 1'b0;
+            source_transfer[HPREV] = 1'b0;
+            check_stream_ports_in_reset();
+            return;
+        end
+        source_transfer[FEAT] = feat_tvalid && (feat_tready === 1'b1);
+        source_transfer[HPREV] = hprev_tvalid && (hprev_tready === 1'b1);
+        check_stream_ports_in_reset();
+        check_hnew_held();
+        if (hnew_tready && hnew_tvalid === 1'b1) begin
+            receive_hnew();
+        end
+    endfunction
+
+    function automatic void drive_streams();
+        drive_source(FEAT);
+        drive_source(HPREV);
+        drive_sink();
+    endfunction
+
+    function automatic bit source_stalls(int stream);
+        if (source_pause_left[stream] > 0) begin
+            source_pause_left[stream]--;
+            return 1'b1;
+        end
+        if (source_pause_length[stream] > 0 && source_taken[stream] == source_pause_beat[stream]) begin
+            source_pause_left[stream] = source_pause_length[stream];
+            source_pause_length[stream] = 0;
+            return 1'b1;
+        end
+        return source_stall_percent[stream] > 0 && (next_random(stream) % 100) < source_stall_percent[stream];
+    endfunction
+
+    // Hold tvalid and the beat until it transfers
+    function automatic void drive_source(int stream);
+        logic [129:0] beat;
+        if (source_transfer[stream]) begin
+            source_taken[stream]++;
+            note_progress();
+            if (source_taken[stream] > source_limit[stream] && !source_flush[stream]) begin
+                fail($sformatf("%s beat %0d transferred while no started frame needed it", stream_name(stream), source_taken[stream] - 1));
+            end
+        end
+        if (source_flush[stream]) begin
+            source_queued[stream] = source_taken[stream];
+            source_limit[stream] = source_taken[stream];
+            source_valid[stream] = 1'b0;
+            source_flush[stream] = 1'b0;
+        end else if (!source_valid[stream] || source_transfer[stream]) begin
+            source_valid[stream] = source_taken[stream] < source_queued[stream] && !source_stalls(stream);
+        end
+        source_transfer[stream] = 1'b0;
+        beat = source_queue[stream][source_taken[stream] % QUEUE_BEATS];
+        if (stream == FEAT) begin
+            feat_tvalid = source_valid[stream];
+            feat_tuser = beat[129];
+            feat_tlast = beat[128];
+            feat_tdata = beat[127:0];
+        end else begin
+            hprev_tvalid = source_valid[stream];
+            hprev_tuser = beat[129];
+            hprev_tlast = beat[128];
+            hprev_tdata = beat[127:0];
+        end
+    endfunction
+
+    function automatic void drive_sink();
+        bit ready;
+        ready = bench_live && !sink_block;
+        if (sink_pause_left > 0) begin
+            sink_pause_left--;
+            ready = 1'b0;
+        end else if (sink_pause_length > 0 && sink_received == sink_pause_beat) begin
+            sink_pause_left = sink_pause_length - 1;
+            sink_pause_length = 0;
+            ready = 1'b0;
+        end else if (sink_stall_percent > 0 && (next_random(SINK) % 100) < sink_stall_percent) begin
+            ready = 1'b0;
+        end
+        hnew_tready = ready;
+    endfunction
+
+    // Check that a waiting hnew beat stays offered and unchanged
+    function automatic void check_hnew_held();
+        logic [137:0] beat;
+        beat = {hnew_tuser, hnew_tlast, hnew_tdata};
+        if (hnew_pending && rst_n && clk_edges_since_release >= SYNC_EDGES) begin
+            if (hnew_tvalid !== 1'b1) begin
+                fail("hnew_tvalid fell before its beat transferred");
+            end else if (beat !== hnew_held) begin
+                fail("hnew beat changed before it transferred");
+            end
+        end
+        hnew_pending = rst_n && hnew_tvalid === 1'b1 && !hnew_tready;
+        hnew_held = beat;
+    endfunction
+
+    function automatic void receive_hnew();
+        logic [138:0] entry;
+        int frame;
+        int beat;
+        int index;
+        note_progress();
+        if (sink_discard) begin
+            sink_discarded++;
+            return;
+        end
+        if (sink_received >= sink_expected) begin
+            fail($sformatf("hnew beat %h with no frame output due", hnew_tdata));
+            return;
+        end
+        entry = expect_queue[sink_received % QUEUE_BEATS];
+        frame = expect_frame[sink_received % QUEUE_BEATS];
+        beat = sink_received - frame_first_beat[frame];
+        index = beat % COLUMNS;
+        if (hnew_tuser !== entry[137:129] || hnew_tlast !== entry[128]) begin
+            mismatches++;
+            fail($sformatf("%s row %0d beat %0d: tuser %h tlast %b, expected %h %b", frame_title[frame], beat / COLUMNS, index,
+                 hnew_tuser, hnew_tlast, entry[137:129], entry[128]));
+        end
+        if (entry[138] && hnew_tdata !== entry[127:0]) begin
+            mismatches++;
+            fail($sformatf("%s row %0d column %0d: hnew %h, expected %h", frame_title[frame], beat / COLUMNS,
+                 STRIPE_COLUMNS * (index % 4) + index / 4, hnew_tdata, entry[127:0]));
+        end
+        if (sink_received - capture_base >= 0 && sink_received - capture_base < MAX_FRAME_BEATS) begin
+            capture[sink_received - capture_base] = hnew_tdata;
+        end
+        if (beat == 0) begin
+            frame_first_time[frame] = $realtime + clk_period_ns - clk_high_ns;
+        end
+        frame_last_time[frame] = $realtime + clk_period_ns - clk_high_ns;
+        sink_received++;
+        beats_checked++;
+        if ((beat + 1) % COLUMNS == 0) begin
+            $display("  %s row %0d done: %0d beats checked, %0d mismatches", frame_title[frame], beat / COLUMNS, beats_checked, mismatches);
+        end
+    endfunction
+
+    function automatic void push_source(int stream, logic [127:0] data, bit user, bit last);
+        if (source_queued[stream] - source_taken[stream] >= QUEUE_BEATS) begin
+            fail($sformatf("%s queue overflow", stream_name(stream)));
+            return;
+        end
+        source_queue[stream][source_queued[stream] % QUEUE_BEATS] = {user, last, data};
+        source_queued[stream]++;
+    endfunction
+
+    function automatic void push_expect(int frame, logic [127:0] data, bit check_data, int beat);
+        int index;
+        index = beat % COLUMNS;
+        expect_queue[sink_expected % QUEUE_BEATS] = {check_data, beat == 0, 8'(STRIPE_COLUMNS * (index % 4) + index / 4), index == COLUMNS - 1, data};
+        expect_frame[sink_expected % QUEUE_BEATS] = frame;
+        sink_expected++;
+    endfunction
+
+    // Open a frame record and return its number
+    function automatic int open_frame(string title, int rows);
+        int frame;
+        frame = frame_count;
+        if (frame >= MAX_RUN_FRAMES) begin
+            $fatal(1, "too many frames in one run");
+        end
+        frame_count++;
+        frame_title[frame] = title;
+        frame_first_beat[frame] = sink_expected;
+        frame_beats[frame] = COLUMNS * rows;
+        frame_input_end[frame] = 0;
+        frame_first_time[frame] = 0.0;
+        frame_last_time[frame] = 0.0;
+        return frame;
+    endfunction
+
+    // Register port
+
+    function automatic void sample_register_port();
+        register_transfer = bench_live && reg_req && reg_ack === 1'b1;
+        if (register_transfer) begin
+            register_data = reg_rdata;
+        end
+        check_register_port_in_reset();
+    endfunction
+
+    // Hold the request until the edge at which reg_req and reg_ack are both 1
+    function automatic void drive_register_port();
+        logic [42:0] entry;
+        if (register_transfer) begin
+            register_busy = 1'b0;
+            register_done++;
+            register_done_time = $realtime;
+            if (reg_we) begin
+                note_progress();
+            end
+        end
+        register_transfer = 1'b0;
+        if (!register_busy && register_queue.size() != 0) begin
+            entry = register_queue.pop_front();
+            reg_we = entry[42];
+            reg_addr = entry[41:32];
+            reg_wdata = entry[31:0];
+            reg_req = 1'b1;
+            register_busy = 1'b1;
+        end else if (!register_busy) begin
+            reg_req = 1'b0;
+        end
+    endfunction
+
+    task automatic register_write(logic [9:0] address, logic [31:0] data);
+        if (address == ADDR_WEIGHT_ADDR || address == ADDR_WEIGHT_DATA || (address == ADDR_COMMAND && data[1])) begin
+            weights_loaded = 1'b0;
+        end
+        register_queue.push_back({1'b1, address, data});
+    endtask
+
+    task automatic register_drain();
+        while (register_queue.size() != 0 || register_busy) begin
+            @(posedge reg_clk);
+        end
+    endtask
+
+    task automatic register_read(logic [9:0] address, output logic [31:0] data);
+        register_queue.push_back({1'b0, address, 32'h0});
+        register_drain();
+        data = register_data;
+    endtask
+
+    task automatic expect_register(logic [9:0] address, logic [31:0] expected, string name);
+        logic [31:0] value;
+        register_read(address, value);
+        if (value !== expected) begin
+            fail($sformatf("%s reads %h, expected %h", name, value, expected));
+        end
+    endtask
+
+    task automatic write_and_read_back(logic [9:0] address, logic [31:0] data, logic [31:0] expected, string name);
+        register_write(address, data);
+        expect_register(address, expected, name);
+    endtask
+
+    // Wait for the FIFO to drain, polling STATUS.PENDING
+    task automatic wait_pending_clear();
+        logic [31:0] status;
+        int polls;
+        polls = 0;
+        register_drain();
+        do begin
+            register_read(ADDR_STATUS, status);
+            polls++;
+        end while (status[PENDING] && polls < 2000);
+        if (status[PENDING]) begin
+            fail("STATUS.PENDING stays 1");
+        end
+    endtask
+
+    function automatic logic [31:0] control_word(int rows, logic [3:0] stripe_enable);
+        return {16'h0, 8'(rows), 4'h0, stripe_enable};
+    endfunction
+
+    // Cases
+
+    function automatic string case_path(string file);
+        return {"tests/cases/", case_name, "/", file};
+    endfunction
+
+    function automatic int words_for_lanes(int lanes);
+        int rounds;
+        int rest;
+        int groups;
+        rounds = 32 / lanes;
+        rest = 32 - rounds * lanes;
+        if (rest == 0) begin
+            return 288 * rounds + 32;
+        end
+        groups = lanes / rest;
+        if (groups == 0) begin
+            return -1;
+        end
+        return 288 * rounds + (288 + groups - 1) / groups + 32;
+    endfunction
+
+    // Take the smallest lane count that gives the word count, since 23 and 22 share one
+    function automatic int lanes_for_words(int words);
+        for (int lanes = 16; lanes <= 24; lanes++) begin
+            if (words_for_lanes(lanes) == words) begin
+                return lanes;
+            end
+        end
+        return 0;
+    endfunction
+
+    task automatic load_case(string name);
+        logic [31:0] info [MAX_CASE_FRAMES + 1];
+        int data_writes;
+        string rows_text;
+        case_name = name;
+        foreach (info[i]) begin
+            info[i] = '1;
+        end
+        $readmemh(case_path("case.hex"), info);
+        case_frames = int'(info[0]);
+        if (case_frames < 1 || case_frames > MAX_CASE_FRAMES) begin
+            $fatal(1, "%s: frame count %0d out of range", case_path("case.hex"), case_frames);
+        end
+        rows_text = "";
+        for (int k = 0; k < case_frames; k++) begin
+            case_rows[k] = int'(info[k + 1]);
+            if (case_rows[k] < 1 || case_rows[k] > MAX_ROWS) begin
+                $fatal(1, "%s: H = %0d out of range", case_path("case.hex"), case_rows[k]);
+            end
+            rows_text = {rows_text, $sformatf(" %0d", case_rows[k])};
+        end
+        foreach (setup_list[i]) begin
+            setup_list[i] = '1;
+        end
+        $readmemh(case_path("setup.hex"), setup_list);
+        setup_count = 0;
+        data_writes = 0;
+        weight_first = -1;
+        while (setup_count < MAX_SETUP && setup_list[setup_count][43:42] == 2'b00) begin
+            if (setup_list[setup_count][41:32] == ADDR_WEIGHT_DATA) begin
+                if (weight_first < 0) begin
+                    weight_first = setup_count;
+                end
+                data_writes++;
+            end
+            setup_count++;
+        end
+        weight_words = data_writes / 6;
+        mac_lanes = lanes_for_words(weight_words);
+        if (data_writes % 6 != 0 || mac_lanes == 0) begin
+            fail($sformatf("%s holds %0d WEIGHT_DATA writes, which fit no lane count", case_path("setup.hex"), data_writes));
+        end
+        $display("  case %s: %0d frame(s), H%s, %0d setup writes, %0d weight words, %0d MAC lanes",
+                 name, case_frames, rows_text, setup_count, weight_words, mac_lanes);
+    endtask
+
+    task automatic read_beats(int frame, string kind);
+        int beats;
+        beats = COLUMNS * case_rows[frame];
+        foreach (file_beats[i]) begin
+            file_beats[i] = '1;
+        end
+        $readmemh(case_path($sformatf("frame%0d_%s.hex", frame, kind)), file_beats);
+        if (file_beats[beats - 1] === '1 && file_beats[beats - 2] === '1) begin
+            fail($sformatf("frame%0d_%s.hex of %s holds fewer than %0d beats", frame, kind, case_name, beats));
+        end
+    endtask
+
+    function automatic logic [31:0] expected_status(int frame);
+        logic [31:0] status [1];
+        status[0] = '0;
+        $readmemh(case_path($sformatf("frame%0d_status.hex", frame)), status);
+        return status[0];
+    endfunction
+
+    function automatic bit same_weights();
+        int writes;
+        writes = 0;
+        for (int i = 0; i < setup_count; i++) begin
+            if (setup_list[i][41:32] == ADDR_WEIGHT_DATA) begin
+                if (writes >= loaded_weight_writes || loaded_weights[writes] != setup_list[i][31:0]) begin
+                    return 1'b0;
+                end
+                writes++;
+            end
+        end
+        return weights_loaded && writes == loaded_weight_writes;
+    endfunction
+
+    // Apply the setup writes, leaving out weights that the store already holds
+    task automatic apply_setup();
+        int total;
+        if (same_weights()) begin
+            $display("  setup of %s: weights already loaded", case_name);
+            apply_setup_registers();
+            wait_pending_clear();
+            return;
+        end
+        total = setup_count;
+        for (int i = 0; i < setup_count; i++) begin
+            register_write(setup_list[i][41:32], setup_list[i][31:0]);
+        end
+        while (register_queue.size() != 0 || register_busy) begin
+            wait_reg(1024);
+            $display("  setup of %s: %0d of %0d writes", case_name, total - register_queue.size(), total);
+        end
+        wait_pending_clear();
+        loaded_weight_writes = 0;
+        for (int i = 0; i < setup_count; i++) begin
+            if (setup_list[i][41:32] == ADDR_WEIGHT_DATA) begin
+                loaded_weights[loaded_weight_writes] = setup_list[i][31:0];
+                loaded_weight_writes++;
+            end
+        end
+        weights_loaded = 1'b1;
+    endtask
+
+    // Apply the setup writes other than the weights
+    task automatic apply_setup_registers();
+        for (int i = 0; i < setup_count; i++) begin
+            if (setup_list[i][41:32] != ADDR_WEIGHT_DATA && setup_list[i][41:32] != ADDR_WEIGHT_ADDR) begin
+                register_write(setup_list[i][41:32], setup_list[i][31:0]);
+            end
+        end
+    endtask
+
+    // Write one weight word again with its values from the setup list
+    task automatic write_weight_word(int word);
+        register_write(ADDR_WEIGHT_ADDR, {20'h0, 9'(word), 3'h0});
+        for (int part = 0; part < 6; part++) begin
+            register_write(ADDR_WEIGHT_DATA, setup_list[weight_first + 6 * word + part][31:0]);
+        end
+    endtask
+
+    task automatic apply_frame_registers(int frame);
+        foreach (frame_register_list[i]) begin
+            frame_register_list[i] = '1;
+        end
+        $readmemh(case_path($sformatf("frame%0d_regs.hex", frame)), frame_register_list);
+        foreach (frame_register_list[i]) begin
+            if (frame_register_list[i][43:42] == 2'b00) begin
+                register_write(frame_register_list[i][41:32], frame_register_list[i][31:0]);
+            end
+        end
+    endtask
+
+    // Queue a frame's input beats; a closed loop takes the bench's own capture of the last frame
+    task automatic queue_frame_inputs(int frame, bit use_capture);
+        int beats;
+        bit closed;
+        beats = COLUMNS * case_rows[frame];
+        read_beats(frame, "feat");
+        for (int i = 0; i < beats; i++) begin
+            push_source(FEAT, file_beats[i], i == 0, i % COLUMNS == COLUMNS - 1);
+        end
+        read_beats(frame, "hprev");
+        closed = frame > 0 && previous_hnew_beats == beats;
+        for (int i = 0; i < beats && closed; i++) begin
+            closed = file_beats[i] == previous_hnew[i];
+        end
+        if (closed && use_capture) begin
+            $display("  %s frame %0d takes the captured hnew of frame %0d as hprev", case_name, frame, frame - 1);
+        end
+        for (int i = 0; i < beats; i++) begin
+            push_source(HPREV, (closed && use_capture) ? capture[i] : file_beats[i], i == 0, i % COLUMNS == COLUMNS - 1);
+        end
+    endtask
+
+    task automatic queue_frame_expect(int frame, output int run_frame);
+        int beats;
+        beats = COLUMNS * case_rows[frame];
+        read_beats(frame, "hnew");
+        run_frame = open_frame($sformatf("%s frame %0d", case_name, frame), case_rows[frame]);
+        capture_base = sink_expected;
+        for (int i = 0; i < beats; i++) begin
+            previous_hnew[i] = file_beats[i];
+            push_expect(run_frame, file_beats[i], 1'b1, i);
+        end
+        previous_hnew_beats = beats;
+    endtask
+
+    // Queue random inputs and expect zero data from stopped stripes only
+    task automatic queue_random_frame(string title, int rows, logic [3:0] stripe_enable, int corrupt_stream, int corrupt_beat,
+                                      output int run_frame);
+        int beats;
+        logic [127:0] data;
+        beats = COLUMNS * rows;
+        for (int i = 0; i < beats; i++) begin
+            push_source(FEAT, random_beat(), i == 0, (i % COLUMNS == COLUMNS - 1) ^ (corrupt_stream == FEAT && i == corrupt_beat));
+            push_source(HPREV, random_beat(), (i == 0) ^ (corrupt_stream == HPREV && i == corrupt_beat), i % COLUMNS == COLUMNS - 1);
+        end
+        run_frame = open_frame(title, rows);
+        for (int i = 0; i < beats; i++) begin
+            push_expect(run_frame, 128'h0, !stripe_enable[(i % COLUMNS) % 4], i);
+        end
+    endtask
+
+    task automatic start_frame(int run_frame);
+        register_write(ADDR_COMMAND, COMMAND_START);
+        source_limit[FEAT] += frame_beats[run_frame];
+        source_limit[HPREV] += frame_beats[run_frame];
+        frame_input_end[run_frame] = source_limit[FEAT];
+    endtask
+
+    task automatic wait_frame_beats(int run_frame, int beats);
+        while (sink_received < frame_first_beat[run_frame] + beats) begin
+            @(posedge clk);
+        end
+    endtask
+
+    // Wait for some of a frame's beats, polling STATUS.BUSY on the way
+    task automatic wait_frame_rows(int run_frame, int rows);
+        logic [31:0] status;
+        int last;
+        int target;
+        int seen;
+        last = frame_first_beat[run_frame] + frame_beats[run_frame];
+        target = frame_first_beat[run_frame] + COLUMNS * rows;
+        while (sink_received < target) begin
+            wait_reg(128);
+            seen = sink_received;
+            register_read(ADDR_STATUS, status);
+            if (seen > frame_first_beat[run_frame] && sink_received < last && !status[BUSY]) begin
+                fail($sformatf("STATUS.BUSY reads 0 with %0d beats of %s still to come", last - sink_received, frame_title[run_frame]));
+            end
+        end
+    endtask
+
+    // Wait for the frame's last beat and BUSY to fall, then check STATUS and the input counts
+    task automatic wait_frame(int run_frame, logic [31:0] expected);
+        logic [31:0] status;
+        int polls;
+        wait_frame_rows(run_frame, frame_beats[run_frame] / COLUMNS);
+        polls = 0;
+        do begin
+            register_read(ADDR_STATUS, status);
+            polls++;
+        end while ((status[BUSY] || status[PENDING]) && polls < 500);
+        if (status[BUSY] || status[PENDING]) begin
+            fail($sformatf("STATUS stays %h after the last beat of %s", status, frame_title[run_frame]));
+        end
+        if ((status & STATUS_CHECKED) !== expected) begin
+            fail($sformatf("STATUS after %s reads %h, expected %h", frame_title[run_frame], status & STATUS_CHECKED, expected));
+        end
+        for (int stream = FEAT; stream <= HPREV; stream++) begin
+            if (source_limit[stream] == frame_input_end[run_frame] && source_taken[stream] != source_limit[stream]) begin
+                fail($sformatf("%s took %0d beats by the end of %s, expected %0d", stream_name(stream), source_taken[stream],
+                     frame_title[run_frame], source_limit[stream]));
+            end
+        end
+        $display("  %s done: STATUS %h, %0d beats checked, %0d mismatches", frame_title[run_frame], status, beats_checked, mismatches);
+    endtask
+
+    task automatic run_case_frame(int frame, bit use_capture, output int run_frame);
+        queue_frame_inputs(frame, use_capture);
+        queue_frame_expect(frame, run_frame);
+        apply_frame_registers(frame);
+        start_frame(run_frame);
+        wait_frame(run_frame, expected_status(frame));
+    endtask
+
+    // Check the first rows of a frame, then stop it with rst_n or leave it running to the end of the run
+    task automatic run_case_rows(int frame, int rows, bit check_overrun, bit stop);
+        int run_frame;
+        logic [31:0] status;
+        logic [31:0] expected;
+        queue_frame_inputs(frame, 1'b1);
+        queue_frame_expect(frame, run_frame);
+        apply_frame_registers(frame);
+        start_frame(run_frame);
+        wait_frame_rows(run_frame, rows);
+        if (check_overrun) begin
+            expected = expected_status(frame);
+            register_read(ADDR_STATUS, status);
+            if (status[7:4] !== expected[7:4]) begin
+                fail($sformatf("STATUS.OVERRUN reads %b after %0d rows of %s, expected %b", status[7:4], rows, frame_title[run_frame], expected[7:4]));
+            end
+        end
+        $display("  %s: first %0d of %0d rows checked", frame_title[run_frame], rows, case_rows[frame]);
+        if (stop) begin
+            kill_frame(1'b1, 1'b0);
+        end
+    endtask
+
+    // Run a case's frames, checking only the first rows of the last one when rows is set
+    task automatic run_case(string name, int frames, int rows, bit check_overrun, bit stop);
+        int run_frame;
+        int last;
+        load_case(name);
+        enter_phase({"setup of ", name});
+        apply_setup();
+        last = (frames < case_frames ? frames : case_frames) - 1;
+        for (int k = 0; k <= last; k++) begin
+            enter_phase($sformatf("%s frame %0d", name, k));
+            if (k == last && rows > 0 && rows < case_rows[k]) begin
+                run_case_rows(k, rows, check_overrun, stop);
+            end else begin
+                run_case_frame(k, 1'b1, run_frame);
+            end
+        end
+    endtask
+
+    // Report the window from the first to the last hnew beat of a frame
+    task automatic report_window(int run_frame, string prefix, bit throughput);
+        real cycles;
+        int cells;
+        cycles = (frame_last_time[run_frame] - frame_first_time[run_frame]) / clk_period_ns;
+        cells = frame_beats[run_frame] / 4 - 1;
+        $display("  %s: %0.0f cycles from the first to the last hnew beat, %0d cells a stripe", frame_title[run_frame], cycles, cells + 1);
+        if (cycles < STEADY_CYCLES) begin
+            fail($sformatf("steady window of %0.0f cycles is shorter than %0d", cycles, STEADY_CYCLES));
+        end
+        if (throughput) begin
+            $display("FIGURE cell_cycles %0.2f", cycles / cells);
+            $display("FIGURE mac_lanes %0d", mac_lanes);
+        end
+        $display("FIGURE %s_start_ns %0.3f", prefix, frame_first_time[run_frame]);
+        $display("FIGURE %s_end_ns %0.3f", prefix, frame_last_time[run_frame]);
+    endtask
+
+    // Wait for BIST to finish and check MBIST_FAIL
+    task automatic wait_mbist(logic [31:0] expected_fail, bit expect_busy);
+        logic [31:0] status;
+        logic [31:0] fail_bits;
+        int polls;
+        bit seen_busy;
+        polls = 0;
+        seen_busy = 1'b0;
+        do begin
+            wait_reg(32);
+            register_read(ADDR_STATUS, status);
+            seen_busy = seen_busy || status[MBIST_BUSY];
+            polls++;
+        end while ((status[MBIST_BUSY] || !status[MBIST_DONE] || status[PENDING]) && polls < 400);
+        if (expect_busy && !seen_busy) begin
+            fail("STATUS.MBIST_BUSY never read 1");
+        end
+        if (!status[MBIST_DONE] || status[MBIST_BUSY]) begin
+            fail($sformatf("BIST did not finish, STATUS %h", status));
+        end
+        register_read(ADDR_MBIST_FAIL, fail_bits);
+        if (fail_bits !== expected_fail) begin
+            fail($sformatf("MBIST_FAIL reads %h, expected %h", fail_bits, expected_fail));
+        end
+        $display("  BIST done after %0d polls, MBIST_FAIL %h", polls, fail_bits);
+    endtask
+
+    // Tests
+
+    // Run BIST ahead of the weight load, so that the frame also shows function after BIST
+    task automatic test_workload();
+        enter_phase("memory BIST");
+        register_write(ADDR_COMMAND, COMMAND_MBIST);
+        register_drain();
+        wait_mbist(32'h0, 1'b1);
+        run_case("workload", MAX_CASE_FRAMES, 0, 1'b0, 1'b0);
+        report_window(frame_count - 1, "steady", 1'b1);
+    endtask
+
+    task automatic test_parking();
+        run_case("parking", MAX_CASE_FRAMES, 0, 1'b0, 1'b0);
+        report_window(frame_count - 1, "steady", 1'b0);
+    endtask
+
+    task automatic test_idle();
+        logic [31:0] status;
+        load_case("workload");
+        enter_phase("register setup and ten weight words");
+        apply_setup_registers();
+        for (int word = 0; word < 10; word++) begin
+            write_weight_word(word);
+        end
+        wait_pending_clear();
+        wait_clk(2000);
+        enter_phase("idle window");
+        $display("FIGURE idle_start_ns %0.3f", $realtime);
+        for (int block = 0; block < 4; block++) begin
+            wait_clk(2500);
+            $display("  idle for %0d cycles", 2500 * (block + 1));
+        end
+        $display("FIGURE idle_end_ns %0.3f", $realtime);
+        enter_phase("register port after idle");
+        expect_register(ADDR_ID, ID_VALUE, "ID");
+        register_read(ADDR_STATUS, status);
+        if (status !== 32'h0) begin
+            fail($sformatf("STATUS reads %h after the idle window", status));
+        end
+    endtask
+
+    // Check the first row of the second frame, whose warps take the captured rows 0 and 1
+    task automatic test_closed_loop();
+        run_case("closed_loop", MAX_CASE_FRAMES, 1, 1'b0, 1'b0);
+    endtask
+
+    // Check the first row of the full frame, in which the stripes parked before start again
+    task automatic test_park_to_full();
+        run_case("park_to_full", MAX_CASE_FRAMES, 1, 1'b0, 1'b0);
+    endtask
+
+    // Check a negative offset until its warps reach row 0: at the limit the warp of row 7 taps row 0,
+    // and half a row beyond it the warp of row 8 taps row 0 outside the window
+    task automatic test_pose();
+        run_case("pose_limit_neg", 1, 7, 1'b1, 1'b1);
+        run_case("pose_beyond_neg", 1, 8, 1'b1, 1'b1);
+
+        // Check two rows of a positive offset, which take the warps of rows -1 to 2; from row 3 on every tap falls below the grid
+        run_case("pose_limit_pos", 1, 2, 1'b1, 1'b1);
+        run_case("pose_beyond_pos", 1, 2, 1'b1, 1'b0);
+    endtask
+
+    // Check output row 0, which takes the warps of rows -1, 0 and 1: for t = (0, -2) their taps lie above
+    // the grid, and for t = (2, 0) the border columns repeat in every row
+    task automatic test_border();
+        run_case("border_t0m2", 1, 1, 1'b0, 1'b1);
+        run_case("border_t20", 1, 1, 1'b0, 1'b0);
+    endtask
+
+    // Sweep a reset over the clk cycles of one posted write crossing into the core
+    task automatic sweep_reset(bit core, bit port);
+        int word;
+        for (int position = 0; position < SWEEP_POSITIONS; position++) begin
+            word = 1 + position % (weight_words - 1);
+            write_weight_word(word);
+            register_drain();
+            register_write(ADDR_WEIGHT_ADDR, {20'h0, 9'(word), 3'h0});
+            @(negedge reg_clk);
+            repeat (position) @(negedge clk);
+            reset_with_access(core, port, 1'b0);
+        end
+        $display("  %0d resets swept over a posted write", SWEEP_POSITIONS);
+    endtask
+
+    task automatic test_resets();
+        int run_frame;
+        enter_phase("rst_n alone while the inputs stream");
+        register_write(ADDR_CONTROL, control_word(3, 4'b1111));
+        queue_random_frame("random frame", 3, 4'b1111, -1, -1, run_frame);
+        start_frame(run_frame);
+        while (source_taken[FEAT] < 40 || source_taken[HPREV] < 40) begin
+            @(posedge clk);
+        end
+        @(negedge clk);
+        kill_frame(1'b1, 1'b0);
+
+        enter_phase("both resets while an hnew beat waits");
+        register_write(ADDR_CONTROL, control_word(1, 4'b1111));
+        queue_random_frame("random frame", 1, 4'b1111, -1, -1, run_frame);
+        start_frame(run_frame);
+        wait_frame_beats(run_frame, 8);
+        sink_block = 1'b1;
+        while (!hnew_pending) begin
+            @(posedge clk);
+        end
+        wait_clk(20);
+        @(negedge clk);
+        kill_frame(1'b1, 1'b1);
+        sink_block = 1'b0;
+
+        enter_phase("rst_n alone while stripes 0 and 3 are parked");
+        register_write(ADDR_CONTROL, control_word(1, 4'b0110));
+        queue_random_frame("random parking frame", 1, 4'b0110, -1, -1, run_frame);
+        start_frame(run_frame);
+        wait_frame_beats(run_frame, 12);
+        @(negedge clk);
+        kill_frame(1'b1, 1'b0);
+
+        enter_phase("rst_n alone while idle");
+        wait_clk(1000);
+        @(negedge clk);
+        reset_with_access(1'b1, 1'b0, 1'b0);
+
+        // Offer the checked frame's beats from here on, so that every later reset shows whether a beat slips in
+        load_case("closed_loop");
+        queue_frame_inputs(0, 1'b0);
+
+        enter_phase("rst_n alone across a posted write");
+        sweep_reset(1'b1, 1'b0);
+        enter_phase("both resets across a posted write");
+        sweep_reset(1'b1, 1'b1);
+
+        enter_phase("weight load");
+        apply_setup();
+        enter_phase("reg_rst_n alone across a posted write");
+        sweep_reset(1'b0, 1'b1);
+
+        enter_phase("frame with reg_rst_n in mid frame");
+        apply_setup_registers();
+        queue_frame_expect(0, run_frame);
+        apply_frame_registers(0);
+        start_frame(run_frame);
+        wait_frame_beats(run_frame, 200);
+        @(negedge clk);
+        reset_with_access(1'b0, 1'b1, 1'b0);
+        wait_frame(run_frame, expected_status(0));
+    endtask
+
+    task automatic test_gating();
+        int first;
+        int second;
+        load_case("closed_loop");
+        enter_phase("both frames' inputs offered while idle");
+        queue_frame_inputs(0, 1'b0);
+        queue_frame_inputs(1, 1'b0);
+        wait_clk(2000);
+
+        enter_phase("weight load while idle");
+        apply_setup();
+        wait_clk(1000);
+
+        enter_phase("start while idle, last hnew beat held back");
+        queue_frame_expect(0, first);
+        apply_frame_registers(0);
+        sink_pause_beat = frame_first_beat[first] + frame_beats[first] - 1;
+        sink_pause_length = 2000;
+        start_frame(first);
+        wait_frame(first, expected_status(0));
+
+        enter_phase("second frame from inputs offered across the gate closing");
+        queue_frame_expect(1, second);
+        apply_frame_registers(1);
+        start_frame(second);
+        wait_frame_rows(second, 1);
+        $display("  %s: first row checked", frame_title[second]);
+    endtask
+
+    task automatic test_regs();
+        logic [31:0] value;
+        int first;
+        int second;
+        int third;
+        enter_phase("reset values");
+        expect_register(ADDR_ID, ID_VALUE, "ID");
+        expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL");
+        expect_register(ADDR_COMMAND, 32'h0, "COMMAND");
+        expect_register(ADDR_STATUS, 32'h0, "STATUS");
+        expect_register(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL");
+        expect_register(ADDR_POSE_COS, COS_RESET, "POSE_COS");
+        expect_register(ADDR_POSE_SIN, 32'h0, "POSE_SIN");
+        expect_register(ADDR_POSE_TX, 32'h0, "POSE_TX");
+        expect_register(ADDR_POSE_TY, 32'h0, "POSE_TY");
+        expect_register(ADDR_WEIGHT_ADDR, 32'h0, "WEIGHT_ADDR");
+        expect_register(ADDR_WEIGHT_DATA, 32'h0, "WEIGHT_DATA");
+        expect_register(10'h005, 32'h0, "address 0x005");
+        expect_register(10'h00C, 32'h0, "address 0x00C");
+        expect_register(10'h012, 32'h0, "address 0x012");
+        expect_register(10'h3FF, 32'h0, "address 0x3FF");
+
+        enter_phase("read-back of the RW registers");
+        write_and_read_back(ADDR_CONTROL, 32'hA5A5_0375, 32'h0000_0305, "CONTROL");
+        write_and_read_back(ADDR_POSE_COS, 32'h1234_8001, 32'h0000_8001, "POSE_COS");
+        write_and_read_back(ADDR_POSE_SIN, 32'hFFFF_7FFE, 32'h0000_7FFE, "POSE_SIN");
+        write_and_read_back(ADDR_POSE_TX, 32'h0F0F_5A5A, 32'h0000_5A5A, "POSE_TX");
+        write_and_read_back(ADDR_POSE_TY, 32'h0000_A5A5, 32'h0000_A5A5, "POSE_TY");
+        write_and_read_back(ADDR_WEIGHT_ADDR, 32'hFFFF_F02C, 32'h0000_002C, "WEIGHT_ADDR");
+
+        enter_phase("WEIGHT_ADDR steps on each WEIGHT_DATA write");
+        write_and_read_back(ADDR_WEIGHT_DATA, 32'h1111_1111, 32'h0, "WEIGHT_DATA");
+        expect_register(ADDR_WEIGHT_ADDR, 32'h0000_002D, "WEIGHT_ADDR after part 4");
+        register_write(ADDR_WEIGHT_DATA, 32'h2222_2222);
+        expect_register(ADDR_WEIGHT_ADDR, 32'h0000_0030, "WEIGHT_ADDR after part 5");
+        for (int part = 0; part < 6; part++) begin
+            register_write(ADDR_WEIGHT_DATA, 32'h3333_0000 + part);
+        end
+        expect_register(ADDR_WEIGHT_ADDR, 32'h0000_0038, "WEIGHT_ADDR after a whole word");
+
+        enter_phase("writes to read-only and unmapped addresses");
+        register_write(ADDR_ID, 32'h0);
+        register_write(ADDR_STATUS, 32'hFFFF_FFFF);
+        register_write(ADDR_MBIST_FAIL, 32'hFFFF_FFFF);
+        register_write(10'h005, 32'hFFFF_FFFF);
+        register_write(10'h3FF, 32'hFFFF_FFFF);
+        register_write(ADDR_COMMAND, 32'h0);
+        wait_pending_clear();
+        expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+        expect_register(ADDR_STATUS, 32'h0, "STATUS after a write");
+        expect_register(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after a write");
+        expect_register(10'h005, 32'h0, "address 0x005 after a write");
+        expect_register(10'h3FF, 32'h0, "address 0x3FF after a write");
+        expect_register(ADDR_COMMAND, 32'h0, "COMMAND after a write");
+        expect_register(ADDR_CONTROL, 32'h0000_0305, "CONTROL after other writes");
+
+        enter_phase("memory BIST with good models");
+        register_write(ADDR_COMMAND, COMMAND_MBIST);
+        register_drain();
+        wait_mbist(32'h0, 1'b1);
+
+        enter_phase("eight writes fill the FIFO behind a running frame");
+        register_write(ADDR_CONTROL, control_word(1, 4'b1111));
+        register_write(ADDR_POSE_COS, COS_RESET);
+        register_write(ADDR_POSE_SIN, 32'h0);
+        register_write(ADDR_POSE_TX, 32'h0);
+        register_write(ADDR_POSE_TY, 32'h0);
+        queue_random_frame("first random frame", 1, 4'b1111, -1, -1, first);
+        start_frame(first);
+        do begin
+            wait_reg(8);
+            register_read(ADDR_STATUS, value);
+        end while (!(value[BUSY] && !value[PENDING]) && sink_received == frame_first_beat[first]);
+        if (sink_received != frame_first_beat[first]) begin
+            fail("the frame sent hnew beats before STATUS showed it running");
+        end
+        // Shift 7.5 columns, so that the right halo of stripes 0 and 2 taps a grid column past the window.
+        // Stopped stripe 1 must flag nothing.
+        queue_random_frame("second random frame", 1, 4'b0101, FEAT, 100, second);
+        register_write(ADDR_POSE_COS, 32'h0000_4000);
+        register_write(ADDR_POSE_SIN, 32'h0000_0000);
+        register_write(ADDR_POSE_TX, 32'h0000_0780);
+        register_write(ADDR_POSE_TY, 32'h0000_0000);
+        register_write(ADDR_CONTROL, control_word(1, 4'b0101));
+        register_write(ADDR_WEIGHT_ADDR, 32'h0);
+        register_write(ADDR_WEIGHT_DATA, 32'h1234_5678);
+        start_frame(second);
+        register_drain();
+        if (sink_received >= frame_first_beat[first] + frame_beats[first]) begin
+            fail("eight writes did not complete while the frame ran");
+        end
+        expect_register(ADDR_POSE_TX, 32'h0000_0780, "POSE_TX while its write waits");
+        expect_register(ADDR_CONTROL, control_word(1, 4'b0101), "CONTROL while its write waits");
+        register_read(ADDR_STATUS, value);
+        if (!value[BUSY] || !value[PENDING]) begin
+            fail($sformatf("STATUS reads %h with a frame running and writes waiting", value));
+        end
+
+        enter_phase("ninth write waits for the frame to end");
+        register_write(ADDR_POSE_TX, 32'h0000_0020);
+        register_drain();
+        if (sink_received < frame_first_beat[first] + frame_beats[first]) begin
+            fail($sformatf("ninth write completed with %0d hnew beats of the frame still to come",
+                 frame_first_beat[first] + frame_beats[first] - sink_received));
+        end
+        $display("  ninth write completed after %0d hnew beats", sink_received - frame_first_beat[first]);
+
+        enter_phase("queued START runs the next frame");
+        wait_frame(second, FRAMING_FEAT | 32'h0000_0050);
+        expect_register(ADDR_POSE_TX, 32'h0000_0020, "POSE_TX after the ninth write");
+
+        enter_phase("START queued behind BIST");
+        register_write(ADDR_CONTROL, control_word(1, 4'b1111));
+        register_write(ADDR_POSE_COS, COS_RESET);
+        register_write(ADDR_POSE_SIN, 32'h0);
+        register_write(ADDR_POSE_TX, 32'h0);
+        register_write(ADDR_POSE_TY, 32'h0);
+        queue_random_frame("third random frame", 1, 4'b1111, HPREV, 5, third);
+        register_write(ADDR_COMMAND, COMMAND_MBIST);
+        start_frame(third);
+        wait_frame(third, FRAMING_HPREV);
+        expect_register(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after BIST and a frame");
+    endtask
+
+    task automatic test_stalls();
+        source_stall_percent[FEAT] = 10 + 10 * (seed % 4);
+        source_stall_percent[HPREV] = 40 - 10 * (seed % 4);
+        sink_stall_percent = 25;
+        source_pause_beat[FEAT] = COLUMNS + 100;
+        source_pause_length[FEAT] = 2500;
+        source_pause_beat[HPREV] = 3 * COLUMNS / 2;
+        source_pause_length[HPREV] = 2500;
+        sink_pause_beat = COLUMNS + 61;
+        sink_pause_length = 3000;
+        $display("  stalls: feat %0d%%, hprev %0d%%, hnew %0d%%, long stalls mid row", source_stall_percent[FEAT],
+                 source_stall_percent[HPREV], sink_stall_percent);
+        run_case("closed_loop", 1, 2, 1'b0, 1'b0);
+    endtask
+
+    task automatic test_mbist();
+        string fault;
+        int fault_bit;
+        logic [31:0] expected_fail;
+        expected_fail = 32'h0;
+        if ($value$plusargs("sram_fault=%s", fault)) begin
+            if (!$value$plusargs("mbist_fail_bit=%d", fault_bit)) begin
+                $fatal(1, "+sram_fault needs +mbist_fail_bit=N, the MBIST_FAIL bit of that SRAM");
+            end
+            expected_fail = 32'h1 << fault_bit;
+            $display("  fault injected in %s, MBIST_FAIL bit %0d expected", fault, fault_bit);
+        end
+        enter_phase("memory BIST");
+        register_write(ADDR_COMMAND, COMMAND_MBIST);
+        register_drain();
+        wait_mbist(expected_fail, 1'b1);
+
+        enter_phase("second BIST with weight writes queued behind it");
+        load_case("parking");
+        register_write(ADDR_COMMAND, COMMAND_MBIST);
+        for (int word = 0; word < 4; word++) begin
+            write_weight_word(word);
+        end
+        wait_pending_clear();
+        wait_mbist(expected_fail, 1'b0);
+    endtask
+
+    // Main
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+            clk_period_ns = 0.943;
+        end
+        clk_high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+        for (int stream = 0; stream < 4; stream++) begin
+            random_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h1234_5678 * (stream + 1);
+        end
+        $display("langur_bev_tb: test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, clk_period_ns, 2.0 * REG_HALF_NS);
+
+        // Apply both resets from power-up at their minimum length
+        clocks_running = 1'b1;
+        enter_phase("power-up reset");
+        #(RESET_NS);
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        reset_release_time = $realtime;
+        bench_live = 1'b1;
+        wait_reg(RELEASE_CYCLES + 2);
+
+        case (test_name)
+            "workload":     test_workload();
+            "parking":      test_parking();
+            "idle":         test_idle();
+            "closed_loop":  test_closed_loop();
+            "park_to_full": test_park_to_full();
+            "pose":         test_pose();
+            "border":       test_border();
+            "resets":       test_resets();
+            "gating":       test_gating();
+            "regs":         test_regs();
+            "stalls":       test_stalls();
+            "mbist":        test_mbist();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        // Leave time for stray beats to show
+        wait_clk(100);
+        finish_run();
+    end
+
+endmodule
