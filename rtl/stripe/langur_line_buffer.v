@@ -25,7 +25,7 @@ module langur_line_buffer (
 
     // Hold each WARP's features and column until its entry is written
     // Keep three copies, because a WARP can follow every 4 cycles and its
-    // entry is written 9 cycles after it arrives.
+    // entry is written 11 cycles after it arrives.
     reg  [127:0] features_a;
     reg  [127:0] features_b;
     reg  [127:0] features_c;

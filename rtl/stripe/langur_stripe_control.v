@@ -19,30 +19,30 @@ module langur_stripe_control (
     localparam [1:0] OP_ZERO = 2'd1;
     localparam [1:0] OP_SHIFT = 2'd3;
 
-    reg [9:1] warp_stage;
-    reg [6:1] shift_stage;
+    reg [11:1] warp_stage;
+    reg [8:1]  shift_stage;
 
     assign warp_capture = cmd_valid & ((cmd_op == OP_WARP) | (cmd_op == OP_ZERO));
     assign warp_zero = (cmd_op == OP_ZERO);
 
     // Carry WARP and ZERO to the stage where the next column is written
-    // Run SHIFT at stage 6, one cycle after the store of a WARP sent 4 cycles
+    // Run SHIFT at stage 8, one cycle after the store of a WARP sent 4 cycles
     // earlier, so it always takes the column of the WARP before it.
     always @(posedge clk) begin
         if (!rst_n) begin
-            warp_stage <= 9'd0;
-            shift_stage <= 6'd0;
+            warp_stage <= 11'd0;
+            shift_stage <= 8'd0;
         end else begin
-            warp_stage <= {warp_stage[8:1], warp_capture};
-            shift_stage <= {shift_stage[5:1], cmd_valid & (cmd_op == OP_SHIFT)};
+            warp_stage <= {warp_stage[10:1], warp_capture};
+            shift_stage <= {shift_stage[7:1], cmd_valid & (cmd_op == OP_SHIFT)};
         end
     end
 
     assign warp_hold = warp_stage[3];
     assign warp_keep = warp_stage[7];
-    assign warp_fetch = warp_stage[8];
-    assign warp_store = warp_stage[9];
-    assign shift_store = shift_stage[6];
+    assign warp_fetch = warp_stage[10];
+    assign warp_store = warp_stage[11];
+    assign shift_store = shift_stage[8];
 
     // Check the command spacing
     always @(posedge clk) begin
@@ -50,7 +50,7 @@ module langur_stripe_control (
             assert (warp_stage[3:1] == 3'd0 && shift_stage[3:1] == 3'd0) else $error("%m: commands closer than 4 cycles");
         end
         if (rst_n && cell_first) begin
-            assert (shift_stage == 6'd0) else $error("%m: cell started before the window finished a SHIFT");
+            assert (shift_stage == 8'd0) else $error("%m: cell started before the window finished a SHIFT");
         end
     end
 
