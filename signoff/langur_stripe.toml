@@ -35,3 +35,24 @@ reason = "scan chains are stitched after placement"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Port budgets against the top's registers on either side: the broadcast and
+# command registers launch about 60 ps after the clock, then up to 250 um of
+# buffered spine wire (about 250 ps) and up to 100 ps of clock arrival spread
+# between the levels, budgeted at 550 ps
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,87 @@
+# Langur-BEV top, functional mode
+
+# Core clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+set_clock_uncertainty -setup 28 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Test controls
+# Hold scan shift and test mode off, because the functional mode never uses them.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10%, because their Liberty is a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Arrival references
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# Streams
+set stream_inputs [get_ports {feat_tvalid feat_tdata[*] feat_tlast feat_tuser
+                              hprev_tvalid hprev_tdata[*] hprev_tlast hprev_tuser
+                              hnew_tready}]
+set stream_outputs [get_ports {feat_tready hprev_tready
+                               hnew_tvalid hnew_tdata[*] hnew_tlast hnew_tuser[*]}]
+set_input_delay {*}$core -max 380 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set_output_delay {*}$core -max 425 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# Register port
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register -max 2000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 2000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# Test ports
+# Chains 0 to 7 shift on clk and chain 8 on reg_clk.
+set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                 scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                                  scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 380 $core_test_inputs
+set_input_delay {*}$core -min 0 $core_test_inputs
+set_output_delay {*}$core -max 425 $core_test_outputs
+set_output_delay {*}$core -min 0 $core_test_outputs
+set_input_delay {*}$register -max 2000 [get_ports {scan_in[8]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$register -max 2000 [get_ports {scan_out[8]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
+
+# Resets
+# Both reset pins are asserted asynchronously to either clock. Each is timed
+# from its own clock with no delay outside, bounded to one core period into
+# its synchronizers, and has no hold check.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Crossings between clk and reg_clk
+# Bound every crossing to one core period and drop its hold check, because the
+# clocks are asynchronous and each receiver is a synchronizer, a Gray pointer
+# or FIFO data that a synchronized pointer qualifies.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

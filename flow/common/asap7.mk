@@ -1,0 +1,33 @@
+# ASAP7 settings for both levels
+
+export PLATFORM = asap7
+
+# Synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ABC_AREA                = 0
+
+# The stock adder map (FAx1, HAxp5) gives slow arithmetic at this size, so
+# only ORFS's own ABC pass, with its speed script, maps the logic.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# ABC sees no cost in SLVT, whose cells have the same area as the others, and
+# mapped a third of the cells to it. Synthesis therefore maps to LVT and RVT
+# only, and timing repair in the later steps brings in SLVT where it is needed.
+ifneq ($(filter do-yosys,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS += *_ASAP7_75t_SL
+endif
+
+# Timing corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,7 @@
+# After global placement
+
+# Stitch the scan chains
+source $::env(LANGUR_ROOT)/flow/common/scan_stitch.tcl
+
+# Connect the supply pins of the placement buffers
+global_connect

@@ -1,0 +1,45 @@
+# Layout picture from a DEF
+
+import glob
+import pya
+
+# Read the DEF with the kit's and the macros' LEF
+lef_dir = "/opt/orfs/flow/platforms/asap7/lef/"
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.lef_files = ([lef_dir + "asap7_tech_1x_201209.lef"]
+                    + sorted(glob.glob(lef_dir + "asap7sc7p5t_28_*_1x_220121a.lef"))
+                    + sorted(glob.glob(lef_dir + "fakeram*.lef"))
+                    + [name for name in extra_lefs.split() if name])
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 1
+lefdef.produce_pin_names = False
+lefdef.produce_labels = False
+view = pya.LayoutView()
+index = view.load_layout(def_file, options, True)
+layout = view.cellview(index).layout()
+print("Read %s" % def_file)
+
+# Show cell outlines, macro bodies and pins only
+shown = {"OUTLINE": (0x4070d0, 1), "M4.PIN": (0xd06060, 0), "M5.PIN": (0x209020, 0)}
+view.clear_layers()
+for layer_index in layout.layer_indexes():
+    info = layout.get_info(layer_index)
+    if info.name in shown:
+        color, pattern = shown[info.name]
+        props = pya.LayerPropertiesNode()
+        props.source = "%d/%d@%d" % (info.layer, info.datatype, index + 1)
+        props.fill_color = color
+        props.frame_color = color
+        props.dither_pattern = pattern
+        view.insert_layer(view.end_layers(), props)
+
+# Write the picture
+for key, value in [("background-color", "#ffffff"), ("text-visible", "false"),
+                   ("cell-box-visible", "false"), ("grid-visible", "false")]:
+    view.set_config(key, value)
+view.max_hier()
+view.min_hier_levels = 1
+view.zoom_fit()
+view.save_image(png_file, int(width), int(width) * 2 // 3)
+print("Wrote %s" % png_file)

@@ -1,0 +1,49 @@
+# Langur-BEV top flow settings
+
+export DESIGN_NAME = langur_bev
+LANGUR_ROOT       := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LANGUR_ROOT
+include $(LANGUR_ROOT)/flow/common/asap7.mk
+
+# Sources
+# The stripe is a hard macro here, known by its Liberty view, and the top
+# has no 64x256 SRAM, whose wrapper would name a macro without a view.
+export VERILOG_FILES         = $(sort $(wildcard $(LANGUR_ROOT)/rtl/top/*.v)) \
+                               $(filter-out %/langur_sram_64x256.v,$(sort $(wildcard $(LANGUR_ROOT)/rtl/common/*.v)))
+export VERILOG_INCLUDE_DIRS  = $(LANGUR_ROOT)/rtl
+export SDC_FILE              = $(LANGUR_ROOT)/constraints/langur_bev.func.sdc
+
+# Stripe views, written from the placed or finished stripe
+STRIPE_VIEWS ?= $(LANGUR_ROOT)/build/flow/langur_stripe/results/asap7/langur_stripe/$(FLOW_VARIANT)
+
+# SRAM and stripe macros
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(STRIPE_VIEWS)/langur_stripe.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(STRIPE_VIEWS)/langur_stripe_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(STRIPE_VIEWS)/langur_stripe_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(STRIPE_VIEWS)/langur_stripe_fast.lib
+export GDS_ALLOW_EMPTY = fakeram.*|langur_stripe
+
+# Floorplan
+# Two stripes of 214.812 x 143.91 um stand below the spine and two above it.
+# The east pair starts at x = 220.32, a multiple of both the M5 track pitch
+# and the site width, so the pair is 5.51 um apart and the stripes' pins stay
+# on the top's tracks. The spine is 96.12 um (356 rows) high, so the die is
+# 435.132 x 383.94 um. The core is the whole die, because the stripes reach
+# its edges.
+export DIE_AREA  = 0 0 435.132 383.94
+export CORE_AREA = 0 0 435.132 383.94
+
+export MAX_ROUTING_LAYER   = M7
+
+# Rows stop 3 um from every macro, which leaves no row in the 5.5 um channel
+# between the two stripes of a row, where a rail would end at the die edge.
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_PLACEMENT_TCL = $(LANGUR_ROOT)/flow/langur_bev/macros.tcl
+export IO_CONSTRAINTS      = $(LANGUR_ROOT)/flow/langur_bev/pins.tcl
+export PDN_TCL             = $(LANGUR_ROOT)/flow/langur_bev/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(LANGUR_ROOT)/flow/common/scan_swap.tcl
+export POST_PDN_TCL        = $(LANGUR_ROOT)/flow/langur_bev/supply_ports.tcl

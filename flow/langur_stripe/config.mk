@@ -1,0 +1,38 @@
+# Langur stripe flow settings
+
+export DESIGN_NAME = langur_stripe
+LANGUR_ROOT       := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LANGUR_ROOT
+include $(LANGUR_ROOT)/flow/common/asap7.mk
+
+# Sources
+export VERILOG_FILES         = $(sort $(wildcard $(LANGUR_ROOT)/rtl/stripe/*.v)) \
+                               $(sort $(wildcard $(LANGUR_ROOT)/rtl/common/*.v))
+export VERILOG_INCLUDE_DIRS  = $(LANGUR_ROOT)/rtl
+export SDC_FILE              = $(LANGUR_ROOT)/constraints/langur_stripe.func.sdc
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Floorplan
+# Synthesis gives 7,180 um2 of cells with 8,190 flops. The scan swap adds
+# 0.073 um2 to each flop, and taps and port buffers add 150 um2, so 7,930 um2
+# of cells and taps stand with 8,730 um2 of SRAMs when placed: 16,660 um2.
+# The core is sized for 55% when placed, one point under the 56% of the final
+# layout, which the clock tree and hold buffers add. That is 30,150 um2, so
+# 212.65 x 141.75 um at 1.5 : 1 (3,938 sites by 525 rows).
+export DIE_AREA  = 0 0 214.812 143.91
+export CORE_AREA = 1.08 1.08 213.732 142.83
+
+export MAX_ROUTING_LAYER   = M6
+export MACRO_PLACEMENT_TCL = $(LANGUR_ROOT)/flow/langur_stripe/macros.tcl
+export IO_CONSTRAINTS      = $(LANGUR_ROOT)/flow/langur_stripe/pins.tcl
+export PDN_TCL             = $(LANGUR_ROOT)/flow/langur_stripe/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(LANGUR_ROOT)/flow/common/scan_swap.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(LANGUR_ROOT)/flow/common/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LANGUR_ROOT)/flow/common/connect_supplies.tcl

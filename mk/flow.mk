@@ -1,0 +1,116 @@
+# Physical flow
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_CORES   ?= 8
+FLOW_VARIANT ?= base
+FLOW_WORK    := $(abspath $(BUILD))/flow
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command
+# line. DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ORFS for one level: $(call orfs,LEVEL) TARGET
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_WORK)/$(1) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Results of one level
+flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+
+STRIPE_RESULTS := $(call flow_results,langur_stripe)
+STRIPE_PLACED  := 3_3_place_gp.odb
+STRIPE_SDC     := $(CURDIR)/constraints/langur_stripe.func.sdc $(CURDIR)/constraints/langur_stripe.shift.sdc
+
+.PHONY: stripe-synth stripe-floorplan stripe-place
+
+stripe-synth:
+	$(call orfs,langur_stripe) synth
+
+stripe-floorplan:
+	$(call orfs,langur_stripe) floorplan
+
+stripe-place:
+	$(call orfs,langur_stripe) place
+
+# Stripe views for the top, from the placed stripe until it is finished
+# Each corner's Liberty is written in a session of its own, because with both
+# corners loaded the fast view takes the slow clock to output delays.
+STRIPE_VIEW_SOURCE ?= 3_place
+.PHONY: stripe-views
+stripe-views:
+	for corner in slow fast; do \
+	  $(call orfs,langur_stripe) CORNERS=$$corner ABSTRACT_SOURCE=$(STRIPE_VIEW_SOURCE) do-generate_abstract || exit 1; \
+	done
+
+# Picture of the placed stripe
+STRIPE_IMAGE ?= $(STRIPE_RESULTS)/3_place.png
+.PHONY: stripe-image
+stripe-image:
+	IMAGE_STAGE=3_place $(call orfs,langur_stripe) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=write_def
+	klayout -zz -rd def_file=$(STRIPE_RESULTS)/3_place.def -rd png_file=$(STRIPE_IMAGE) \
+	  -rd width=1200 -rd extra_lefs= -r flow/common/layout_image.py
+
+# Top level
+BEV_RESULTS := $(call flow_results,langur_bev)
+.PHONY: bev-synth bev-floorplan bev-power-sources
+
+bev-synth:
+	$(call orfs,langur_bev) synth
+
+bev-floorplan:
+	$(call orfs,langur_bev) floorplan
+
+# Check the top's constraints, macros and supplies on its floorplan
+BEV_SDC := $(CURDIR)/constraints/langur_bev.func.sdc $(CURDIR)/constraints/langur_bev.shift.sdc
+.PHONY: bev-check-place
+bev-check-place:
+	for sdc in $(BEV_SDC); do \
+	  CHECK_ODB=2_floorplan.odb CHECK_SDC=$$sdc \
+	  $(call orfs,langur_bev) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl \
+	    RUN_LOG_NAME_STEM=check_place_$$(basename $$sdc .sdc) || exit 1; \
+	done
+
+# Hold the top's floorplan to its design
+.PHONY: bev-check-floorplan
+bev-check-floorplan:
+	CHECK_ODB=2_floorplan.odb $(call orfs,langur_bev) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Bump feed points for the top's [power] sources
+bev-power-sources:
+	POWER_SOURCES=$(BEV_RESULTS)/power_sources.toml \
+	  $(call orfs,langur_bev) run RUN_SCRIPT=$(CURDIR)/flow/langur_bev/power_sources.tcl \
+	  RUN_LOG_NAME_STEM=power_sources
+
+# Continuous integration
+.PHONY: ci-place check-floorplan check-floorplan-selftest
+
+# Place the stripe, then check its constraints, macros and supplies in each mode
+ci-place:
+	$(call orfs,langur_stripe) $(STRIPE_RESULTS)/$(STRIPE_PLACED)
+	for sdc in $(STRIPE_SDC); do \
+	  CHECK_ODB=$(STRIPE_PLACED) CHECK_SDC=$$sdc \
+	  $(call orfs,langur_stripe) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl \
+	    RUN_LOG_NAME_STEM=check_place_$$(basename $$sdc .sdc) || exit 1; \
+	done
+
+# Hold the placed stripe and its settings to the floorplan
+check-floorplan:
+	CHECK_ODB=$(STRIPE_PLACED) $(call orfs,langur_stripe) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# The floorplan check must fail on settings that break the rules
+check-floorplan-selftest:
+	@echo "Checking the placed stripe with tests/cases/floorplan_bad_settings.mk, which must fail"
+	@if CHECK_ODB=$(STRIPE_PLACED) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(CURDIR)/tests/cases/floorplan_bad_settings.mk \
+	    WORK_HOME=$(FLOW_WORK)/langur_stripe FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
+	    run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_selftest; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan failed the bad floorplan, as it must"; \
+	fi
