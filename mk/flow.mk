@@ -114,3 +114,25 @@ check-floorplan-selftest:
 	else \
 	  echo "check_floorplan failed the bad floorplan, as it must"; \
 	fi
+
+# Clock tree of the stripe, and the top's placement on the stripe's views
+.PHONY: stripe-cts bev-place
+stripe-cts:
+	$(call orfs,langur_stripe) cts
+
+bev-place:
+	$(call orfs,langur_bev) place
+
+# Constraints and taps judged early on every level
+.PHONY: ci-early-stripe ci-views ci-early-top
+ci-early-stripe:
+	signoff run signoff/langur_stripe.toml --early $(STRIPE_RESULTS)/$(STRIPE_PLACED) --out $(BUILD)/ci/early-stripe
+
+# The top is not placed in CI: its netlist is synthesized on the placed stripe's views
+ci-views:
+	$(call orfs,langur_stripe) place
+	$(MAKE) --no-print-directory stripe-views STRIPE_VIEW_SOURCE=3_place
+
+ci-early-top: ci-views
+	$(call orfs,langur_bev) synth
+	signoff run signoff/langur_bev.toml --early $(BEV_RESULTS)/1_2_yosys.v --out $(BUILD)/ci/early-top

@@ -47,3 +47,9 @@ export IO_CONSTRAINTS      = $(LANGUR_ROOT)/flow/langur_bev/pins.tcl
 export PDN_TCL             = $(LANGUR_ROOT)/flow/langur_bev/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(LANGUR_ROOT)/flow/common/scan_swap.tcl
 export POST_PDN_TCL        = $(LANGUR_ROOT)/flow/langur_bev/supply_ports.tcl
+
+# Clock tree
+# Timing repair runs in POST_CTS_TCL, after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANGUR_SDC             = $(SDC_FILE)
+export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl

@@ -36,3 +36,9 @@ export POST_FLOORPLAN_TCL  = $(LANGUR_ROOT)/flow/common/scan_swap.tcl
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(LANGUR_ROOT)/flow/common/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LANGUR_ROOT)/flow/common/connect_supplies.tcl
+
+# Clock tree
+# Timing repair runs in POST_CTS_TCL, after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANGUR_SDC             = $(SDC_FILE)
+export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl
