@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are
+at the slow corner (SS, 0.63 V, 100 C) in the ``func`` mode, from the flow's
+own reports, unless a record says otherwise. Hold, overflow and DRC are given
+only from the stage where they are measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - stripe-place-1
+     - ``langur_stripe``
+     - 438d6cd
+     - placement
+     - -258.4
+     - -14,470
+     - not judged
+     - not routed
+     - not routed
+     - 56,254 cells, 55.3% placed
+   * - stripe-place-2
+     - ``langur_stripe``
+     - cc0f22e
+     - placement
+     - +71.4
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 56,023 cells, 16,492 um2 at 55%
+   * - stripe-cts-1
+     - ``langur_stripe``
+     - 4b667c9
+     - clock tree and repair
+     - see record
+     - see record
+     - 10,518 hold buffers inserted
+     - not routed
+     - not routed
+     - 65,939 cells after repair
+   * - bev-place-1
+     - ``langur_bev``
+     - 4b667c9
+     - placement, on the partition's clock-tree views
+     - +44.3
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 23,003 cells from synthesis, 80% of the die with the partitions
+
+Records:
+
+- ``lane_count.rst``: the lane count from the trial synthesis and the
+  throughput goal.
+- ``stripe_place_interpolator.rst``: the partition's first placement and the
+  interpolator pipeline that closed it.
+- ``placement_and_clock_tree.rst``: the partition's clock tree, its hold
+  repair, and the top's placement on the partition's views.
+
+The placed partition and top are pictured in ``langur_stripe_place.png`` and
+``langur_bev_place.png``. The top's picture shows the spine only, because the
+partitions' abstracts have no shape that the picture script draws.
