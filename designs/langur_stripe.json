@@ -74,7 +74,7 @@
       "+test=gating",
       "+test=regs",
       "+test=stalls +seed=1",
-      "+test=mbist +sram_fault=u_stripe3.u_state_window.u_bank1.u_ram +mbist_fail_bit=27"
+      "+test=mbist +sram_fault=u_line0.u_ram +mbist_fail_mask=41041000"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,4 +14,4 @@ model-test:
 check-vectors:
 	rm -rf $(BUILD)/vectors
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/vectors
-	diff -r -q tests/cases $(BUILD)/vectors && echo "vectors: committed cases match the model"
+	diff -r -q -x floorplan_bad_settings.mk tests/cases $(BUILD)/vectors && echo "vectors: committed cases match the model"

@@ -359,6 +359,19 @@ module langur_bev_tb;
         end
     endfunction
 
+    // Check that the input ports stay closed and hnew stays quiet while no started frame needs them
+    function automatic void check_ports_between_frames();
+        if (source_taken[FEAT] >= source_limit[FEAT] && feat_tready !== 1'b0) begin
+            fail("feat_tready is not 0 with no frame beats due");
+        end
+        if (source_taken[HPREV] >= source_limit[HPREV] && hprev_tready !== 1'b0) begin
+            fail("hprev_tready is not 0 with no frame beats due");
+        end
+        if (sink_received >= sink_expected && !sink_discard && hnew_tvalid !== 1'b0) begin
+            fail("hnew_tvalid is not 0 with no frame output due");
+        end
+    endfunction
+
     // Check that no access can complete while the register port is in reset
     function automatic void check_register_port_in_reset();
         bit in_reset;
@@ -451,6 +464,7 @@ module langur_bev_tb;
         source_transfer[FEAT] = feat_tvalid && (feat_tready === 1'b1);
         source_transfer[HPREV] = hprev_tvalid && (hprev_tready === 1'b1);
         check_stream_ports_in_reset();
+        check_ports_between_frames();
         check_hnew_held();
         if (hnew_tready && hnew_tvalid === 1'b1) begin
             receive_hnew();
@@ -1133,10 +1147,11 @@ module langur_bev_tb;
         run_case("pose_beyond_pos", 1, 2, 1'b1, 1'b0);
     endtask
 
-    // Check output row 0, which takes the warps of rows -1, 0 and 1: for t = (0, -2) their taps lie above
-    // the grid, and for t = (2, 0) the border columns repeat in every row
+    // Run border_t0m2 to its end: t = (0, -2), whose warps tap rows above the grid, then two frames with a
+    // lone tap past the window edge. No reset falls between the cases, so border_t20 finds the weights that
+    // it shares still loaded. Then check row 0 for t = (2, 0), where the border columns repeat.
     task automatic test_border();
-        run_case("border_t0m2", 1, 1, 1'b0, 1'b1);
+        run_case("border_t0m2", MAX_CASE_FRAMES, 0, 1'b0, 1'b0);
         run_case("border_t20", 1, 1, 1'b0, 1'b0);
     endtask
 
@@ -1157,15 +1172,23 @@ module langur_bev_tb;
 
     task automatic test_resets();
         int run_frame;
+        int feat_base;
+        int hprev_base;
         enter_phase("rst_n alone while the inputs stream");
         register_write(ADDR_CONTROL, control_word(3, 4'b1111));
-        queue_random_frame("random frame", 3, 4'b1111, -1, -1, run_frame);
-        start_frame(run_frame);
-        while (source_taken[FEAT] < 40 || source_taken[HPREV] < 40) begin
-            @(posedge clk);
+
+        // Step the reset over the cycles of the tready pattern, so that one reset lands while tready is 1
+        for (int phase = 0; phase < 3; phase++) begin
+            feat_base = source_taken[FEAT];
+            hprev_base = source_taken[HPREV];
+            queue_random_frame("random frame", 3, 4'b1111, -1, -1, run_frame);
+            start_frame(run_frame);
+            while (source_taken[FEAT] < feat_base + 40 || source_taken[HPREV] < hprev_base + 40) begin
+                @(posedge clk);
+            end
+            repeat (phase + 1) @(negedge clk);
+            kill_frame(1'b1, 1'b0);
         end
-        @(negedge clk);
-        kill_frame(1'b1, 1'b0);
 
         enter_phase("both resets while an hnew beat waits");
         register_write(ADDR_CONTROL, control_word(1, 4'b1111));
@@ -1217,6 +1240,12 @@ module langur_bev_tb;
         @(negedge clk);
         reset_with_access(1'b0, 1'b1, 1'b0);
         wait_frame(run_frame, expected_status(0));
+
+        // Run stripe 3 alone on the same weights, with state writes falling between its warps
+        enter_phase("stripe 3 alone after reg_rst_n");
+        load_case("stripe3_alone");
+        apply_setup_registers();
+        run_case_rows(0, 1, 1'b0, 1'b0);
     endtask
 
     task automatic test_gating();
@@ -1392,12 +1421,14 @@ module langur_bev_tb;
         int fault_bit;
         logic [31:0] expected_fail;
         expected_fail = 32'h0;
+        // Take one bit, or a mask where the fault name is a path suffix that several SRAMs share (u_ram names all)
         if ($value$plusargs("sram_fault=%s", fault)) begin
-            if (!$value$plusargs("mbist_fail_bit=%d", fault_bit)) begin
-                $fatal(1, "+sram_fault needs +mbist_fail_bit=N, the MBIST_FAIL bit of that SRAM");
+            if ($value$plusargs("mbist_fail_bit=%d", fault_bit)) begin
+                expected_fail = 32'h1 << fault_bit;
+            end else if (!$value$plusargs("mbist_fail_mask=%h", expected_fail)) begin
+                $fatal(1, "+sram_fault needs +mbist_fail_bit=N or +mbist_fail_mask=HEX, the MBIST_FAIL bits of those SRAMs");
             end
-            expected_fail = 32'h1 << fault_bit;
-            $display("  fault injected in %s, MBIST_FAIL bit %0d expected", fault, fault_bit);
+            $display("  fault injected in %s, MBIST_FAIL %h expected", fault, expected_fail);
         end
         enter_phase("memory BIST");
         register_write(ADDR_COMMAND, COMMAND_MBIST);
