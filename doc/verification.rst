@@ -70,9 +70,16 @@ height, stripe enables, lane count and seed.
      - 1, 9
      - TX = TY = +1920 and -1920, half a row beyond the limit, overrun in
        all four stripes
-   * - ``border_t20``, ``border_t0m2``
+   * - ``border_t20``
      - 1, 4
-     - t = (2, 0) and t = (0, -2) without rotation, border rows and columns
+     - t = (2, 0) without rotation, border rows and columns
+   * - ``border_t0m2``
+     - 3, rows 2, 1 and 1 checked
+     - t = (0, -2) without rotation, then two rotations that leave a single
+       tap of some stripes outside the window
+   * - ``stripe3_alone``
+     - 1, 10
+     - only stripe 3 enabled, so that state writes fall between its warps
 
 A case holds ``setup.hex`` (the register writes before frame 0, weights
 included), and for each frame k the files ``frame<k>_regs.hex``,
@@ -153,7 +160,8 @@ next cycle, and that no SRAM is enabled while its logic is in reset.
        middle of a row.
      - stream protocol
    * - ``+test=mbist +sram_fault=...``
-     - A fault placed in one SRAM model sets exactly its ``MBIST_FAIL`` bit.
+     - A fault placed in line buffer 0 of every stripe sets exactly their
+       four ``MBIST_FAIL`` bits (mask 0x4104_1000).
        The result is read again after ``reg_rst_n`` alone, and a frame runs
        after the weights are reloaded.
      - S7, memory BIST
@@ -167,8 +175,8 @@ Sign-off
 
 The ``signoff`` command runs the testbench through the checks below, from
 ``signoff/langur_bev.toml``. CI runs
-``signoff run signoff/langur_bev.toml --only lock,design,bench`` on each
-landing. ``make signoff`` runs all checks at both levels.
+``signoff run signoff/langur_bev.toml --only lock,design,bench,mutants`` on
+each landing. ``make signoff`` runs all checks at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +259,32 @@ its figure stands in ``signoff/pending``.
 
 Figures that rest on the typical-only SRAM models are estimates, and the
 results will say so.
+
+Known weaknesses
+----------------
+
+The last mutation run caught 26 of 30 mutants over all modules and 15 of 20
+in control logic, which passes the bars. These survivors are left, because no
+output of the block can show them:
+
+- A clock-gate or SRAM enable held open (``frame_want`` stuck at 1, the
+  ``~rst_n`` terms of the MAC lane and interpolator gates). The registers
+  behind them keep their own enables, so only power changes.
+- The reset value of the row buffer's ready register. Its first ``prepare``
+  pulse masks it in the cycle in which it could be used.
+- The direction and address bits of a BIST engine, and one engine's start.
+  March C- with solid backgrounds finds the models' single fault in either
+  order.
+
+Other weaknesses:
+
+- The RTL assertions fire at time zero when a simulation starts from random
+  register values, because their guard is a synchronized reset that is
+  random too. Sign-off's RTL runs start from zero and its gate-level runs
+  carry no assertions, so only the project's own ``SIM_RANDOM`` runs are hit.
+- To keep all runs under 40 s, the pose, border, stalls and second frames of
+  the two-frame runs stop once the rows that carry their check are done, and
+  the later rows are not checked.
+- ``stalls`` runs one seed.
+- ``make sim`` simulates the clock gate cell with the project's own model in
+  ``tb/cells``. Sign-off uses its own model of the kit's cell instead.

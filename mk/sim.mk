@@ -8,8 +8,8 @@ SIM_PERIOD = 0.943
 TEST      ?= workload
 SEED      ?= 1
 
-# The kit's cell models are not Verilator-readable, so the clock gate cell needs a model of your own here
-SIM_CELLS ?= $(SIM_DIR)/ICGx2_ASAP7_75t_R.v
+# The kit's cell models are not Verilator-readable, so the clock gate cell has a model of its own
+SIM_CELLS ?= tb/cells/ICGx2_ASAP7_75t_R.v
 
 # Runs, with their extra plusargs
 SIM_RUNS        = workload parking idle closed_loop park_to_full pose border resets gating regs stalls mbist

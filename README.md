@@ -40,7 +40,7 @@ a line `ci: N passed, M failed`.
 | --- | --- |
 | `make model` | regenerates the test vectors in `tests/cases` |
 | `make model-test` | the reference model's own tests |
-| `make sim TEST=workload` | one testbench run under Verilator in `build/sim` (needs a model of the clock gate cell, see `mk/sim.mk`) |
+| `make sim TEST=workload` | one testbench run under Verilator in `build/sim` |
 | `make stripe-place`, `make stripe-cts` | the partition through placement or clock tree |
 | `make stripe-views` | the partition's LEF and Liberty, one corner a session |
 | `make bev-place` | the top through placement on the partition's views |
@@ -48,4 +48,34 @@ a line `ci: N passed, M failed`.
 
 ## Status
 
-RESULTS_PLACEHOLDER
+The figures below come from commit 208b2f7 and the runs named in
+[runs/README.rst](runs/README.rst). Nothing is signed off yet: `signoff` has
+run only its function checks and its early checks, and no level is routed.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Partition timing when placed (SS, func) | WNS at least -47 ps | worst slack +71.4 ps | stripe-place-2 |
+| Top timing when placed (SS, func), on the partition's views | WNS at least -47 ps | worst slack +44.3 ps | bev-place-1 |
+| Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
+| Frame time | at most 5.6 ms | 3.64 ms | from the same run |
+| Partition size (synthesis) | 54,000 cells planned | 56,023 cells | stripe-place-2 |
+| Top size (synthesis, with partitions and SRAMs) | 28,000 cells planned | 23,003 cells | bev-place-1 |
+| Partition utilization | 56% | 55% when placed | stripe-place-2 |
+| Testbench on the RTL | every run passes | 12 of 12 runs, 16 of 16 items | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 in control | passed, with 8 survivors listed in doc/verification.rst | `signoff --only mutants` |
+| Early sign-off (constraints, taps) | pass | partition passes; top in CI | `signoff --early` |
+| Hold buffers | under 8% of cell area | not measured; the first clock tree inserted 10,518 | stripe-cts-1 |
+| SLVT share | at most 25% of instances | not measured on the current run | |
+| Flops behind clock gates | at least 90% | not measured by script | |
+| Idle and parking power | 15% and 65% of full load | not measured | |
+| Static drop at 1.25 x full load | 3% per rail | not measured | |
+
+Done: the specification, the reference model and vectors, the RTL of both
+levels at full size, the testbench with mutants in CI, constraints for both
+modes, and placement of both levels at 943 ps.
+
+Open: scan stitching through the top, clock trees to the plan (the
+partition's first tree needs far too many hold buffers), routing, GDS,
+abstracts for hand-off, the full `signoff` run in both modes at both levels,
+coverage, the project's own scripts (scan shift, four-state reset, flat
+timing, power ratios, drop, target shares), and the RTL freeze.
