@@ -41,7 +41,7 @@ stripe-place:
 STRIPE_VIEW_SOURCE ?= 3_place
 .PHONY: stripe-views
 stripe-views:
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(call orfs,langur_stripe) CORNERS=$$corner ABSTRACT_SOURCE=$(STRIPE_VIEW_SOURCE) do-generate_abstract || exit 1; \
 	done
 

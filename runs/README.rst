@@ -49,6 +49,16 @@ only from the stage where they are measured.
      - not routed
      - not routed
      - 65,939 cells after repair
+   * - stripe-cts-2
+     - ``langur_stripe``
+     - this commit
+     - clock tree and repair, chains ordered by gated clock
+     - see record
+     - see record
+     - 3,692 hold buffers inserted, 3.5% of cell area
+     - not routed
+     - not routed
+     - 8,611 um2 of cells after repair
    * - bev-place-1
      - ``langur_bev``
      - 4b667c9

@@ -20,7 +20,38 @@ gated and free branches. The clock tree plan (SRAM clock pins 25 ps early,
 the partition's own trunk) has not been applied yet, so this figure is the
 starting point for that work, not a result.
 
-The partition's timing views were written from this database, one corner a
+Of the 9,360 hold buffers that ended on a cell input, 2,609 fed a scan
+input (SI) and 741 an inverter of the chain's inversion, so most of the
+repair served scan hops between clock branches. The chains had been
+ordered by place alone, so each chain crossed between gated clocks at
+thousands of hops. ``flow/common/scan_stitch.tcl`` now keeps the flops of one
+gated clock together within each chain's column. The rerun (stripe-cts-2)
+found 3,054 hold endpoints in place of 5,125:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold endpoints
+     - Hold buffers inserted
+     - Buffers ending on SI
+     - Hold-buffer share of cell area
+   * - stripe-cts-1
+     - 5,125
+     - 10,518
+     - 2,609
+     - not measured
+   * - stripe-cts-2
+     - 3,054
+     - 3,692
+     - 634
+     - 3.5% (300.6 of 8,610.9 um2)
+
+The share comes from a short OpenROAD query over the instances named
+``hold*`` on ``4_1_cts.odb``, taps and fill left out. The SRAM clock pins
+are not yet clocked early.
+
+The partition's timing views were written from the stripe-cts-1 database, one corner a
 session (``make stripe-views STRIPE_VIEW_SOURCE=4_cts``). The slow view gives
 627 ps from ``clk`` to ``out_data`` with the insertion delay included.
 

@@ -26,7 +26,7 @@ model = ["rtl/models/fakeram7_64x256.v"]
 name = "langur_stripe"
 lef = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe.lef"
 gds = "build/flow/langur_stripe/results/asap7/langur_stripe/base/6_final.gds"
-lib = { slow = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_slow.lib", fast = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_fast.lib" }
+lib = { slow = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_slow.lib", fast = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_fast.lib", typical = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_typical.lib" }
 
 [[mode]]
 name = "func"

@@ -16,7 +16,9 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        lappend flops [list $x $y $inst]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set clock_name [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+        lappend flops [list $x $y $inst $clock_name]
     }
 }
 set flop_count [llength $flops]
@@ -43,17 +45,45 @@ proc remove_dangling {net} {
 }
 
 # Order each chain within its own column of the core
-# Flops are split by x into one column per chain. A chain runs south along the
-# west half of its column and back north along the east half, so it starts
-# and ends near the north edge, where its ports are.
+# Flops are split by x into one column per chain. Within a column the flops
+# of one gated clock stay together, because a hop between clock branches
+# needs hold buffers for the branches' skew. The groups run south along the
+# column by their mean height, every other group on the way south and the
+# rest on the way back north, so a chain starts and ends near the north
+# edge, where its ports are.
 set by_x [lsort -integer -index 0 $flops]
 set per_chain [expr {($flop_count + $chain_count - 1) / $chain_count}]
 for {set k 0} {$k < $chain_count} {incr k} {
     set column [lrange $by_x [expr {$k * $per_chain}] [expr {($k + 1) * $per_chain - 1}]]
-    set half [expr {[llength $column] / 2}]
-    set order [concat \
-        [lsort -integer -decreasing -index 1 [lrange $column 0 [expr {$half - 1}]]] \
-        [lsort -integer -index 1 [lrange $column $half end]]]
+
+    # Group the column's flops by clock net
+    array unset groups
+    foreach entry $column {
+        lappend groups([lindex $entry 3]) $entry
+    }
+    set ranked {}
+    foreach clock_name [array names groups] {
+        set total 0
+        foreach entry $groups($clock_name) {
+            incr total [lindex $entry 1]
+        }
+        lappend ranked [list [expr {$total / [llength $groups($clock_name)]}] $clock_name]
+    }
+
+    # Walk every other group south, then the rest back north
+    set southward {}
+    set northward {}
+    set rank 0
+    foreach pair [lsort -integer -decreasing -index 0 $ranked] {
+        set members $groups([lindex $pair 1])
+        if {$rank % 2 == 0} {
+            set southward [concat $southward [lsort -integer -decreasing -index 1 $members]]
+        } else {
+            set northward [concat [lsort -integer -index 1 $members] $northward]
+        }
+        incr rank
+    }
+    set order [concat $southward $northward]
 
     # Join scan_in[k] to the first flop
     set in_port [$block findBTerm "scan_in\[$k\]"]
