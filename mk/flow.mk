@@ -103,16 +103,21 @@ check-floorplan:
 	CHECK_ODB=$(STRIPE_PLACED) $(call orfs,langur_stripe) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# The floorplan check must fail on settings that break the rules
+# The floorplan check must fail on settings that break the rules, and say why
 check-floorplan-selftest:
 	@echo "Checking the placed stripe with tests/cases/floorplan_bad_settings.mk, which must fail"
+	@mkdir -p $(BUILD)/ci
 	@if CHECK_ODB=$(STRIPE_PLACED) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(CURDIR)/tests/cases/floorplan_bad_settings.mk \
 	    WORK_HOME=$(FLOW_WORK)/langur_stripe FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
-	    run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_selftest; then \
+	    run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_selftest \
+	    > $(BUILD)/ci/floorplan_selftest.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	elif grep -q "FAIL: MAX_ROUTING_LAYER is M7, not M6" $(BUILD)/ci/floorplan_selftest.log; then \
+	  echo "check_floorplan failed the bad floorplan on its routing layer, as it must"; \
 	else \
-	  echo "check_floorplan failed the bad floorplan, as it must"; \
+	  tail -20 $(BUILD)/ci/floorplan_selftest.log; \
+	  echo "check_floorplan failed, but not on the bad setting"; exit 1; \
 	fi
 
 # Clock tree of the stripe, and the top's placement on the stripe's views

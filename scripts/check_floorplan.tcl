@@ -217,7 +217,17 @@ for {set k 0} {$k < [dict get $design chains]} {incr k} {
                 set repeater $load
             }
         }
-        if {$next eq "NULL" && $repeater ne "NULL"} {
+        if {$next eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$k\]"} {
+                    set ended 1
+                }
+            }
+        }
+
+        # Follow a repeater only where the chain has not reached its port,
+        # because the last flop's output may also feed functional buffers
+        if {$next eq "NULL" && !$ended && $repeater ne "NULL"} {
             foreach iterm [$repeater getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set net [$iterm getNet]
@@ -226,11 +236,6 @@ for {set k 0} {$k < [dict get $design chains]} {incr k} {
             continue
         }
         if {$next eq "NULL"} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$k\]"} {
-                    set ended 1
-                }
-            }
             break
         }
         incr length
