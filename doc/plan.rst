@@ -141,10 +141,10 @@ zero, and sets the stripe's sticky overrun flag. When row w is warped, the
 window holds rows w - 7 to w + 7 complete and columns 48p - 8 to 48p + 55.
 All four taps are checked, whatever their weights.
 
-Pose limits follow from the window. Every source point must lie less than 7
-rows and less than 7 columns from its own cell, that is |u - 256x| < 1792 and
-|v - 256y| < 1792 for every cell, including the halo columns x = 48p - 1 and
-x = 48p + 48. A pose that breaks the limits gives zeros for the taps beyond
+Pose limits follow from the window (u and v in 1/256 of a cell). Every source point must lie less than 7
+rows and less than 7 columns from its own cell, that is both u - 256x and
+v - 256y lie strictly between -1792 and 1792 for every cell, including the
+halo columns x = 48p - 1 and x = 48p + 48. A pose that breaks the limits gives zeros for the taps beyond
 the window and sets ``STATUS.OVERRUN`` of the stripe concerned.
 
 Zero padding
@@ -425,10 +425,14 @@ unknown in every cycle but the one after a read.
 Floorplan
 ---------
 
-The partition's core is derived from its area. With about 3,500 um2 of
-standard cells and taps, and 8,730 um2 of macros (four 16.72 x 84.0 and two
-33.25 x 46.8), the core at 56% utilization is about 21,800 um2. At 1.5 : 1
-that is about 181 x 121 um. Every pin is on the north edge.
+The partition's core is derived from its area. Synthesis at 24 lanes gives
+7,176 um2 of standard cells with 8,188 flops. The scan swap adds 0.073 um2
+to each flop, and taps and port buffers add about 140 um2, so about 7,850
+um2 of cells and taps stand with 8,730 um2 of macros (four 16.72 x 84.0 and
+two 33.25 x 46.8), 16,580 um2 in all. At 55% when placed, which leaves the
+clock tree and hold buffers room to reach about 56% on the final layout, the
+core is about 30,150 um2. At 1.5 : 1 that is 212.65 x 141.75 um, in a die of
+214.81 x 143.91 um. Every pin is on the north edge.
 
 - The four window banks stand along the south edge in the west half, as two
   back-to-back pairs that share a pin channel, with the interpolator between
@@ -440,14 +444,16 @@ that is about 181 x 121 um. Every pin is on the north edge.
 
 The top places ``u_stripe0`` and ``u_stripe1`` below the spine at R0, and
 ``u_stripe2`` and ``u_stripe3`` above it mirrored (MX), so every partition
-faces the spine with its pins. The two partitions of a row are at most 10 um
-apart. The spine is about 96 um high and holds, from west to east, the stream
-registers, the row buffer, the state loader and output collector, the weight
-store, sequencer, pose generator and root clock gates at the die centre, and
-the register port at the east end. Streams enter at the west end of the spine
-with ``clk``, and the register port at the east end with ``reg_clk``. The die
-is then about 376 x 342 um. Paths from the west end to the east partitions
-(about 300 um) have a register stage in the spine.
+faces the spine with its pins. The east pair starts at x = 220.32 um, a
+multiple of both the M5 track pitch and the site width, so the two
+partitions of a row are 5.51 um apart and their pins stay on the top's
+tracks. The spine is 96.12 um (356 rows) high and holds, from west to east,
+the stream registers, the row buffer, the state loader and output collector,
+the weight store, sequencer, pose generator and root clock gates at the die
+centre, and the register port at the east end. Streams enter at the west end
+of the spine with ``clk``, and the register port at the east end with
+``reg_clk``. The die is then 435.13 x 383.94 um. Paths from the west end to
+the east partitions (about 350 um) have a register stage in the spine.
 
 Partitions route on M1 to M6 and the top on M1 to M7. The partition grid
 uses M1 rails, M2 followpins, M5 straps over the rows and SRAMs, and M6

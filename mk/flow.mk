@@ -141,3 +141,14 @@ ci-views:
 ci-early-top: ci-views
 	$(call orfs,langur_bev) synth
 	signoff run signoff/langur_bev.toml --early $(BEV_RESULTS)/1_2_yosys.v --out $(BUILD)/ci/early-top
+
+# Routing and the final layout of the stripe
+.PHONY: stripe-grt stripe-route stripe-finish
+stripe-grt:
+	$(call orfs,langur_stripe) grt
+
+stripe-route:
+	$(call orfs,langur_stripe) route
+
+stripe-finish:
+	$(call orfs,langur_stripe) finish
