@@ -51,7 +51,7 @@ only from the stage where they are measured.
      - 65,939 cells after repair
    * - stripe-cts-2
      - ``langur_stripe``
-     - this commit
+     - 20ef643
      - clock tree and repair, chains ordered by gated clock
      - see record
      - see record
@@ -59,6 +59,16 @@ only from the stage where they are measured.
      - not routed
      - not routed
      - 8,611 um2 of cells after repair
+   * - stripe-grt-1
+     - ``langur_stripe``
+     - e4b4443
+     - global route, stopped in antenna repair
+     - not reported
+     - not reported
+     - 840 more hold buffers
+     - 0 on every layer
+     - not routed
+     - 446,674 um of wire
    * - bev-place-1
      - ``langur_bev``
      - 4b667c9
@@ -78,6 +88,7 @@ Records:
   interpolator pipeline that closed it.
 - ``placement_and_clock_tree.rst``: the partition's clock tree, its hold
   repair, and the top's placement on the partition's views.
+- ``stripe_global_route.rst``: the partition's first global route.
 
 The placed partition and top are pictured in ``langur_stripe_place.png`` and
 ``langur_bev_place.png``. The top's picture shows the spine only, because the

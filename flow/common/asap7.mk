@@ -35,3 +35,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Routing
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Global routing
+# The kit's technology LEF has no antenna rules, and the repair loop ran
+# over 15 minutes on the partition without a diode cell to place.
+export SKIP_ANTENNA_REPAIR = 1

@@ -48,8 +48,9 @@ a line `ci: N passed, M failed`.
 
 ## Status
 
-The figures below come from commit 208b2f7 and the runs named in
-[runs/README.rst](runs/README.rst). Nothing is signed off yet: `signoff` has
+The figures below come from the runs named in
+[runs/README.rst](runs/README.rst), which gives each run's commit; the
+newest, stripe-cts-2, ran at commit 20ef643. Nothing is signed off yet: `signoff` has
 run only its function checks and its early checks, and no level is routed.
 
 | Target | Limit | Measured | Run |
@@ -64,7 +65,7 @@ run only its function checks and its early checks, and no level is routed.
 | Testbench on the RTL | every run passes | 12 of 12 runs, 16 of 16 items | `signoff --only bench` |
 | Mutants | 26 of 30, 14 of 20 in control | passed, with 8 survivors listed in doc/verification.rst | `signoff --only mutants` |
 | Early sign-off (constraints, taps) | pass | partition passes; top in CI | `signoff --early` |
-| Hold buffers | under 8% of cell area | not measured; the first clock tree inserted 10,518 | stripe-cts-1 |
+| Hold buffers (partition, after the clock tree) | under 8% of cell area | 3.5% (3,692 inserted), by a query, not yet by a project script | stripe-cts-2 |
 | SLVT share | at most 25% of instances | not measured on the current run | |
 | Flops behind clock gates | at least 90% | not measured by script | |
 | Idle and parking power | 15% and 65% of full load | not measured | |
@@ -74,8 +75,8 @@ Done: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants in CI, constraints for both
 modes, and placement of both levels at 943 ps.
 
-Open: scan stitching through the top, clock trees to the plan (the
-partition's first tree needs far too many hold buffers), routing, GDS,
+Open: scan stitching through the top, clock trees to the plan (SRAM clocks
+25 ps early, the top balanced against the partitions), routing, GDS,
 abstracts for hand-off, the full `signoff` run in both modes at both levels,
 coverage, the project's own scripts (scan shift, four-state reset, flat
 timing, power ratios, drop, target shares), and the RTL freeze.
