@@ -51,7 +51,8 @@ a line `ci: N passed, M failed`.
 The figures below come from the runs named in
 [runs/README.rst](runs/README.rst), which gives each run's commit; the
 newest, stripe-cts-2, ran at commit 20ef643. Nothing is signed off yet: `signoff` has
-run only its function checks and its early checks, and no level is routed.
+run only its function checks and its early checks, and no level is routed
+yet (the partition's first global route had no overflow).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -63,8 +64,8 @@ run only its function checks and its early checks, and no level is routed.
 | Top size (synthesis, with partitions and SRAMs) | 28,000 cells planned | 23,003 cells | bev-place-1 |
 | Partition utilization | 56% | 55% when placed | stripe-place-2 |
 | Testbench on the RTL | every run passes | 12 of 12 runs, 16 of 16 items | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 in control | passed, with 8 survivors listed in doc/verification.rst | `signoff --only mutants` |
-| Early sign-off (constraints, taps) | pass | partition passes; top in CI | `signoff --early` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 15 of 20 caught; survivors listed in doc/verification.rst | `signoff --only mutants` in CI |
+| Early sign-off (constraints, taps) | pass | both levels pass | `signoff --early` in CI |
 | Hold buffers (partition, after the clock tree) | under 8% of cell area | 3.5% (3,692 inserted), by a query, not yet by a project script | stripe-cts-2 |
 | SLVT share | at most 25% of instances | not measured on the current run | |
 | Flops behind clock gates | at least 90% | not measured by script | |
