@@ -55,7 +55,7 @@ only from the stage where they are measured.
      - clock tree and repair, chains ordered by gated clock
      - see record
      - see record
-     - 3,692 hold buffers inserted, 3.5% of cell area
+     - 3,692 hold buffers inserted, 5.6% of cell area in all
      - not routed
      - not routed
      - 8,611 um2 of cells after repair

@@ -45,11 +45,15 @@ found 3,054 hold endpoints in place of 5,125:
      - 3,054
      - 3,692
      - 634
-     - 3.5% (300.6 of 8,610.9 um2)
+     - 5.6% (480.5 of 8,610.9 um2)
 
-The share comes from a short OpenROAD query over the instances named
-``hold*`` on ``4_1_cts.odb``, taps and fill left out. The SRAM clock pins
-are not yet clocked early.
+The share comes from ``make check-targets`` (``scripts/check_targets.tcl``)
+on ``4_cts.odb``, taps and fill left out. It counts 6,256 hold buffers,
+including those that placement and the clock tree step named inside the
+modules. A first query by hand had matched top-level names only and read
+3.5%. The same run gives 0.34% SLVT instances, 90.19% of the flops behind the
+partition's own clock gates (100% with the top's root gate), and 57.9%
+utilization. The SRAM clock pins are not yet clocked early.
 
 The partition's timing views were written from the stripe-cts-1 database, one corner a
 session (``make stripe-views STRIPE_VIEW_SOURCE=4_cts``). The slow view gives

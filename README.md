@@ -66,9 +66,9 @@ yet (the partition's first global route had no overflow).
 | Testbench on the RTL | every run passes | 12 of 12 runs, 16 of 16 items | `signoff --only bench` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 15 of 20 caught; survivors listed in doc/verification.rst | `signoff --only mutants` in CI |
 | Early sign-off (constraints, taps) | pass | both levels pass | `signoff --early` in CI |
-| Hold buffers (partition, after the clock tree) | under 8% of cell area | 3.5% (3,692 inserted), by a query, not yet by a project script | stripe-cts-2 |
-| SLVT share | at most 25% of instances | not measured on the current run | |
-| Flops behind clock gates | at least 90% | not measured by script | |
+| Hold buffers (partition, after the clock tree) | under 8% of cell area | 5.6% (`make check-targets`) | stripe-cts-2 |
+| SLVT share (partition, after the clock tree) | at most 25% of instances | 0.34% (`make check-targets`) | stripe-cts-2 |
+| Flops behind clock gates | at least 90% | partition 90.19% by its own gates, top 91.22% of its own flops (`make check-targets`) | stripe-cts-2, bev-place-1 |
 | Idle and parking power | 15% and 65% of full load | not measured | |
 | Static drop at 1.25 x full load | 3% per rail | not measured | |
 
@@ -80,4 +80,4 @@ Open: scan stitching through the top, clock trees to the plan (SRAM clocks
 25 ps early, the top balanced against the partitions), routing, GDS,
 abstracts for hand-off, the full `signoff` run in both modes at both levels,
 coverage, the project's own scripts (scan shift, four-state reset, flat
-timing, power ratios, drop, target shares), and the RTL freeze.
+timing, power ratios, drop), and the RTL freeze.
