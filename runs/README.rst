@@ -80,6 +80,27 @@ only from the stage where they are measured.
      - not routed
      - 23,003 cells from synthesis, 80% of the die with the partitions
 
+   * - stripe-grt-2
+     - ``langur_stripe``
+     - e4b4443
+     - global route; detailed route stopped by hand
+     - +6.87 worst slack
+     - 0
+     - 840 hold buffers added
+     - 0 on every layer
+     - not routed
+     - 17,521 um2 at 58%
+   * - bev-place-2
+     - ``langur_bev``
+     - 5a-top-scan
+     - placement with the top's scan chains
+     - 0.00 (latch borrow); +6.1 on real paths
+     - 0
+     - -60 ps with ideal clocks
+     - not routed
+     - not routed
+     - 32 lockup latches
+
 Records:
 
 - ``lane_count.rst``: the lane count from the trial synthesis and the
@@ -89,6 +110,9 @@ Records:
 - ``placement_and_clock_tree.rst``: the partition's clock tree, its hold
   repair, and the top's placement on the partition's views.
 - ``stripe_global_route.rst``: the partition's first global route.
+- ``scan_enable_slew.rst``: the unbuffered scan enable that stopped the
+  second route, and the flow constraints that followed.
+- ``top_scan_chains.rst``: the top's scan chains through the partitions.
 
 The placed partition and top are pictured in ``langur_stripe_place.png`` and
 ``langur_bev_place.png``. The top's picture shows the spine only, because the

@@ -183,12 +183,27 @@ foreach row [$block getRows] {
 pass "taps in all [llength [$block getRows]] rows"
 
 # Trace the scan chains from their ports
+# Synchronizer flops must stay off the chains.
+set synchronizers {}
+foreach module_inst [$block getModInsts] {
+    if {[regexp {^langur_(sync_bit|reset_sync)\M} [[$module_inst getMaster] getName]]} {
+        lappend synchronizers "[$module_inst getHierarchicalName]/"
+    }
+}
 set scan_flops 0
 set plain_flops 0
+set synchronizer_flops {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match SDF* $master_name]} {
-        incr scan_flops
+        foreach prefix $synchronizers {
+            if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+                dict set synchronizer_flops [$inst getName] 1
+            }
+        }
+        if {![dict exists $synchronizer_flops [$inst getName]]} {
+            incr scan_flops
+        }
     } elseif {[string match DFF* $master_name]} {
         incr plain_flops
     }
@@ -205,17 +220,36 @@ for {set k 0} {$k < [dict get $design chains]} {incr k} {
     }
     set net [$port getNet]
     set length 0
+    set latches 0
+    set partitions 0
     set ended 0
     while {$length <= $scan_flops} {
         set next "NULL"
         set repeater "NULL"
+        set passage "NULL"
         foreach iterm [$net getITerms] {
             set load [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            set pin_name [[$iterm getMTerm] getName]
+            if {$pin_name eq "SI"} {
                 set next $load
+            } elseif {$pin_name eq "D" && [string match DLL* [[$load getMaster] getName]]} {
+                set passage [$load findITerm Q]
+                incr latches
+            } elseif {$pin_name eq "scan_in\[$k\]" && [[$load getMaster] isBlock]} {
+                set passage [$load findITerm "scan_out\[$k\]"]
+                incr partitions
             } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
                 set repeater $load
             }
+        }
+
+        # Pass through a lockup latch or through a partition's own chain
+        if {$next eq "NULL" && $passage ne "NULL"} {
+            set net [$passage getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+            continue
         }
         if {$next eq "NULL"} {
             foreach bterm [$net getBTerms] {
@@ -238,6 +272,9 @@ for {set k 0} {$k < [dict get $design chains]} {incr k} {
         if {$next eq "NULL"} {
             break
         }
+        if {[dict exists $synchronizer_flops [$next getName]]} {
+            fail "chain $k passes the synchronizer flop [$next getName]"
+        }
         incr length
         set net [[$next findITerm QN] getNet]
     }
@@ -245,12 +282,17 @@ for {set k 0} {$k < [dict get $design chains]} {incr k} {
         fail "chain $k does not reach scan_out\[$k\] after $length flops"
     }
     incr chained $length
-    puts "chain $k: $length flops"
+    if {$partitions} {
+        puts "chain $k: $length flops, then $partitions partitions through $latches lockup latches"
+    } else {
+        puts "chain $k: $length flops"
+    }
 }
 if {$chained != $scan_flops} {
     fail "chains hold $chained of $scan_flops scan flops"
 } else {
-    pass "all $scan_flops scan flops on [dict get $design chains] chains"
+    pass "all $scan_flops scan flops on [dict get $design chains] chains,\
+          [dict size $synchronizer_flops] synchronizer flops off them"
 }
 
 # Verdict

@@ -11,7 +11,7 @@ include $(LANGUR_ROOT)/flow/common/asap7.mk
 export VERILOG_FILES         = $(sort $(wildcard $(LANGUR_ROOT)/rtl/top/*.v)) \
                                $(filter-out %/langur_sram_64x256.v,$(sort $(wildcard $(LANGUR_ROOT)/rtl/common/*.v)))
 export VERILOG_INCLUDE_DIRS  = $(LANGUR_ROOT)/rtl
-export SDC_FILE              = $(LANGUR_ROOT)/constraints/langur_bev.func.sdc
+export SDC_FILE              = $(LANGUR_ROOT)/constraints/langur_bev.flow.sdc
 
 # Stripe views, written from the placed or finished stripe
 STRIPE_VIEWS ?= $(LANGUR_ROOT)/build/flow/langur_stripe/results/asap7/langur_stripe/$(FLOW_VARIANT)
@@ -47,6 +47,9 @@ export IO_CONSTRAINTS      = $(LANGUR_ROOT)/flow/langur_bev/pins.tcl
 export PDN_TCL             = $(LANGUR_ROOT)/flow/langur_bev/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(LANGUR_ROOT)/flow/common/scan_swap.tcl
 export POST_PDN_TCL        = $(LANGUR_ROOT)/flow/langur_bev/supply_ports.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(LANGUR_ROOT)/flow/langur_bev/scan_stitch.tcl
 
 # Clock tree
 # Timing repair runs in POST_CTS_TCL, after the constraints are read again.

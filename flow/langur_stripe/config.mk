@@ -9,7 +9,7 @@ include $(LANGUR_ROOT)/flow/common/asap7.mk
 export VERILOG_FILES         = $(sort $(wildcard $(LANGUR_ROOT)/rtl/stripe/*.v)) \
                                $(sort $(wildcard $(LANGUR_ROOT)/rtl/common/*.v))
 export VERILOG_INCLUDE_DIRS  = $(LANGUR_ROOT)/rtl
-export SDC_FILE              = $(LANGUR_ROOT)/constraints/langur_stripe.func.sdc
+export SDC_FILE              = $(LANGUR_ROOT)/constraints/langur_stripe.flow.sdc
 
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

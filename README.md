@@ -76,7 +76,8 @@ Done: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants in CI, constraints for both
 modes, and placement of both levels at 943 ps.
 
-Open: scan stitching through the top, clock trees to the plan (SRAM clocks
+Open: timing of the `shift` mode and a scan shift simulation (the top's
+chains through the partitions are stitched), clock trees to the plan (SRAM clocks
 25 ps early, the top balanced against the partitions), routing, GDS,
 abstracts for hand-off, the full `signoff` run in both modes at both levels,
 coverage, the project's own scripts (scan shift, four-state reset, flat
