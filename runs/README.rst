@@ -92,7 +92,7 @@ only from the stage where they are measured.
      - 17,521 um2 at 58%
    * - bev-place-2
      - ``langur_bev``
-     - 5a-top-scan
+     - f4f0ea0
      - placement with the top's scan chains
      - 0.00 (latch borrow); +6.1 on real paths
      - 0
