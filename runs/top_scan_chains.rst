@@ -8,7 +8,8 @@ into each partition in turn, to ``scan_out[k]``. Chain 8 holds the
 ``reg_clk`` flops. The 42 flops of the synchronizers stay off the chains.
 
 The top placed with it (bev-place-2, ``make bev-place FLOW_CORES=3``, on the
-partition views of stripe-cts-1):
+partition views of stripe-cts-1, with the scan script of f4f0ea0 but still the
+``func`` constraints in the flow):
 
 .. list-table::
    :header-rows: 1
