@@ -6,6 +6,11 @@ source $::env(LANGUR_ROOT)/constraints/langur_bev.func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# Repair hold on the partitions' scan inputs in the flow, and leave their
+# setup, which only the 10 ns shift cycle times, as func leaves it
+unset_path_exceptions -to [get_pins {u_stripe*/scan_in[*]}]
+set_false_path -setup -to [get_pins {u_stripe*/scan_in[*]}]
+
 # Time the test controls from the clock edge in the flow
 # Their func budget would leave 300 ps to reach every scan enable pin. In
 # shift mode they have 6 ns, so the flow gives them the whole cycle.

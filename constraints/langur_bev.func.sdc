@@ -85,3 +85,12 @@ set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks r
 set_max_delay -ignore_clock_latency 943 -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Partition scan inputs
+# The partitions' timing views keep setup and hold arcs on scan_in whatever
+# scan_en is, so the func case analysis above cannot reach them. In this mode
+# scan_en is 0, and inside each partition every scan_in bit reaches only scan
+# flops' SI pins whose SE is scan_en, so no scan_in bit changes any register
+# or output. make check-scan-inputs proves that on the partition's final
+# netlist; the shift mode times these paths in full.
+set_false_path -to [get_pins {u_stripe*/scan_in[*]}]

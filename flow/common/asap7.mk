@@ -38,8 +38,15 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 8
 
 # SRAM clock pins are clocked this far ahead of their input registers at the
-# fast corner: 25 ps by the plan, and 10 ps for the routed clock wires
-export LANGUR_SRAM_CLOCK_LEAD_PS = 35
+# fast corner: 25 ps by the plan, and 35 ps for what routing takes back.
+# The choice reads the arrival at the tree net's driver, not at the SRAM's
+# pin, and the first layouts, chosen at 35 ps, kept from -5 to 34 ps.
+export LANGUR_SRAM_CLOCK_LEAD_PS = 60
+
+# Port registers are moved to within this distance of their mean clock
+# arrival after the tree (flow/common/port_clocks.tcl). Sign-off allows
+# 47 ps; the rest is for routing.
+export LANGUR_PORT_CLOCK_WINDOW_PS = 20
 
 # Routing
 export MIN_ROUTING_LAYER     = M2

@@ -16,6 +16,9 @@ if {[info exists ::langur_enable_clocks] && [llength $::langur_enable_clocks] > 
     source $::env(LANGUR_ROOT)/flow/common/enable_clocks.tcl
 }
 
+# Bring the port registers near their mean clock arrival
+source $::env(LANGUR_ROOT)/flow/common/port_clocks.tcl
+
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
 # The top's hold repair needs more buffers than the default share allows,

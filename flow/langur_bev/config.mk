@@ -52,7 +52,19 @@ export POST_PDN_TCL        = $(LANGUR_ROOT)/flow/langur_bev/supply_ports.tcl
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(LANGUR_ROOT)/flow/langur_bev/global_place.tcl
 
+# Placement repair
+# The command bus runs from one driver to all four stripes, and its nets
+# read up to 412 ps of slew at sign-off against 320 after repair at the
+# stock margins.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
+
 # Clock tree
+# The top's registers are sparse, and leaf nets of the stock clustering ran
+# up to 100 um from their buffers, with 87 to 96 ps of clock slew.
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_BUF_DISTANCE     = 40
+
 # Timing repair runs in POST_CTS_TCL, after the constraints are read again.
 # The SRAM clock pins leave the tree before it is built and join it again
 # after, ahead of their input registers (flow/common/sram_clocks.tcl).

@@ -243,5 +243,8 @@ drive_scan_out $block $chain_count $previous_net
 puts "Chain $chain_count: [llength $order] reg_clk flops"
 puts "Stitched [expr {$chain_count + 1}] chains with $latch_count lockup latches"
 
+# Buffer the scan ports
+source $::env(LANGUR_ROOT)/flow/common/scan_port_buffers.tcl
+
 # Connect the supply pins of the latches
 global_connect
