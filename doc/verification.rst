@@ -264,6 +264,14 @@ kept in ``tests/cases``.
      - the top with the partitions' netlists and parasitics, both modes, slow
        and fast corners
      - no negative setup or hold slack
+   * - Scan inputs (``make check-scan-inputs``)
+     - each ``scan_in`` bit of the partition's final netlist, followed
+       through buffers and inverters, and the ``SE`` pin of every scan
+       flip-flop it reaches, with the scan multiplexer of the ``SDFH`` cells
+       read from Liberty
+     - every bit ends only at ``SI`` pins whose ``SE`` is ``scan_en`` through
+       an even number of inverters, or tied low, so the functional false path
+       to ``u_stripe*/scan_in`` at the top holds
    * - SLVT share (``make check-targets``)
      - instances of the final netlists by threshold voltage
      - at most 25%

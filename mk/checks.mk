@@ -226,6 +226,27 @@ drop-total:
 	@status=0; $(PYTHON) scripts/drop_total.py --top $(DROP_TOP_REPORT) --partition $(DROP_STRIPE_REPORT) \
 	  > $(CHECKS_DIR)/drop_total.txt || status=1; cat $(CHECKS_DIR)/drop_total.txt; exit $$status
 
+# Scan inputs of the partition
+# The top's functional constraints cut every path to the partitions' scan_in
+# pins. This check shows on the partition's netlist that each scan_in bit
+# reaches only SI pins of scan flip-flops whose SE follows scan_en.
+SCAN_INPUTS_NETLIST ?= $(STRIPE_RESULTS)/6_final.v
+SCAN_INPUTS_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_INPUTS_LIBERTY  = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \
+                         $(wildcard $(SCAN_INPUTS_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+                       $(SCAN_INPUTS_LIB_DIR)/fakeram_256x128.lib $(SCAN_INPUTS_LIB_DIR)/fakeram7_64x256.lib
+
+# Check one netlist: $(call scan_inputs_check,NETLIST,MODULE)
+scan_inputs_check = $(PYTHON) scripts/check_scan_inputs.py --netlist $(1) --module $(2) \
+	$(addprefix --liberty ,$(SCAN_INPUTS_LIBERTY)) --scan-in 'scan_in[*]' --scan-enable scan_en
+
+.PHONY: check-scan-inputs
+check-scan-inputs:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check-scan-inputs: $(SCAN_INPUTS_NETLIST)"
+	@$(call scan_inputs_check,$(SCAN_INPUTS_NETLIST),langur_stripe) 2>&1 | tee $(CHECKS_DIR)/scan_inputs.txt
+	@tail -n 1 $(CHECKS_DIR)/scan_inputs.txt | grep -qx PASS
+
 # Self-tests
 # Each check must fail on a bad input from tests/cases, and say why.
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
@@ -258,4 +279,8 @@ checks-selftest:
 	  $(STA) -no_init -no_splash -exit scripts/power_ratios.tcl)
 	@$(call must_fail,drop_total,has no ir section, \
 	  $(PYTHON) scripts/drop_total.py --top tests/cases/drop_total_no_ir.json --partition tests/cases/drop_total_no_ir.json)
+	@$(call must_fail,scan_inputs_d_pin,FAIL: scan_in[0] reaches D of scan flop data_flop (SDFHx1_ASAP7_75t_R) through scan_buffer, \
+	  $(call scan_inputs_check,tests/cases/scan_inputs_d_pin.v,scan_d_pin))
+	@$(call must_fail,scan_inputs_gated_enable,FAIL: SE of chain_flop is driven by pin Y of enable_gate (OR2x2_ASAP7_75t_R), \
+	  $(call scan_inputs_check,tests/cases/scan_inputs_gated_enable.v,scan_gated_enable))
 	@echo "checks-selftest: every check failed on its bad input"

@@ -23,7 +23,7 @@ signoff-bev:
 # Final netlists for the gate-level simulations
 OWN_GSIM = GSIM_TOP_ODB=$(BEV_RESULTS)/6_final.odb GSIM_STRIPE_ODB=$(STRIPE_RESULTS)/6_final.odb
 
-OWN_CHECKS = own-targets own-sram-clocks own-gatesim own-flat-timing own-power-ratios own-drop-total
+OWN_CHECKS = own-targets own-sram-clocks own-scan-inputs own-gatesim own-flat-timing own-power-ratios own-drop-total
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -32,6 +32,9 @@ own-targets:
 
 own-sram-clocks:
 	$(MAKE) --no-print-directory check-sram-clocks
+
+own-scan-inputs:
+	$(MAKE) --no-print-directory check-scan-inputs
 
 own-gatesim:
 	$(MAKE) --no-print-directory gatesim $(OWN_GSIM)

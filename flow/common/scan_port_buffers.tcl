@@ -4,8 +4,8 @@
 # ports are still unread inputs and tied outputs, so the stitched chains
 # would meet their ports with no buffer. Each scan port gets one here,
 # placed at its pin; detailed placement legalizes it.
-set langur_port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-if {$langur_port_buffer_master eq "NULL"} {
+set ::langur_port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$::langur_port_buffer_master eq "NULL"} {
     error "no BUFx2_ASAP7_75t_L master"
 }
 

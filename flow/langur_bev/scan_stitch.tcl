@@ -136,16 +136,34 @@ proc order_by_place {entries} {
 }
 
 # Join a list of flops after a net, and return the last QN net
-proc stitch_flops {previous_net entries} {
+# A hop between two gated clocks goes through a lockup latch on the
+# launching clock. The gated branches of the top are balanced only coarsely
+# against each other, and such hops missed hold by up to 25 ps at sign-off
+# with hold buffers alone.
+proc stitch_flops {block latch_master previous_net entries} {
+    set previous_clock {}
     foreach entry $entries {
         set flop [lindex $entry 2]
+        set clock_net [lindex $entry 3]
+        if {$previous_clock ne {} && $clock_net ne $previous_clock} {
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_hop_$::langur_hop_latches"]
+            incr ::langur_hop_latches
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm CLK] connect $previous_clock
+            set previous_net [odb::dbNet_create $block "[$latch getName]_q"]
+            [$latch findITerm Q] connect $previous_net
+            $latch setLocation {*}[$flop getLocation]
+            $latch setPlacementStatus PLACED
+        }
         set scan_input [$flop findITerm SI]
         $scan_input disconnect
         $scan_input connect $previous_net
         set previous_net [[$flop findITerm QN] getNet]
+        set previous_clock $clock_net
     }
     return $previous_net
 }
+set ::langur_hop_latches 0
 
 # Net on scan_in[k], made if the port has none
 proc scan_in_net {block k} {
@@ -209,7 +227,7 @@ set latch_count 0
 for {set k 0} {$k < $chain_count} {incr k} {
     set column [lrange $by_x [expr {$k * $per_chain}] [expr {($k + 1) * $per_chain - 1}]]
     set order [order_by_place $column]
-    set previous_net [stitch_flops [scan_in_net $block $k] $order]
+    set previous_net [stitch_flops $block $latch_master [scan_in_net $block $k] $order]
     set clock_net [lindex $order end 3]
 
     # Pass through each partition's chain k
@@ -238,10 +256,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
 # Stitch the reg_clk chain
 set order [order_by_place $register_flops]
-set previous_net [stitch_flops [scan_in_net $block $chain_count] $order]
+set previous_net [stitch_flops $block $latch_master [scan_in_net $block $chain_count] $order]
 drive_scan_out $block $chain_count $previous_net
 puts "Chain $chain_count: [llength $order] reg_clk flops"
-puts "Stitched [expr {$chain_count + 1}] chains with $latch_count lockup latches"
+puts "Stitched [expr {$chain_count + 1}] chains with $latch_count lockup latches at the partitions\
+      and $::langur_hop_latches between gated clocks"
 
 # Buffer the scan ports
 source $::env(LANGUR_ROOT)/flow/common/scan_port_buffers.tcl
