@@ -86,6 +86,16 @@ Writes still in the FIFO when either reset arrives are lost. After a reset the
 register port accepts an access within 4 ``reg_clk`` cycles, and the input
 streams raise ``tready`` only when a frame starts.
 
+Supplies
+--------
+
+The block is fed from bumps on its M9 straps. The VDD bumps lie on a 50 um
+grid centred on the die and the VSS bumps 25 um from them in both directions,
+each over a 1.6 um strap of its own net. The static drop budget assumes a
+16 um pad at every bump of both grids, so you must connect all of them. VDD
+and VSS each have one pin in the abstract, on M9 under the bump nearest the
+die centre, and the block has no supply pins at its edges.
+
 Streams
 -------
 

@@ -342,3 +342,10 @@ Other weaknesses:
 - ``stalls`` runs one seed.
 - ``make sim`` simulates the clock gate cell with the project's own model in
   ``tb/cells``. Sign-off uses its own model of the kit's cell instead.
+- ``make check-scan-inputs`` covers the partition side of the top's
+  functional false path to ``u_stripe*/scan_in``. That each partition's
+  ``scan_en`` pin follows the top's ``scan_en`` port without inversion was
+  seen once on the top's final netlist (12 to 30 buffers, none inverting),
+  and no committed check holds it. The check is structural and counts only
+  ``SDFH`` cells as scan flip-flops, so a bit that reaches no ``SI`` pin
+  passes with a count of zero.

@@ -67,6 +67,35 @@ partitions' ``scan_in`` pins. The partition's views carry setup arcs on
 ``scan_en`` is free, so the top's case analysis on ``scan_en`` cannot remove
 them. In the ``shift`` mode the same paths pass.
 
+The cut-off shapes turned out to be the supply ports' own pins. With its
+edge pins removed, each supply port had no pin left, and the pin placer
+then placed it like a signal, on M4 at the die edge (``3_2_place_iop``).
+Each supply port now gets one fixed pin on its M9 strap under the bump
+nearest the die centre before the pins are placed, and in a trial on the
+top's floorplan the pin placer left both where they were.
+
+Partition scan inputs at the top
+--------------------------------
+
+The top's ``func`` constraints now cut every path to ``u_stripe*/scan_in``,
+and ``make check-scan-inputs`` shows on the partition's netlist that with
+``scan_en`` at 0 no ``scan_in`` bit reaches a register or output. The top's
+configuration holds the same pins at 0 for ``equiv`` and ``rtl``, in place
+of the earlier reading that ``[[inserted]]`` could not name them. Both
+checks were run alone on the bev-route-1 layout with that hold, in a copy of
+the configuration that named the session-2 partition views, and passed:
+
+.. code-block:: none
+
+   PASS  equiv        6 of 6 items passed, 16 s
+           note: compared only with scan_en = 0, test_mode = 0, u_stripe*/scan_in* = 0
+   PASS  rtl          6 of 6 items passed, 74 s
+           note: compared only with scan_en = 0, test_mode = 0, u_stripe*/scan_in* = 0
+
+The seven pose generator registers that ``rtl`` left undecided before are
+decided in that run. The setup misses and the flat-timing figures above
+were read before the false path existed.
+
 Project checks
 --------------
 

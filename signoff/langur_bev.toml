@@ -37,8 +37,11 @@ name = "shift"
 sdc = ["constraints/langur_bev.shift.sdc"]
 
 # Scan ports stand in the RTL and are stitched in the layout
+# The partitions' scan_in pins, tied low in the RTL, are held low too: with
+# scan_en low no scan_in bit reaches a register or output of a partition
+# (make check-scan-inputs).
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_stripe*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
