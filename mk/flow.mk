@@ -175,6 +175,8 @@ layout:
 	$(MAKE) --no-print-directory stripe-eco
 	$(MAKE) --no-print-directory stripe-finish
 	$(MAKE) --no-print-directory stripe-views STRIPE_VIEW_SOURCE=6_final
+	$(MAKE) --no-print-directory bev-route
+	$(MAKE) --no-print-directory bev-eco
 	$(MAKE) --no-print-directory bev-finish
 
 # Engineering change on the routed stripe: the launching cells of hold misses
@@ -188,3 +190,13 @@ $(STRIPE_RESULTS)/5_4_eco.odb: $(STRIPE_RESULTS)/5_2_route.odb
 	$(call orfs,langur_stripe) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,langur_stripe) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	cp $(STRIPE_RESULTS)/5_4_eco.odb $(STRIPE_RESULTS)/5_route.odb
+
+# The same change on the routed top
+.PHONY: bev-eco
+bev-eco: $(BEV_RESULTS)/5_4_eco.odb
+
+$(BEV_RESULTS)/5_4_eco.odb: $(BEV_RESULTS)/5_2_route.odb
+	cp $(BEV_RESULTS)/5_route.odb $(BEV_RESULTS)/5_3_route_pre_eco.odb
+	$(call orfs,langur_bev) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,langur_bev) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
+	cp $(BEV_RESULTS)/5_4_eco.odb $(BEV_RESULTS)/5_route.odb

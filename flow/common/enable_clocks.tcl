@@ -29,9 +29,9 @@ foreach {register_name net_name gate_name} $::langur_enable_clocks {
             set arrival [get_property $pin arrival_max_rise]
         }
         set distance [ord::dbu_to_microns [expr {abs($x - [lindex $location 1]) + abs($y - [lindex $location 2])}]]
-        # Keep to nets within 30 um, since a register hung 100 um from its
+        # Keep to nets within 50 um, since a register hung 100 um from its
         # driver saw 105 ps of clock slew against the 60 ps limit
-        set cost [expr {abs($arrival - $target) + 0.5 * $distance + ($distance > 30.0 ? 1000.0 : 0.0)}]
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance + ($distance > 50.0 ? 1000.0 : 0.0)}]
         if {$best eq {} || $cost < $best_cost} {
             set best $net
             set best_cost $cost

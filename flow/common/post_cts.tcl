@@ -16,6 +16,11 @@ if {[info exists ::langur_enable_clocks] && [llength $::langur_enable_clocks] > 
     source $::env(LANGUR_ROOT)/flow/common/enable_clocks.tcl
 }
 
+# Offset the partitions' clocks at the top
+if {[info exists ::env(LANGUR_PARTITION_CLOCKS_TCL)]} {
+    source $::env(LANGUR_PARTITION_CLOCKS_TCL)
+}
+
 # Bring the port registers near their mean clock arrival
 source $::env(LANGUR_ROOT)/flow/common/port_clocks.tcl
 

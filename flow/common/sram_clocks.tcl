@@ -5,11 +5,11 @@ set block [ord::get_db_block]
 
 source $::env(LANGUR_ROOT)/flow/common/tree_nets.tcl
 
-estimate_parasitics -placement
-foreach {inst_name net_name} $::langur_sram_clocks {
+# Pick the tree net for one SRAM: the earliest input register, the chosen
+# net with its arrival and distance, and the earliest net of its branch
+proc langur_sram_pick {block inst_name net_name lead_ps} {
     set inst [$block findInst $inst_name]
     set clk_iterm [$inst findITerm clk]
-
     # Earliest clock arrival of the registers that drive the SRAM's inputs
     set inputs {}
     foreach iterm [$inst getITerms] {
@@ -68,6 +68,92 @@ foreach {inst_name net_name} $::langur_sram_clocks {
             set best_arrival $arrival
         }
     }
+    return [list $earliest $best [expr {$best eq {} ? 0 : $best_arrival}] \
+        [expr {$best eq {} ? 0 : $best_distance}] $earliest_net [expr {$earliest_net eq {} ? 0 : $earliest_arrival}]]
+}
+
+# Move an SRAM's clock gate earlier by at least shift_ps
+# The gate takes the tree net above it, within 40 um, that brings its clock
+# pin nearest that shift. The registers behind the gate move with it, and
+# timing repair takes up the skew to the rest.
+proc langur_gate_earlier {block net_name shift_ps} {
+    lassign [langur_driver [$block findNet $net_name]] kind driver
+    if {$kind ne "iterm" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    set gate [$driver getInst]
+    set clock_iterm [$gate findITerm CLK]
+    set parent [$clock_iterm getNet]
+    set gate_pin [langur_pin_name $gate CLK]
+    set gate_arrival [langur_arrival $gate_pin]
+    lassign [langur_driver $parent] kind parent_driver
+    set own 0.0
+    if {$kind eq "iterm"} {
+        set own [expr {$gate_arrival - [langur_arrival [langur_pin_name [$parent_driver getInst] [[$parent_driver getMTerm] getName]]]}]
+    }
+    set goal [expr {$gate_arrival - $shift_ps}]
+    lassign [$clock_iterm getAvgXY] ok gx gy
+    set root [lindex [langur_branch_root $parent] 0]
+    set best {}
+    foreach entry [langur_tree_nets $root] {
+        lassign $entry net driver x y repeater
+        if {!$repeater || $net eq $parent} {
+            continue
+        }
+        set distance [ord::dbu_to_microns [expr {abs($x - $gx) + abs($y - $gy)}]]
+        set estimate [expr {[langur_arrival $driver] + $own}]
+        if {$distance > 40.0 || $estimate > $goal + 5.0} {
+            continue
+        }
+        set cost [expr {$goal - $estimate + 0.2 * $distance}]
+        if {$best eq {} || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+            set best_estimate $estimate
+        }
+    }
+    if {$best eq {}} {
+        return 0
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    puts [format "SRAM gate %s moved from %s to %s: clock pin from %.1f to about %.1f ps" \
+        [$gate getName] [$parent getName] [$best getName] $gate_arrival $best_estimate]
+    estimate_parasitics -placement
+    return 1
+}
+
+set ::langur_moved_gates {}
+estimate_parasitics -placement
+foreach {inst_name net_name} $::langur_sram_clocks {
+    set inst [$block findInst $inst_name]
+    set clk_iterm [$inst findITerm clk]
+    lassign [langur_sram_pick $block $inst_name $net_name $lead_ps] earliest best best_arrival best_distance earliest_net earliest_arrival
+
+    # Move the SRAM's gate when its whole branch is too late for the lead
+    # A gate moves once. It goes back when the lead gains less than a third of the
+    # shift, which happens when the SRAM's earliest input registers sit behind
+    # the same gate and move with it.
+    lassign [langur_driver [$block findNet $net_name]] kind gate_pin
+    if {$best eq {} && $earliest_net ne {} && $kind eq "iterm" && [[$gate_pin getInst] getName] ni $::langur_moved_gates} {
+        set gate [$gate_pin getInst]
+        set parent [[$gate findITerm CLK] getNet]
+        set lead [expr {$earliest - $earliest_arrival}]
+        set shift [expr {$lead_ps - $lead + 5.0}]
+        if {[langur_gate_earlier $block $net_name $shift]} {
+            lappend ::langur_moved_gates [$gate getName]
+            lassign [langur_sram_pick $block $inst_name $net_name $lead_ps] earliest best best_arrival best_distance earliest_net earliest_arrival
+            if {$best eq {} && $earliest - $earliest_arrival < $lead + $shift / 3} {
+                [$gate findITerm CLK] disconnect
+                [$gate findITerm CLK] connect $parent
+                estimate_parasitics -placement
+                puts [format "SRAM gate %s back on %s: the lead grew only to %.1f ps" \
+                    [$gate getName] [$parent getName] [expr {$earliest - $earliest_arrival}]]
+                lassign [langur_sram_pick $block $inst_name $net_name $lead_ps] earliest best best_arrival best_distance earliest_net earliest_arrival
+            }
+        }
+    }
+
     # Fall back on the earliest net below the SRAM's own gate
     # A gated branch can be too shallow for the lead. The SRAM then stays on
     # its own gate, and hold repair buffers its inputs.

@@ -62,3 +62,54 @@ proc langur_arrival {pin_name} {
     }
     return $arrival
 }
+
+# The driver of a net, as {iterm PIN} or {bterm PORT}
+proc langur_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list iterm $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [list bterm $bterm]
+    }
+    return {}
+}
+
+proc langur_is_repeater {inst} {
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# The net at the top of a register's branch, below its nearest clock gate
+# (or the clock port), and the clock port itself
+proc langur_branch_root {net} {
+    set root {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [langur_driver $net] kind driver
+        if {$kind eq {}} {
+            error "clock net [$net getName] has no driver"
+        }
+        if {$kind eq "bterm"} {
+            if {$root eq {}} {
+                set root $net
+            }
+            return [list $root [$driver getName]]
+        }
+        set inst [$driver getInst]
+        if {$root eq {} && ![langur_is_repeater $inst]} {
+            set root $net
+        }
+        set next {}
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $name in {A CLK} && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq {}} {
+            error "clock path through [$inst getName] has no input"
+        }
+        set net $next
+    }
+    error "clock path above [$net getName] is too deep"
+}

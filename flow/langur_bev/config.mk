@@ -73,6 +73,13 @@ export LANGUR_ROOT_GATES      = u_clock_control/g_root*
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANGUR_SDC             = $(SDC_FILE)
 export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl
+export LANGUR_PARTITION_CLOCKS_TCL      = $(LANGUR_ROOT)/flow/langur_bev/partition_clocks.tcl
+export LANGUR_PARTITION_SETUP_LOSS_PS   = 80
+
+# Engineering change
+# The change repairs hold in each sign-off mode in turn.
+export LANGUR_ECO_SDC = $(LANGUR_ROOT)/constraints/langur_bev.func.sdc \
+                        $(LANGUR_ROOT)/constraints/langur_bev.shift.sdc
 
 # Final report
 # The flow's own drop analysis stops on a 24 nm VDD shape at the corner of a
