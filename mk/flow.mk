@@ -179,24 +179,23 @@ layout:
 	$(MAKE) --no-print-directory bev-eco
 	$(MAKE) --no-print-directory bev-finish
 
-# Engineering change on the routed stripe: the launching cells of hold misses
+# Engineering change on a routed level: the launching cells of hold misses
 # take slower threshold voltages. The changed database replaces 5_route.odb,
 # and the unchanged one is kept beside it.
-.PHONY: stripe-eco
+# $(call eco_steps,LEVEL,RESULTS)
+define eco_steps
+	cp $(2)/5_route.odb $(2)/5_3_route_pre_eco.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
+	cp $(2)/5_4_eco.odb $(2)/5_route.odb
+endef
+
+.PHONY: stripe-eco bev-eco
 stripe-eco: $(STRIPE_RESULTS)/5_4_eco.odb
-
-$(STRIPE_RESULTS)/5_4_eco.odb: $(STRIPE_RESULTS)/5_2_route.odb
-	cp $(STRIPE_RESULTS)/5_route.odb $(STRIPE_RESULTS)/5_3_route_pre_eco.odb
-	$(call orfs,langur_stripe) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(call orfs,langur_stripe) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
-	cp $(STRIPE_RESULTS)/5_4_eco.odb $(STRIPE_RESULTS)/5_route.odb
-
-# The same change on the routed top
-.PHONY: bev-eco
 bev-eco: $(BEV_RESULTS)/5_4_eco.odb
 
+$(STRIPE_RESULTS)/5_4_eco.odb: $(STRIPE_RESULTS)/5_2_route.odb
+	$(call eco_steps,langur_stripe,$(STRIPE_RESULTS))
+
 $(BEV_RESULTS)/5_4_eco.odb: $(BEV_RESULTS)/5_2_route.odb
-	cp $(BEV_RESULTS)/5_route.odb $(BEV_RESULTS)/5_3_route_pre_eco.odb
-	$(call orfs,langur_bev) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(call orfs,langur_bev) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
-	cp $(BEV_RESULTS)/5_4_eco.odb $(BEV_RESULTS)/5_route.odb
+	$(call eco_steps,langur_bev,$(BEV_RESULTS))
