@@ -179,12 +179,13 @@ layout:
 	$(MAKE) --no-print-directory bev-eco
 	$(MAKE) --no-print-directory bev-finish
 
-# Engineering change on a routed level: the launching cells of hold misses
-# take slower threshold voltages. The changed database replaces 5_route.odb,
-# and the unchanged one is kept beside it.
+# Engineering change on a routed level: cells on the paths of hold and setup
+# misses take other threshold voltages. The change starts from
+# the routed database of the stage before, 5_3_fillcell.odb, so that it can
+# run again, and its result replaces 5_route.odb.
 # $(call eco_steps,LEVEL,RESULTS)
 define eco_steps
-	cp $(2)/5_route.odb $(2)/5_3_route_pre_eco.odb
+	cp $(2)/5_3_fillcell.odb $(2)/5_route.odb
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	cp $(2)/5_4_eco.odb $(2)/5_route.odb
@@ -194,8 +195,8 @@ endef
 stripe-eco: $(STRIPE_RESULTS)/5_4_eco.odb
 bev-eco: $(BEV_RESULTS)/5_4_eco.odb
 
-$(STRIPE_RESULTS)/5_4_eco.odb: $(STRIPE_RESULTS)/5_2_route.odb
+$(STRIPE_RESULTS)/5_4_eco.odb: $(STRIPE_RESULTS)/5_3_fillcell.odb $(CURDIR)/flow/common/eco.tcl
 	$(call eco_steps,langur_stripe,$(STRIPE_RESULTS))
 
-$(BEV_RESULTS)/5_4_eco.odb: $(BEV_RESULTS)/5_2_route.odb
+$(BEV_RESULTS)/5_4_eco.odb: $(BEV_RESULTS)/5_3_fillcell.odb $(CURDIR)/flow/common/eco.tcl
 	$(call eco_steps,langur_bev,$(BEV_RESULTS))

@@ -37,6 +37,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # so the block's own repair keeps 8 ps of hold margin.
 export HOLD_SLACK_MARGIN = 8
 
+# Sign-off's extraction read slews up to 22% above the flow's on long nets
+# (390 ps against the 320 ps limit on a net of 152 loads in the partition's
+# line buffer), so repair keeps margins on slew and capacitance.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
+
 # SRAM clock pins are clocked this far ahead of their input registers at the
 # fast corner: 25 ps by the plan, and 35 ps for what routing takes back.
 # The choice reads the arrival at the tree net's driver, not at the SRAM's
@@ -47,6 +53,12 @@ export LANGUR_SRAM_CLOCK_LEAD_PS = 60
 # arrival after the tree (flow/common/port_clocks.tcl). Sign-off allows
 # 47 ps; the rest is for routing.
 export LANGUR_PORT_CLOCK_WINDOW_PS = 20
+
+# Engineering change
+# A threshold-voltage swap for hold keeps this much setup slack at the cell,
+# and one for setup this much hold slack.
+export LANGUR_ECO_SETUP_KEEP_PS = 25
+export LANGUR_ECO_HOLD_KEEP_PS  = 15
 
 # Routing
 export MIN_ROUTING_LAYER     = M2

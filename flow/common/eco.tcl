@@ -19,43 +19,171 @@ proc read_parasitics {spef} {
 }
 read_parasitics $spef
 
-# Slow down the launching cells of hold misses in each sign-off mode
-# Each launching cell of a missing path takes the RVT cell of the same
-# footprint and pins, so the routing stands as it is and only the GDS is
-# written again. A routed change with hold buffers met 632,000 router
-# violations on its first pass and was dropped.
+# Swap threshold voltages in each sign-off mode
+# Only cells of the same footprint and pins are swapped, so the routing
+# stands as it is and only the GDS is written again. A routed change with
+# hold buffers met 632,000 router violations on its first pass and was
+# dropped. A hold miss first slows its launching cell to RVT, then one cell
+# of its path a round by one step, if that cell keeps setup margin. A setup
+# miss then speeds one cell of its path a round by one step, if that cell
+# keeps hold margin.
 set ::clock_tree_built 1
-set swapped 0
+set ::swapped 0
 set ::original_masters [dict create]
 foreach inst [$block getInsts] {
     dict set ::original_masters [$inst getName] [[$inst getMaster] getName]
 }
+set setup_keep $::env(LANGUR_ECO_SETUP_KEEP_PS)
+set hold_keep $::env(LANGUR_ECO_HOLD_KEEP_PS)
+
+# The same cell at another threshold voltage, or NULL
+proc langur_vt_master {inst step} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
+        return NULL
+    }
+    set order {SL L R}
+    set index [expr {[lsearch $order $vt] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $index]]
+}
+
+# Worst slack at a cell's output pins
+proc langur_output_slack {inst side} {
+    set worst {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set slack [get_property [get_pins [langur_pin_name $inst [[$iterm getMTerm] getName]]] slack_$side]
+        if {[string is double -strict $slack] && ($worst eq {} || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Clock buffers and gates stay as they are
+proc langur_drives_clock {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Cells along a path, launching cell first and capturing cell left out
+proc langur_path_cells {path} {
+    set cells {}
+    set end [get_cells -quiet -of_objects [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq {} || $cell eq $end} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {[lsearch -exact $cells $inst] >= 0 || [[$inst getMaster] isBlock] || [langur_drives_clock $inst]} {
+            continue
+        }
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# The cells of each missing path, read in full before any swap, since a
+# swap leaves the paths already found invalid
+proc langur_misses {side} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 200 -slack_max 0] {
+        if {[get_property $path slack] < 0} {
+            lappend misses [langur_path_cells $path]
+        }
+    }
+    return $misses
+}
+
+proc langur_swap {inst master} {
+    puts "  [$inst getName]: [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    incr ::swapped
+}
+
+source $::env(LANGUR_ROOT)/flow/common/tree_nets.tcl
 foreach sdc $::env(LANGUR_ECO_SDC) {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    for {set round 0} {$round < 5} {incr round} {
-        set paths [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0]
-        puts "[file tail $sdc], round $round: [llength $paths] hold misses"
+
+    # Hold misses
+    for {set round 0} {$round < 6} {incr round} {
+        set misses [langur_misses min]
+        puts "[file tail $sdc], hold round $round: [llength $misses] misses"
         set changed 0
-        foreach path $paths {
-            set start [get_property $path startpoint]
-            set cell [get_cells -quiet -of_objects $start]
-            if {$cell eq {}} {
+        foreach cells $misses {
+            if {[llength $cells] == 0} {
                 continue
             }
-            set inst [sta::sta_to_db_inst $cell]
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} {
-                continue
+            set start [lindex $cells 0]
+            set start_master [[$start getMaster] getName]
+            if {[regexp {_ASAP7_75t_(L|SL)$} $start_master]} {
+                set slower [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|SL)$} $start_master _ASAP7_75t_R]]
+                if {$slower ne "NULL"} {
+                    langur_swap $start $slower
+                    incr changed
+                    continue
+                }
             }
-            set slower [$db findMaster ${base}_ASAP7_75t_R]
-            if {$slower eq "NULL"} {
-                continue
+            set best {}
+            foreach inst [lrange $cells 1 end] {
+                set slower [langur_vt_master $inst 1]
+                set slack [langur_output_slack $inst max]
+                if {$slower eq "NULL" || $slack eq {} || $slack < $setup_keep} {
+                    continue
+                }
+                if {$best eq {} || $slack > $best_slack} {
+                    set best $inst
+                    set best_master $slower
+                    set best_slack $slack
+                }
             }
-            puts "  [$inst getName]: $master to [$slower getName]"
-            $inst swapMaster $slower
-            incr changed
-            incr swapped
+            if {$best ne {}} {
+                langur_swap $best $best_master
+                incr changed
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+
+    # Setup misses
+    for {set round 0} {$round < 6} {incr round} {
+        set misses [langur_misses max]
+        puts "[file tail $sdc], setup round $round: [llength $misses] misses"
+        set changed 0
+        foreach cells $misses {
+            set best {}
+            foreach inst $cells {
+                set faster [langur_vt_master $inst -1]
+                set slack [langur_output_slack $inst min]
+                if {$faster eq "NULL" || $slack eq {} || $slack < $hold_keep} {
+                    continue
+                }
+                if {$best eq {} || $slack > $best_slack} {
+                    set best $inst
+                    set best_master $faster
+                    set best_slack $slack
+                }
+            }
+            if {$best ne {}} {
+                langur_swap $best $best_master
+                incr changed
+            }
         }
         if {!$changed} {
             break
@@ -64,7 +192,7 @@ foreach sdc $::env(LANGUR_ECO_SDC) {
     report_worst_slack -min
     report_worst_slack -max
 }
-puts "Swapped $swapped cells to RVT"
+puts "Swapped $::swapped cells"
 
 # Write the swaps for a clean session to apply
 # Extraction leaves its RC network in this database, and the GDS streamed

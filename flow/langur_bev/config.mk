@@ -52,13 +52,6 @@ export POST_PDN_TCL        = $(LANGUR_ROOT)/flow/langur_bev/supply_ports.tcl
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(LANGUR_ROOT)/flow/langur_bev/global_place.tcl
 
-# Placement repair
-# The command bus runs from one driver to all four stripes, and its nets
-# read up to 412 ps of slew at sign-off against 320 after repair at the
-# stock margins.
-export SLEW_MARGIN = 30
-export CAP_MARGIN  = 20
-
 # Clock tree
 # The top's registers are sparse, and leaf nets of the stock clustering ran
 # up to 100 um from their buffers, with 87 to 96 ps of clock slew.

@@ -42,11 +42,12 @@ a line `ci: N passed, M failed`.
 | `make model-test`, `make check-vectors` | the reference model's own tests, and the committed vectors against the model |
 | `make sim TEST=workload` | one testbench run under Verilator in `build/sim` |
 | `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks |
-| `make layout` | the partition to GDS with its change stage and views, then the top to GDS |
+| `make layout` | the partition to GDS with its change stage and views, then the top to GDS with its change stage |
 | `make stripe-place`, `stripe-cts`, `stripe-grt`, `stripe-route`, `stripe-eco`, `stripe-finish` | the partition to one stage |
 | `make stripe-views STRIPE_VIEW_SOURCE=6_final` | the partition's LEF and Liberty for the top, one corner a session |
-| `make bev-place`, `bev-cts`, `bev-grt`, `bev-route`, `bev-finish` | the top to one stage |
+| `make bev-place`, `bev-cts`, `bev-grt`, `bev-route`, `bev-eco`, `bev-finish` | the top to one stage |
 | `make check-targets`, `make check-sram-clocks` | SLVT share, hold-buffer share, gated flops, utilization and the SRAM clock lead |
+| `make check-scan-inputs` | the partition's scan inputs reach only scan multiplexers that `scan_en` selects |
 | `make gatesim` | scan shift, four-state reset and memory BIST on the netlists |
 | `make flat-timing`, `make power-ratios`, `make drop-total` | flat timing over the hierarchy, idle and parking power, and the total static drop |
 | `make handoff-stripe`, `make handoff` | the hand-off views under `build/handoff` |
