@@ -114,6 +114,29 @@ proc langur_swap {inst master} {
     incr ::swapped
 }
 
+# Swap the cell of a list that keeps the most slack on the other side by
+# one step, if it keeps at least the margin
+proc langur_swap_one {cells step side keep} {
+    set best {}
+    foreach inst $cells {
+        set master [langur_vt_master $inst $step]
+        set slack [langur_output_slack $inst $side]
+        if {$master eq "NULL" || $slack eq {} || $slack < $keep} {
+            continue
+        }
+        if {$best eq {} || $slack > $best_slack} {
+            set best $inst
+            set best_master $master
+            set best_slack $slack
+        }
+    }
+    if {$best eq {}} {
+        return 0
+    }
+    langur_swap $best $best_master
+    return 1
+}
+
 source $::env(LANGUR_ROOT)/flow/common/tree_nets.tcl
 foreach sdc $::env(LANGUR_ECO_SDC) {
     read_sdc $sdc
@@ -138,21 +161,7 @@ foreach sdc $::env(LANGUR_ECO_SDC) {
                     continue
                 }
             }
-            set best {}
-            foreach inst [lrange $cells 1 end] {
-                set slower [langur_vt_master $inst 1]
-                set slack [langur_output_slack $inst max]
-                if {$slower eq "NULL" || $slack eq {} || $slack < $setup_keep} {
-                    continue
-                }
-                if {$best eq {} || $slack > $best_slack} {
-                    set best $inst
-                    set best_master $slower
-                    set best_slack $slack
-                }
-            }
-            if {$best ne {}} {
-                langur_swap $best $best_master
+            if {[langur_swap_one [lrange $cells 1 end] 1 max $setup_keep]} {
                 incr changed
             }
         }
@@ -167,21 +176,7 @@ foreach sdc $::env(LANGUR_ECO_SDC) {
         puts "[file tail $sdc], setup round $round: [llength $misses] misses"
         set changed 0
         foreach cells $misses {
-            set best {}
-            foreach inst $cells {
-                set faster [langur_vt_master $inst -1]
-                set slack [langur_output_slack $inst min]
-                if {$faster eq "NULL" || $slack eq {} || $slack < $hold_keep} {
-                    continue
-                }
-                if {$best eq {} || $slack > $best_slack} {
-                    set best $inst
-                    set best_master $faster
-                    set best_slack $slack
-                }
-            }
-            if {$best ne {}} {
-                langur_swap $best $best_master
+            if {[langur_swap_one $cells -1 min $hold_keep]} {
                 incr changed
             }
         }
