@@ -129,8 +129,9 @@ dict for {clock_port members} $groups {
                 if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 6} {
                     continue
                 }
+                # Keep the clock wire short and the net small, for clock slew
                 set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-                if {$distance > 40.0} {
+                if {$distance > 25.0 || [llength [$net getITerms]] > 16} {
                     continue
                 }
                 set estimate [expr {[langur_clock_arrival $driver] + $own}]
