@@ -46,11 +46,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LANGUR_SDC             = $(SDC_FILE)
 export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl
 
-# Hold repair margin
-# Sign-off's extraction read 10 ps less hold than the flow's on an input
-# port path of the first rebuilt layout (cmd_data[25], -2.7 ps at FF).
-export HOLD_SLACK_MARGIN = 15
-
 # Engineering change
 # The change repairs hold in each sign-off mode in turn.
 export LANGUR_ECO_SDC = $(LANGUR_ROOT)/constraints/langur_stripe.func.sdc \
