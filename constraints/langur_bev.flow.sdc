@@ -8,8 +8,10 @@ unset_case_analysis [get_ports test_mode]
 
 # Repair hold on the partitions' scan inputs in the flow, and leave their
 # setup, which only the 10 ns shift cycle times, as func leaves it
-unset_path_exceptions -to [get_pins {u_stripe*/scan_in[*]}]
-set_false_path -setup -to [get_pins {u_stripe*/scan_in[*]}]
+if {[llength [get_cells -quiet scan_lockup*]] > 0} {
+    unset_path_exceptions -to [get_pins {u_stripe*/scan_in[*]}]
+    set_false_path -setup -to [get_pins {u_stripe*/scan_in[*]}]
+}
 
 # Time the test controls from the clock edge in the flow
 # Their func budget would leave 300 ps to reach every scan enable pin. In

@@ -92,5 +92,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # scan_en is 0, and inside each partition every scan_in bit reaches only scan
 # flops' SI pins whose SE is scan_en, so no scan_in bit changes any register
 # or output. make check-scan-inputs proves that on the partition's final
-# netlist; the shift mode times these paths in full.
-set_false_path -to [get_pins {u_stripe*/scan_in[*]}]
+# netlist; the shift mode times these paths in full. Before the chains are
+# stitched the pins are tied, so the exception stands only once the lockup
+# latches exist.
+if {[llength [get_cells -quiet scan_lockup*]] > 0} {
+    set_false_path -to [get_pins {u_stripe*/scan_in[*]}]
+}

@@ -490,6 +490,13 @@ ahead of the registers that drive their inputs at the fast corner, because
 every fakeram input needs 50 ps of hold. The read side has over 500 ps of
 slack to give.
 
+The registers on port paths must stay within 5% of the period (47 ps) of
+their mean clock arrival at every corner, so after the tree is built they
+are moved onto tree nets near that mean or given delay buffers. At the top,
+each partition's clock pin takes delay buffers until the fast-corner hold
+slack of its outputs equals that of its inputs, because the top's tree
+speeds up less from SS to FF than the partitions' own.
+
 Resets
 ------
 

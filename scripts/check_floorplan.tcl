@@ -211,6 +211,15 @@ foreach inst [$block getInsts] {
 if {$plain_flops} {
     fail "$plain_flops flops have no scan"
 }
+proc langur_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
 set chained 0
 for {set k 0} {$k < [dict get $design chains]} {incr k} {
     set port [$block findBTerm "scan_in\[$k\]"]
@@ -225,7 +234,7 @@ for {set k 0} {$k < [dict get $design chains]} {incr k} {
     set ended 0
     while {$length <= $scan_flops} {
         set next "NULL"
-        set repeater "NULL"
+        set repeaters {}
         set passage "NULL"
         foreach iterm [$net getITerms] {
             set load [$iterm getInst]
@@ -239,7 +248,7 @@ for {set k 0} {$k < [dict get $design chains]} {incr k} {
                 set passage [$load findITerm "scan_out\[$k\]"]
                 incr partitions
             } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
-                set repeater $load
+                lappend repeaters $load
             }
         }
 
@@ -251,22 +260,24 @@ for {set k 0} {$k < [dict get $design chains]} {incr k} {
             }
             continue
         }
+        # End at the port, straight or through its port buffer
         if {$next eq "NULL"} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$k\]"} {
-                    set ended 1
+            foreach candidate [concat [list $net] [lmap buffer $repeaters {langur_output_net $buffer}]] {
+                if {$candidate eq "NULL"} {
+                    continue
+                }
+                foreach bterm [$candidate getBTerms] {
+                    if {[$bterm getName] eq "scan_out\[$k\]"} {
+                        set ended 1
+                    }
                 }
             }
         }
 
         # Follow a repeater only where the chain has not reached its port,
         # because the last flop's output may also feed functional buffers
-        if {$next eq "NULL" && !$ended && $repeater ne "NULL"} {
-            foreach iterm [$repeater getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set net [$iterm getNet]
-                }
-            }
+        if {$next eq "NULL" && !$ended && [llength $repeaters] > 0} {
+            set net [langur_output_net [lindex $repeaters end]]
             continue
         }
         if {$next eq "NULL"} {
