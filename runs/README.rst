@@ -130,6 +130,36 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 after 30 passes
      - 36,262 cells, 4,680 um2, 4 partitions and 8 SRAMs
+   * - stripe-route-2
+     - ``langur_stripe``
+     - cb0e34d, frozen RTL
+     - synthesis to GDS, first ECO
+     - -4.9 (sign-off, SS)
+     - -4.9
+     - -2.7 ps (sign-off, FF), 5 endpoints
+     - 0 on every layer
+     - 0
+     - 55,796 cells from synthesis; 172 slew misses at sign-off
+   * - bev-exp-1
+     - ``langur_bev``
+     - cb0e34d, stripe-eco-1's views
+     - synthesis to global route, stopped in detailed route
+     - -171.4 at global route (flow)
+     - -1,715 (flow)
+     - 9,721 hold buffers at the tree
+     - 0 on every layer
+     - not routed
+     - 36,402 cells after global route
+   * - bev-exp2-1 to -3
+     - ``langur_bev``
+     - cb0e34d to 6430168, on bev-exp-1's placement
+     - clock tree and repair only
+     - see record
+     - see record
+     - 6,871, 7,771 and 5,253 hold buffers at the tree
+     - not routed
+     - not routed
+     - 8.96% hold buffers estimated in the third
 
 Records:
 
@@ -149,6 +179,10 @@ Records:
   the partitions' insertion, and its hold buffers.
 - ``signoff.rst``: the sign-off runs of both levels and the project's own
   checks on the final layouts.
+- ``partition_rebuild.rst``: the partition rebuilt from the frozen RTL, with
+  buffered scan ports and balanced port registers.
+- ``top_clock_trials.rst``: the top's hold buffers by cause, and the trials
+  of partition clock offsets and an earlier SRAM gate.
 
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in

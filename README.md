@@ -51,6 +51,7 @@ a line `ci: N passed, M failed`.
 | `make gatesim` | scan shift, four-state reset and memory BIST on the netlists |
 | `make flat-timing`, `make power-ratios`, `make drop-total` | flat timing over the hierarchy, idle and parking power, and the total static drop |
 | `make handoff-stripe`, `make handoff` | the hand-off views under `build/handoff` |
+| `make layout-images` | the pictures of both finished levels in `runs/` |
 | `make ci-place`, `make check-floorplan` | the CI flow steps |
 
 The hand-off views of the partition are `langur_stripe.lef` and
