@@ -61,6 +61,12 @@ export LANGUR_PORT_CLOCK_WINDOW_PS = 15
 export LANGUR_ECO_SETUP_KEEP_PS = 25
 export LANGUR_ECO_HOLD_KEEP_PS  = 15
 
+# The change speeds up the clock driver of a port register this far after
+# the mean at SS, and of a clock pin with this much slew at SS, where
+# sign-off allows 47.15 ps and 60 ps at TT.
+export LANGUR_ECO_PORT_LATE_PS   = 42
+export LANGUR_ECO_CLOCK_SLEW_PS  = 68
+
 # Routing
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

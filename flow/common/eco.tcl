@@ -138,6 +138,53 @@ proc langur_swap_one {cells step side keep} {
 }
 
 source $::env(LANGUR_ROOT)/flow/common/tree_nets.tcl
+
+# Speed up the clock drivers of late port registers and of slow clock pins
+# The first rebuilt partition's port registers came up to 0.8 ps over the
+# 47.15 ps window at sign-off, and one with them missed hold by 0.5 ps; five
+# clock pins saw 67.7 ps of slew at TT against 60. A faster threshold
+# voltage on the driving clock buffer brings each of them in, and moves the
+# other registers on that net a few picoseconds with it. The hold and setup
+# rounds below see the new clocks.
+read_sdc [lindex $::env(LANGUR_ECO_SDC) 0]
+set_propagated_clock [all_clocks]
+set faster_drivers [dict create]
+dict for {clock_port members} [langur_port_register_groups $block] {
+    set arrivals [dict create]
+    foreach member $members {
+        dict set arrivals [lindex $member 0] [langur_clock_arrival [langur_pin_name [lindex $member 0] CLK]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    dict for {inst arrival} $arrivals {
+        if {$arrival > $mean + $::env(LANGUR_ECO_PORT_LATE_PS)} {
+            lassign [langur_driver [[$inst findITerm CLK] getNet]] kind driver
+            if {$kind eq "iterm"} {
+                dict set faster_drivers [$driver getInst] "port register [$inst getName] [format %.1f [expr {$arrival - $mean}]] ps late"
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set slew [get_property [get_pins [langur_pin_name $inst CLK]] slew_max]
+    if {[string is double -strict $slew] && $slew > $::env(LANGUR_ECO_CLOCK_SLEW_PS)} {
+        lassign [langur_driver [$clock_iterm getNet]] kind driver
+        if {$kind eq "iterm"} {
+            dict set faster_drivers [$driver getInst] "clock pin [$inst getName] at [format %.1f $slew] ps"
+        }
+    }
+}
+dict for {driver reason} $faster_drivers {
+    set faster [langur_vt_master $driver -1]
+    if {$faster ne "NULL"} {
+        puts "Clock driver for $reason"
+        langur_swap $driver $faster
+    }
+}
+
 foreach sdc $::env(LANGUR_ECO_SDC) {
     read_sdc $sdc
     set_propagated_clock [all_clocks]

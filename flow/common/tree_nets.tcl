@@ -113,3 +113,67 @@ proc langur_branch_root {net} {
     }
     error "clock path above [$net getName] is too deep"
 }
+
+# Registers on port paths, grouped by clock port as {register branch_root}
+# lists: the ends of paths from the data inputs and the starts of paths to
+# the outputs
+proc langur_port_register_groups {block} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    # The test controls and scan inputs are held or unused in the functional
+    # mode, where the window binds, so their paths do not count.
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name ni $clock_ports && ![string match scan_* $name] && $name ne "test_mode"} {
+            lappend inputs $port
+        }
+    }
+    set registers [dict create]
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+        if {[llength $cell] == 1} {
+            set inst [sta::sta_to_db_inst $cell]
+            dict set registers [$inst getName] $inst
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
+                          -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+        set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+        if {[llength $cell] == 1} {
+            set inst [sta::sta_to_db_inst $cell]
+            dict set registers [$inst getName] $inst
+        }
+    }
+
+    # Group them by clock port, with each register's branch root
+    set groups [dict create]
+    dict for {name inst} $registers {
+        # Clock gates and macros are not port registers
+        if {[string match ICG* [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"
+            || [[$inst findITerm CLK] getNet] eq "NULL"} {
+            continue
+        }
+        lassign [langur_branch_root [[$inst findITerm CLK] getNet]] root clock_port
+        dict lappend groups $clock_port [list $inst $root]
+    }
+    return $groups
+}
+
+proc langur_clock_arrival {pin_name} {
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "no clock arrival at $pin_name"
+    }
+    return $arrival
+}
