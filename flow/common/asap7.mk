@@ -64,7 +64,7 @@ export LANGUR_ECO_HOLD_KEEP_PS  = 15
 # The change speeds up the clock driver of a port register this far after
 # the mean at SS, and of a clock pin with this much slew at SS, where
 # sign-off allows 47.15 ps and 60 ps at TT.
-export LANGUR_ECO_PORT_LATE_PS   = 42
+export LANGUR_ECO_PORT_LATE_PS   = 36
 export LANGUR_ECO_CLOCK_SLEW_PS  = 68
 
 # Routing

@@ -102,11 +102,32 @@ proc langur_misses {side} {
     set misses {}
     foreach path [find_timing_paths -path_delay $side -group_path_count 200 -slack_max 0] {
         if {[get_property $path slack] < 0} {
-            lappend misses [langur_path_cells $path]
+            set end [get_cells -quiet -of_objects [get_property $path endpoint]]
+            lappend misses [list [langur_path_cells $path] [expr {$end eq {} ? {} : [sta::sta_to_db_inst $end]}]]
         }
     }
     return $misses
 }
+
+# Speed up the clock buffer of a capturing register by one step, once
+proc langur_capture_earlier {inst} {
+    if {$inst eq {} || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        return 0
+    }
+    lassign [langur_driver [[$inst findITerm CLK] getNet]] kind driver
+    if {$kind ne "iterm" || [dict exists $::langur_sped_up [[$driver getInst] getName]]} {
+        return 0
+    }
+    set faster [langur_vt_master [$driver getInst] -1]
+    if {$faster eq "NULL"} {
+        return 0
+    }
+    dict set ::langur_sped_up [[$driver getInst] getName] 1
+    puts "Clock driver for the hold miss at [$inst getName]"
+    langur_swap [$driver getInst] $faster
+    return 1
+}
+set ::langur_sped_up [dict create]
 
 proc langur_swap {inst master} {
     puts "  [$inst getName]: [[$inst getMaster] getName] to [$master getName]"
@@ -181,6 +202,7 @@ dict for {driver reason} $faster_drivers {
     set faster [langur_vt_master $driver -1]
     if {$faster ne "NULL"} {
         puts "Clock driver for $reason"
+        dict set ::langur_sped_up [$driver getName] 1
         langur_swap $driver $faster
     }
 }
@@ -194,7 +216,8 @@ foreach sdc $::env(LANGUR_ECO_SDC) {
         set misses [langur_misses min]
         puts "[file tail $sdc], hold round $round: [llength $misses] misses"
         set changed 0
-        foreach cells $misses {
+        foreach miss $misses {
+            lassign $miss cells end
             if {[llength $cells] == 0} {
                 continue
             }
@@ -208,7 +231,8 @@ foreach sdc $::env(LANGUR_ECO_SDC) {
                     continue
                 }
             }
-            if {[langur_swap_one [lrange $cells 1 end] 1 max $setup_keep]} {
+            # With no data cell to slow, clock the capturing register earlier
+            if {[langur_swap_one [lrange $cells 1 end] 1 max $setup_keep] || [langur_capture_earlier $end]} {
                 incr changed
             }
         }
@@ -222,8 +246,8 @@ foreach sdc $::env(LANGUR_ECO_SDC) {
         set misses [langur_misses max]
         puts "[file tail $sdc], setup round $round: [llength $misses] misses"
         set changed 0
-        foreach cells $misses {
-            if {[langur_swap_one $cells -1 min $hold_keep]} {
+        foreach miss $misses {
+            if {[langur_swap_one [lindex $miss 0] -1 min $hold_keep]} {
                 incr changed
             }
         }
