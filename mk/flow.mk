@@ -91,7 +91,7 @@ bev-check-floorplan:
 
 # Bump feed points for the top's [power] sources
 bev-power-sources:
-	POWER_SOURCES=$(BEV_RESULTS)/power_sources.toml \
+	POWER_SOURCES=$(CURDIR)/signoff/langur_bev.sources.toml \
 	  $(call orfs,langur_bev) run RUN_SCRIPT=$(CURDIR)/flow/langur_bev/power_sources.tcl \
 	  RUN_LOG_NAME_STEM=power_sources
 

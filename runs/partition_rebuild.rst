@@ -70,5 +70,38 @@ against 4,918, which would have put the hold-buffer share at its 8% limit.
 Second rebuild
 --------------
 
-Run stripe-route-3 restarted from the placed database of stripe-route-2
-(commit 28aad69).
+Run stripe-route-3 restarted from the placed database of stripe-route-2,
+with the flow files of commit 28aad69 and the ECO of commit 0988072. The
+tree step inserted 4,914 hold buffers and left the port registers within
+18.4 ps of their mean by the flow's estimate (14 of 527 over 15 ps). Global
+route added 802 hold buffers and ended with no setup miss, and detailed
+routing with no violation.
+
+The ECO gave SLVT to the leaf buffer of the five slowest clock pins and to
+the leaf buffer of ``cmd_data_q[25]``, whose hold path ran through RVT cells
+only, and moved nine launching cells to RVT:
+
+.. code-block:: none
+
+   Clock driver for clock pin u_interpolator/odd_top\[28\]$_DFF_P_ at 69.8 ps
+   langur_stripe.func.sdc, hold round 1: 1 misses
+   Clock driver for the hold miss at cmd_data_q\[25\]$_DFF_P_
+   langur_stripe.func.sdc, hold round 2: 0 misses
+   Swapped 11 cells
+
+Sign-off then passed every check but ``clocks``, which has two misses
+left:
+
+.. code-block:: none
+
+   OPEN  clocks  fail port_skew/func/SS/clk: 0.047999 ns (at most 0.04715), cmd_data_q[11]$_DFF_P_/CLK
+                 at 0.4553, mean 0.4073; 4 of 539 port registers over
+                 fail slew/func/TT: 67.151 ps (at most 60), u_interpolator/odd_top[28]$_DFF_P_/CLK;
+                 5 of 8634 pins over
+
+The four port registers sit 0.8 ps outside the window, although the flow
+put every one within 18.4 ps after the tree, so routing moved them by about
+30 ps. The five clock pins hang on one leaf net of the tree builder, whose
+wire sets the slew, and the SLVT leaf buffer took off only 0.6 ps. Both need
+the tree step again, with a wider margin for routing on the port registers
+and smaller leaf clusters, and were left for the next run.

@@ -66,3 +66,56 @@ sit on scan and data paths between the gated branches, whose arrivals
 spread by up to 430 ps after the tree. The SRAM clock leads at the top are
 between -155 and +16 ps (``make check-sram-clocks``), so none meets the
 plan's 25 ps.
+
+Second layout
+-------------
+
+Run bev-route-2 built the top again from synthesis to detailed routing
+with the flow files of commits cba03b7 to f493bda, which changed while it
+ran, on the views of the first rebuilt
+partition (stripe-route-2). It carried the changes of the clock trials
+(``top_clock_trials.rst``): partition clock offsets, the row buffer's gate
+moved earlier, port register balancing, lockup latches at the 79 scan hops
+between gated clocks, and one fixed M9 pin for each supply. Its ECO and
+final stage then ran again on the views of the final partition
+(stripe-route-3) with the ECO of commit 0988072, through ORFS's
+``do-finish`` and ``do-gds``. The views changed under it because the
+partition was routed twice more while the top was being routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold
+     - Other
+   * - clock tree and repair
+     - repaired in the step
+     - 2,768 hold buffers
+     - partition clocks given 6, 4, 5 and 3 buffers
+   * - global route
+     - -28.2, TNS -46.0 (flow)
+     - 614 more hold buffers
+     - no overflow
+   * - detailed route
+     - not reported
+     - not reported
+     - 0 violations after 23 passes
+   * - ECO and final report
+     - 0.00, TNS 0 (flow)
+     - -1.18 ps in the ECO's own extraction
+     - 40 cells swapped, among them the clock buffers of 5 late port
+       registers and 9 slow clock pins
+
+``make check-targets`` finds 4,393 hold buffers, 7.55% of the top's cell
+area, against 16.79% before and the 8% target.
+
+Sign-off read a copy of ``signoff/pending`` from before this layout's
+results, so three items that now pass (the supply pins, the scan port
+buffers and setup) stood as stale rows, and the run reads FAIL. The misses
+that remain are listed in ``signoff/pending``. The largest are the clock
+slew at TT (170.9 ps at 76 pins), where the scan hop latches are clocked
+from the launching branch but placed at the capturing flop, and port skew
+(202 of 465 registers, 85.0 ps at SS). The ``macros`` check also finds the
+partition's LEF changed since the top was placed, in its implant
+obstructions only, because the last ECO swapped threshold voltages.

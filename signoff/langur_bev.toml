@@ -1,5 +1,5 @@
 # Langur-BEV top level
-include = "signoff/langur_bev.limits.toml"
+include = ["signoff/langur_bev.limits.toml", "signoff/langur_bev.sources.toml"]
 design = "designs/langur_bev.json"
 patience = 4
 
