@@ -241,10 +241,10 @@ constraints take their port budgets from the sign-off tool's
 Status
 ------
 
-``make handoff`` has gathered the views of both levels from their final
-layouts (runs stripe-eco-1 and bev-route-1) and their sign-off runs. The
-top's ``6_final.sdc`` was copied from its routed stage after its
-final report stopped, as the flow would have done. The sizes and times in these notes come from the specification and
-the runs in ``runs/``. The SRAMs have a typical timing view only, so figures
-that rest on them are estimates. Items that are still open stand in
+``make handoff`` gathers the views of both levels from their final layouts
+(runs stripe-route-3 and bev-route-2) and their sign-off runs. Neither level
+is signed off, and the top was placed and routed on the views of the
+partition's previous run. Its pins and outline are unchanged since then. The sizes and times in these notes come from the specification
+and the runs in ``runs/``. The SRAMs have a typical timing view only, so
+figures that rest on them are estimates. Items that are still open stand in
 ``signoff/pending``.

@@ -140,6 +140,26 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0
      - 55,796 cells from synthesis; 172 slew misses at sign-off
+   * - stripe-route-3
+     - ``langur_stripe``
+     - 28aad69, ECO of 0988072
+     - clock tree to GDS on stripe-route-2's placement
+     - +9.6 (sign-off, SS)
+     - 0
+     - +0.1 ps (sign-off, FF); 5,783 hold buffers, 5.20%
+     - 0 on every layer
+     - 0; DRC check passes
+     - 8,576 um2 at 57.8%; drop 1.44%
+   * - bev-route-2
+     - ``langur_bev``
+     - cba03b7 to f493bda, ECO of 0988072
+     - synthesis to GDS, on stripe-route-2's views until the ECO
+     - met (sign-off, SS)
+     - 0
+     - -1.2 ps (sign-off, FF); 4,393 hold buffers, 7.55%
+     - 0 on every layer
+     - 0 after 23 passes
+     - 4,244 um2; drop 3.38% from the bumps
    * - bev-exp-1
      - ``langur_bev``
      - cb0e34d, stripe-eco-1's views

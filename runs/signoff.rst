@@ -1,7 +1,92 @@
 Sign-off runs and the project's checks
 ======================================
 
-Both levels were signed off at commit 6377e49 with ``signoff run
+Rebuilt layouts
+---------------
+
+The partition's run stripe-route-3 and the top's run bev-route-2 were signed
+off at commit 0988072 with ``signoff run signoff/<level>.toml --record``.
+
+The partition's run ended ``SIGNOFF FAIL langur_stripe (not signed off): 25
+passed; failed: ir; open: clocks``. ``slack`` passed at all three corners in
+both modes (setup +9.6 ps, hold +0.1 ps), as did ``electrical`` with every
+scan port buffered, ``drc``, ``lvs``, ``equiv``, ``rtl``, ``gatesim``,
+``coverage``, ``mutants`` (28 of 30, 17 of 20) and ``power`` (53.95 mW).
+
+.. code-block:: none
+
+   FAIL  ir      fail drop/VDD: 1.4351 % (at most 0.6), 10 mV at delaybuf_1_clk (108.27, 41.31)
+                 fail drop/VSS: 1.3654 % (at most 0.6), 9.56 mV at delaybuf_1_clk (108.27, 41.58)
+   OPEN  clocks  fail port_skew/func/SS/clk: 0.047999 ns (at most 0.04715), cmd_data_q[11]$_DFF_P_/CLK
+                 at 0.4553, mean 0.4073; 4 of 539 port registers over
+                 fail slew/func/TT: 67.151 ps (at most 60), u_interpolator/odd_top[28]$_DFF_P_/CLK;
+                 5 of 8634 pins over
+
+Only 24 of the partition's 147,238 VDD pins drop more than 0.6%, all within
+a few microns of the clock delay buffers ``delaybuf_1_clk`` and
+``delaybuf_2_clk``. The tree builder put both BUFx24 cells at the end of a
+short row beside an SRAM, where the rails are fed only from their far end.
+
+The top's run read a copy of ``signoff/pending`` that still held rows for
+the cut-off supply pins, the unbuffered scan ports, the setup misses into
+the partitions' scan inputs and the LVS opens. All four now pass, and their
+stale rows failed ``grid``, ``electrical``, ``slack`` and ``lvs``. The real
+misses of that run are:
+
+.. code-block:: none
+
+   FAIL  electrical  fail slew/func/SS: 2 pins over; worst u_command_issue/_2058_/Y 0.3305 ns (at most 0.32)
+   FAIL  slack       fail hold/func/FF: -0.001179 ns (at least 0), u_stripe2/out_data[121] to
+                     u_output_collector/g_capture[2].capture_q[121]$_DFF_P_/D; 3 of 11695 endpoints miss
+   OPEN  clocks      fail port_skew/func/SS/clk: 0.085022 ns (at most 0.04715), u_feature_input/port_data[59]
+                     at 0.935, mean 0.85; 202 of 465 port registers over
+                     fail slew/func/TT: 170.88 ps (at most 60), u_core_registers/status[4]$_SDFF_PN0_/CLK;
+                     76 of 4744 pins over
+   FAIL  macros      fail lef/langur_stripe: 12 differences from the LEF that the layout was made with:
+                     the obstructions on LVTN, the obstructions on LVTP, ...
+
+Its drop analysis fed each supply from its single M9 pin (22.3% on VDD),
+because the configuration named no bump sources. With the bump feed points
+of ``signoff/langur_bev.sources.toml``, ``signoff run --only ir`` at commit
+f6a2827 read:
+
+.. code-block:: none
+
+   FAIL  ir  fail drop/VDD: 3.375 % (at most 1.8), 23.6 mV at clkbuf_2_2_0_clk_regs (220.644, 207.63)
+             fail drop/VSS: 3.2883 % (at most 1.8), 23 mV at clkload109 (214.029, 186.84)
+
+The project's checks on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - ``make check-targets``
+     - partition SLVT 0.30%, hold buffers 5.20% (5,783), gated flops 90.19%,
+       utilization 57.80%; top SLVT 1.06%, hold buffers 7.55% (4,393), gated
+       flops 91.22%
+     - 25%, 8%, 90%, 56%
+   * - ``make check-sram-clocks``
+     - partition 5 of 6 at 25 ps or more (20.9 to 52.1 ps); top 2 of 8 (-52.9
+       to +72.7 ps)
+     - 25 ps at FF
+   * - ``make check-scan-inputs``
+     - each of the 8 ``scan_in`` bits reaches one ``SI`` pin, whose ``SE``
+       follows ``scan_en`` through 7 or 8 buffers
+     - pass
+   * - ``make gatesim``
+     - 8 partition chains and 9 top chains shift; every control output known
+       84 cycles after reset; BIST reports exactly bits 27 and 7 with faults
+     - pass
+
+The first layouts' runs follow.
+
+First layouts
+-------------
+
+Both levels were first signed off at commit 6377e49 with ``signoff run
 signoff/<level>.toml --record`` on their final layouts: the partition's
 stripe-eco-1 and the top's bev-route-1. ``runs/signoff.csv`` holds the
 figures that ``--record`` wrote. Neither level passes. The partition's misses
@@ -9,7 +94,7 @@ are its port clock skew and seven unbuffered scan ports, and the top's are
 listed below. Every miss stands in ``signoff/pending`` with its figure.
 
 Partition
----------
+~~~~~~~~~
 
 The run ended ``SIGNOFF OPEN langur_stripe (not signed off): 25 passed;
 open: clocks, electrical``. It passed, among others, ``slack`` at all three
@@ -28,7 +113,7 @@ corners in both modes, ``routing``, ``drc``, ``lvs``, ``ir``, ``power``
    PASS  slack        setup +13.2 ps, hold +1.5 ps
 
 Top
----
+~~~
 
 The run ended ``SIGNOFF FAIL langur_bev (not signed off): 20 passed;
 failed: rtl, lvs; open: equiv, grid, ir, slack, clocks, electrical,
@@ -75,7 +160,7 @@ nearest the die centre before the pins are placed, and in a trial on the
 top's floorplan the pin placer left both where they were.
 
 Partition scan inputs at the top
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's ``func`` constraints now cut every path to ``u_stripe*/scan_in``,
 and ``make check-scan-inputs`` shows on the partition's netlist that with
@@ -97,7 +182,7 @@ decided in that run. The setup misses and the flat-timing figures above
 were read before the false path existed.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 These ran on the final layouts (``6_final``) of both levels:
 

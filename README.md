@@ -61,59 +61,76 @@ written by `make stripe-views` from the finished layout.
 ## Status
 
 The RTL is frozen at commit f86f910 (see the specification's RTL freeze).
-Both levels are routed to GDS. `signoff` has run in full on the partition,
-which ends `SIGNOFF OPEN` with 25 checks passed and its port clock skew and
-unbuffered scan ports open. On the top it has run in full, in the `func` and
-`shift` modes at the slow, typical and fast corners, and ends `SIGNOFF FAIL`
-with 20 checks passed, `drc` and the throughput goals among them. Neither
-level is signed off. Every check that fails is listed with its figure in
-`signoff/pending`, and the targets that `signoff` does not measure are judged
-by the project's own scripts below ([runs/signoff.rst](runs/signoff.rst)). The figures come from the runs named in
-[runs/README.rst](runs/README.rst). The partition's layout is run
-stripe-eco-1 (flow files of commit 3e594df and 994b950, RTL of 8fdde07, which
-differs from the frozen RTL only in its assertions), and the top's is run
-bev-route-1 (commit 50fa971). Both sign-off runs are of commit 6377e49; the
-top's `lvs` opens and `rtl` items were added to `signoff/pending` after its
-run began, which is why it reads FAIL and not OPEN.
+Both levels were built again this round and are routed to GDS. Neither
+level is signed off.
+
+The partition's layout is run stripe-route-3 (flow files of commit 28aad69,
+ECO of 0988072, frozen RTL). `signoff` ran on it in full at commit 0988072
+and ends `SIGNOFF FAIL` with 25 checks passed: slack at three corners in
+both modes, the scan port buffers, drc, lvs, equiv, rtl, gatesim, coverage,
+mutants and power among them. It misses its static drop (1.44% against
+0.6%, at two clock delay buffers beside an SRAM), clock slew at TT (5 pins,
+67.2 ps) and port skew at SS (4 registers, 0.8 ps over).
+
+The top's layout is run bev-route-2 (flow files of commits cba03b7 to
+f493bda, ECO and final stage of 0988072), placed and routed on the views of
+the partition's previous run. `signoff` ran on it in full at commit
+0988072 and ends `SIGNOFF FAIL`. It read a pending list from before this
+layout, so three checks that now pass stood as stale rows. Its drop
+analysis then ran alone at commit f6a2827 from the bumps, since the full run
+had fed each supply from its one pin. The top still misses port skew, clock
+slew at TT, hold by 1.2 ps, two slew pins, its static drop, and the
+partition views' LEF check.
+
+Every miss is listed with its figure in `signoff/pending`, and the targets
+that `signoff` does not measure are judged by the project's own scripts
+below ([runs/signoff.rst](runs/signoff.rst)). The figures come from the runs
+named in [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Partition setup and hold (sign-off, 3 corners, both modes) | no negative slack | setup +13.2 ps, hold +1.5 ps | stripe-eco-1 |
-| Top setup (sign-off, SS, func) | no negative slack | -210.9 ps, 107 endpoints, lockup latches into the partitions' scan inputs | bev-route-1 |
-| Top hold (sign-off) | no negative slack | -24.9 ps at FF, 3 scan inputs | bev-route-1 |
-| Flat timing over the hierarchy (flow extraction) | no negative slack | setup -261.9 ps (SS func), hold -53.2 ps (SS func) | bev-route-1, `make flat-timing` |
-| Port clock skew | 47.15 ps | partition 84.3 ps, top 122.9 ps at SS | both |
-| Clock slew at the top (TT) | 60 ps | 104.9 ps at the root gate enable registers | bev-route-1 |
-| Partition routing, DRC, LVS | clean | clean | stripe-eco-1 |
-| Top routing, DRC, LVS | clean | routing and DRC clean; LVS finds VDD and VSS open at two cut-off pins | bev-route-1 |
-| Static drop, partition | 0.6% | 0.525% VDD, 0.597% VSS | stripe-eco-1 |
-| Static drop, top and total at 1.25 x | 1.8%, 3% | not measured: the top's supplies are each in two pieces | bev-route-1 |
+| Partition setup and hold (sign-off, 3 corners, both modes) | no negative slack | setup +9.6 ps, hold +0.1 ps | stripe-route-3 |
+| Top setup (sign-off) | no negative slack | met | bev-route-2 |
+| Top hold (sign-off) | no negative slack | -1.2 ps at FF, 3 partition outputs into the output collector | bev-route-2 |
+| Flat timing over the hierarchy (flow extraction) | no negative slack | not run on the rebuilt layouts | |
+| Port clock skew | 47.15 ps | partition 48.0 ps (4 of 539), top 85.0 ps (202 of 465) at SS | both |
+| Clock slew (TT) | 60 ps | partition 67.2 ps (5 pins), top 170.9 ps (76 pins) | both |
+| Data slew (SS) | 320 ps | partition met, top 330.5 ps (2 pins) | both |
+| Scan ports with a buffer | every port | partition and top met | both |
+| Partition routing, DRC, LVS | clean | clean | stripe-route-3 |
+| Top routing, LVS | clean | clean; the LVS item failed only on its stale pending row | bev-route-2 |
+| Static drop, partition | 0.6% | 1.44% VDD, 1.37% VSS | stripe-route-3 |
+| Static drop, top and total at 1.25 x | 1.8%, 3% | top 3.38% VDD, 3.29% VSS from the bumps; total about 4.8% | bev-route-2 |
 | Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
 | Frame time | at most 5.6 ms | 3.64 ms | from the same run |
-| Partition power, full load (TT) | | 53.9 mW | stripe-eco-1 |
-| Idle and parking power | 15% and 65% of full load | idle 2.76%, parking 51.88% (90.6 mW of cells at full load, TT) | `make power-ratios` |
-| SLVT share | at most 25% | partition 0.31%, top 1.02% | `make check-targets` |
-| Hold-buffer share | under 8% | partition 5.14%, top 16.79% | `make check-targets` |
+| Partition power, full load (TT) | | 53.95 mW | stripe-route-3 |
+| Idle and parking power | 15% and 65% of full load | idle 2.76%, parking 51.88% (first layouts; not run on the rebuilt ones) | `make power-ratios` |
+| SLVT share | at most 25% | partition 0.30%, top 1.06% | `make check-targets` |
+| Hold-buffer share | under 8% | partition 5.20%, top 7.55% | `make check-targets` |
 | Flops behind clock gates | at least 90% | partition 90.19%, top 91.22% | `make check-targets` |
-| Partition utilization | 56% | 57.85% | `make check-targets` |
-| SRAM clock lead at FF | at least 25 ps | partition 1 of 6, top 0 of 8 | `make check-sram-clocks` |
-| Scan shift, reset, memory BIST on the final netlists | pass | pass | `make gatesim` |
+| Partition utilization | 56% | 57.80% | `make check-targets` |
+| SRAM clock lead at FF | at least 25 ps | partition 5 of 6, top 2 of 8 | `make check-sram-clocks` |
+| Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition and 9 top chains, every control output known 84 cycles after reset, BIST reports exactly the faulted bits 27 and 7 | `make gatesim` |
+| Mutants | 85% all, 70% control | partition 28 of 30 and 17 of 20 | stripe-route-3 |
 | Coverage (lines, branches) | 90% | top 100% and 99.3%, partition 100% and 100% | `signoff --only coverage` in CI |
-| Mutants | 26 of 30 and 14 of 20 | partition 28 and 17 | stripe-eco-1 |
-| Partition outline and size | | 214.812 x 143.91 um, 65,232 cells, 8,707 um2 of cells | stripe-eco-1 |
-| Top outline and size | | 435.132 x 383.94 um, 36,262 cells, 4,680 um2 of cells | bev-route-1 |
+| Partition outline and size | | 214.812 x 143.91 um, 55,790 cells from synthesis, 8,576 um2 of cells | stripe-route-3 |
+| Top outline and size | | 435.132 x 383.94 um, 4,244 um2 of cells | bev-route-2 |
 
 Closed: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants and coverage in CI,
-constraints for both modes, scan with lockup latches at both levels, clock
-trees with the SRAM clocks and root gate enables hung by the flow, routing
-and GDS of both levels, the partition's change stage, the partition's
-hand-off views, and the project's own checks.
+constraints for both modes with the top's `func` false path to the
+partitions' scan inputs and its proof (`make check-scan-inputs`), scan with
+buffered ports and lockup latches at both levels, clock trees with the SRAM
+clocks, root gate enables, partition clock offsets and port registers
+balanced by the flow, routing and GDS of both levels, the ECO stage at both
+levels, the top's supply pins, and the project's own checks.
 
-Open: each row of `signoff/pending`. The main ones are the partition's port
-clock skew, the top's hold-buffer share, port skew and clock slew, the SRAM
-clock leads, the lockup-latch paths into the partitions' scan inputs in the
-`func` mode, the unbuffered scan ports, and the two cut-off supply shapes
-at the top, which also stop its drop analysis. `make signoff` has not been
-run as one command from a clean checkout; the layouts above were built stage
-by stage with the targets that it calls.
+Open: each row of `signoff/pending`. The main ones are the static drop at
+both levels, clock slew and port skew at both levels, the SRAM clock leads,
+and a top built on the partition's final views; the top was placed and
+routed before the partition's last two runs. Flat timing and the power
+ratios have not been run on the rebuilt layouts. `make signoff` has not
+been run as one command from a clean checkout; the layouts above were built
+stage by stage with the targets that it calls, the top's final stage with
+ORFS's `do-finish` and `do-gds` so that the top was not placed again on the
+changed partition views.
