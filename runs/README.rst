@@ -154,7 +154,7 @@ only from the stage where they are measured.
      - ``langur_bev``
      - cba03b7 to f493bda, ECO of 0988072
      - synthesis to GDS, on stripe-route-2's views until the ECO
-     - met (sign-off, SS)
+     - +3.0 (sign-off, SS)
      - 0
      - -1.2 ps (sign-off, FF); 4,393 hold buffers, 7.55%
      - 0 on every layer

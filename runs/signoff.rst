@@ -27,8 +27,13 @@ a few microns of the clock delay buffers ``delaybuf_1_clk`` and
 ``delaybuf_2_clk``. The tree builder put both BUFx24 cells at the end of a
 short row beside an SRAM, where the rails are fed only from their far end.
 
-The top's run read a copy of ``signoff/pending`` that still held rows for
-the cut-off supply pins, the unbuffered scan ports, the setup misses into
+The top's run ended ``SIGNOFF FAIL langur_bev (not signed off): 21 passed;
+failed: macros, grid, lvs, slack, electrical; open: ir, clocks, levels``.
+It passed ``drc`` (344 of the die's 1,716 windows), ``routing``,
+``gatesim`` (24 of 24 runs), ``power`` (53.03 mW, the top alone),
+``equiv``, ``rtl``, ``crossings``, ``mutants``, ``coverage`` and the
+throughput goals, and setup at +3.0 ps. It read a copy of
+``signoff/pending`` that still held rows for the cut-off supply pins, the unbuffered scan ports, the setup misses into
 the partitions' scan inputs and the LVS opens. All four now pass, and their
 stale rows failed ``grid``, ``electrical``, ``slack`` and ``lvs``. The real
 misses of that run are:

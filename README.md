@@ -75,8 +75,9 @@ mutants and power among them. It misses its static drop (1.44% against
 The top's layout is run bev-route-2 (flow files of commits cba03b7 to
 f493bda, ECO and final stage of 0988072), placed and routed on the views of
 the partition's previous run. `signoff` ran on it in full at commit
-0988072 and ends `SIGNOFF FAIL`. It read a pending list from before this
-layout, so three checks that now pass stood as stale rows. Its drop
+0988072 and ends `SIGNOFF FAIL` with 21 checks passed, drc, routing,
+gatesim, power and the throughput goals among them. It read a pending list
+from before this layout, so four items that now pass stood as stale rows. Its drop
 analysis then ran alone at commit f6a2827 from the bumps, since the full run
 had fed each supply from its one pin. The top still misses port skew, clock
 slew at TT, hold by 1.2 ps, two slew pins, its static drop, and the
@@ -90,15 +91,16 @@ named in [runs/README.rst](runs/README.rst).
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Partition setup and hold (sign-off, 3 corners, both modes) | no negative slack | setup +9.6 ps, hold +0.1 ps | stripe-route-3 |
-| Top setup (sign-off) | no negative slack | met | bev-route-2 |
+| Top setup (sign-off) | no negative slack | +3.0 ps | bev-route-2 |
 | Top hold (sign-off) | no negative slack | -1.2 ps at FF, 3 partition outputs into the output collector | bev-route-2 |
-| Flat timing over the hierarchy (flow extraction) | no negative slack | not run on the rebuilt layouts | |
+| Flat timing over the hierarchy (flow extraction) | no negative slack | setup -197.9 ps (SS func, scan paths the false path does not reach in a flat netlist), hold -31.7 ps (SS), -26.4 ps (FF) | `make flat-timing FLAT_SOURCE=flow` |
 | Port clock skew | 47.15 ps | partition 48.0 ps (4 of 539), top 85.0 ps (202 of 465) at SS | both |
 | Clock slew (TT) | 60 ps | partition 67.2 ps (5 pins), top 170.9 ps (76 pins) | both |
 | Data slew (SS) | 320 ps | partition met, top 330.5 ps (2 pins) | both |
 | Scan ports with a buffer | every port | partition and top met | both |
 | Partition routing, DRC, LVS | clean | clean | stripe-route-3 |
-| Top routing, LVS | clean | clean; the LVS item failed only on its stale pending row | bev-route-2 |
+| Top routing, DRC, LVS | clean | clean; the LVS check failed only on its stale pending row | bev-route-2 |
+| Top power, full load (TT) | | 53.03 mW, the top alone | bev-route-2 |
 | Static drop, partition | 0.6% | 1.44% VDD, 1.37% VSS | stripe-route-3 |
 | Static drop, top and total at 1.25 x | 1.8%, 3% | top 3.38% VDD, 3.29% VSS from the bumps; total about 4.8% | bev-route-2 |
 | Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
@@ -128,8 +130,8 @@ levels, the top's supply pins, and the project's own checks.
 Open: each row of `signoff/pending`. The main ones are the static drop at
 both levels, clock slew and port skew at both levels, the SRAM clock leads,
 and a top built on the partition's final views; the top was placed and
-routed before the partition's last two runs. Flat timing and the power
-ratios have not been run on the rebuilt layouts. `make signoff` has not
+routed before the partition's last run. The power ratios have not been run
+on the rebuilt layouts. `make signoff` has not
 been run as one command from a clean checkout; the layouts above were built
 stage by stage with the targets that it calls, the top's final stage with
 ORFS's `do-finish` and `do-gds` so that the top was not placed again on the
