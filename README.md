@@ -93,7 +93,7 @@ named in [runs/README.rst](runs/README.rst).
 | Partition setup and hold (sign-off, 3 corners, both modes) | no negative slack | setup +9.6 ps, hold +0.1 ps | stripe-route-3 |
 | Top setup (sign-off) | no negative slack | +3.0 ps | bev-route-2 |
 | Top hold (sign-off) | no negative slack | -1.2 ps at FF, 3 partition outputs into the output collector | bev-route-2 |
-| Flat timing over the hierarchy (flow extraction) | no negative slack | setup -197.9 ps (SS func, scan paths the false path does not reach in a flat netlist), hold -31.7 ps (SS), -26.4 ps (FF) | `make flat-timing FLAT_SOURCE=flow` |
+| Flat timing over the hierarchy (flow extraction) | no negative slack | setup -197.9 ps (SS func, scan paths the false path does not reach in a flat netlist), hold -31.7 ps (SS), -26.4 ps (FF), both modes | `make flat-timing FLAT_SOURCE=flow` |
 | Port clock skew | 47.15 ps | partition 48.0 ps (4 of 539), top 85.0 ps (202 of 465) at SS | both |
 | Clock slew (TT) | 60 ps | partition 67.2 ps (5 pins), top 170.9 ps (76 pins) | both |
 | Data slew (SS) | 320 ps | partition met, top 330.5 ps (2 pins) | both |
