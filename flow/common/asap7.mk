@@ -63,9 +63,14 @@ export LANGUR_ECO_HOLD_KEEP_PS  = 15
 
 # The change speeds up the clock driver of a port register this far after
 # the mean at SS, and of a clock pin with this much slew at SS, where
-# sign-off allows 47.15 ps and 60 ps at TT.
-export LANGUR_ECO_PORT_LATE_PS   = 36
+# sign-off allows 47.15 ps and 60 ps at TT. At 36 ps, four partition port
+# registers stayed late and read 48.0 ps at sign-off (runs stripe-route-3).
+export LANGUR_ECO_PORT_LATE_PS   = 30
 export LANGUR_ECO_CLOCK_SLEW_PS  = 68
+
+# Large clock buffers that stand closer than this in x and y are moved apart
+# after the tree (flow/common/spread_clock_buffers.tcl): one strap pitch.
+export LANGUR_SPREAD_UM = 5.4
 
 # Routing
 export MIN_ROUTING_LAYER     = M2

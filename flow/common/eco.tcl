@@ -175,7 +175,9 @@ dict for {clock_port members} [langur_port_register_groups $block] {
     foreach member $members {
         dict set arrivals [lindex $member 0] [langur_clock_arrival [langur_pin_name [lindex $member 0] CLK]]
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set mean [lindex [langur_clock_sink_mean $clock_port] 0]
+    puts [format "Port registers of %s: %d, mean clock arrival of all its registers %.1f ps" \
+        $clock_port [dict size $arrivals] $mean]
     dict for {inst arrival} $arrivals {
         if {$arrival > $mean + $::env(LANGUR_ECO_PORT_LATE_PS)} {
             lassign [langur_driver [[$inst findITerm CLK] getNet]] kind driver

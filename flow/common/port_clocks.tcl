@@ -2,12 +2,15 @@
 
 # Sign-off counts port budgets from the mean clock arrival of the registers
 # on port paths, and holds each of them to within 5% of the period of that
-# mean (47 ps at 943 ps). The tree builder balances these registers no
+# mean (47 ps at 943 ps). The mean is over all the clock's registers, not
+# over the port registers alone. The tree builder balances these registers no
 # closer than the rest, and the first layouts had 110 of 540 partition port
 # registers, and 298 of 465 top ones, outside that window. Here each port
 # register that lies more than LANGUR_PORT_CLOCK_WINDOW_PS from the mean of
 # its clock moves to the tree net, below the same clock gate, whose arrival
-# puts it nearest the mean. The mean is taken again after each pass.
+# puts it nearest the mean. The mean is taken again after each pass. Runs
+# up to stripe-route-3 and bev-route-2 took the port registers' own mean,
+# which at the top stood 43 ps after the clock's.
 set ::langur_port_window_ps $::env(LANGUR_PORT_CLOCK_WINDOW_PS)
 set block [ord::get_db_block]
 source $::env(LANGUR_ROOT)/flow/common/tree_nets.tcl
@@ -18,9 +21,9 @@ set ::langur_port_delay_count 0
 estimate_parasitics -placement
 set groups [langur_port_register_groups $block]
 
-proc langur_report {label members} {
+proc langur_report {label clock_port members} {
     set arrivals [lmap member $members { langur_clock_arrival [langur_pin_name [lindex $member 0] CLK] }]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean [lindex [langur_clock_sink_mean $clock_port] 0]
     set worst 0.0
     set over 0
     foreach arrival $arrivals {
@@ -42,7 +45,7 @@ dict for {clock_port members} $groups {
     set added [dict create]
     set tree_nets [dict create]
     for {set pass 1} {$pass <= 3} {incr pass} {
-        set mean [langur_report "of $clock_port before pass $pass" $members]
+        set mean [langur_report "of $clock_port before pass $pass" $clock_port $members]
         foreach member $members {
             lassign $member inst root
             set clock_iterm [$inst findITerm CLK]
@@ -103,18 +106,13 @@ dict for {clock_port members} $groups {
     # net, one more in each pass while they stay early.
     set delayed 0
     for {set pass 1} {$pass <= 6} {incr pass} {
-        set mean [langur_report "of $clock_port before delay pass $pass" $members]
-        # Registers that no tree net could bring earlier set the bar: every
-        # register more than two windows before the latest is delayed too.
+        set mean [langur_report "of $clock_port before delay pass $pass" $clock_port $members]
         set arrivals [dict create]
-        set latest 0.0
         foreach member $members {
             set inst [lindex $member 0]
-            set arrival [langur_clock_arrival [langur_pin_name $inst CLK]]
-            dict set arrivals $inst $arrival
-            set latest [expr {max($latest, $arrival)}]
+            dict set arrivals $inst [langur_clock_arrival [langur_pin_name $inst CLK]]
         }
-        set bar [expr {max($mean - $::langur_port_window_ps, $latest - 2 * $::langur_port_window_ps)}]
+        set bar [expr {$mean - $::langur_port_window_ps}]
         set early [dict create]
         foreach member $members {
             set inst [lindex $member 0]
@@ -154,5 +152,5 @@ dict for {clock_port members} $groups {
         global_connect
         estimate_parasitics -placement
     }
-    langur_report "of $clock_port after $moved moves and $delayed delays" $members
+    langur_report "of $clock_port after $moved moves and $delayed delays" $clock_port $members
 }

@@ -21,6 +21,12 @@ if {[info exists ::env(LANGUR_PARTITION_CLOCKS_TCL)]} {
     source $::env(LANGUR_PARTITION_CLOCKS_TCL)
 }
 
+# Keep the large clock buffers apart, for the static drop
+if {[info exists ::env(LANGUR_SPREAD_CELLS)]} {
+    source $::env(LANGUR_ROOT)/flow/common/spread_clock_buffers.tcl
+    detailed_placement
+}
+
 # Bring the port registers near their mean clock arrival
 source $::env(LANGUR_ROOT)/flow/common/port_clocks.tcl
 

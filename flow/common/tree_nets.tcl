@@ -177,3 +177,33 @@ proc langur_clock_arrival {pin_name} {
     }
     return $arrival
 }
+
+# Mean clock arrival over every register of the clock whose source is a
+# port. Sign-off counts port budgets, and holds the port registers, from the
+# mean over all the clock's registers, not over the port registers alone:
+# the top's port registers stood 43 ps after that mean on average (runs
+# bev-route-2). Clock gates and macros do not count.
+proc langur_clock_sink_mean {clock_port} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] ne $clock_port} {
+                continue
+            }
+            set sum 0.0
+            set count 0
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set sum [expr {$sum + [langur_clock_arrival [get_full_name $pin]]}]
+                incr count
+            }
+            if {$count == 0} {
+                error "no registers on clock [get_name $clock]"
+            }
+            return [list [expr {$sum / $count}] $count]
+        }
+    }
+    error "no clock has the source $clock_port"
+}

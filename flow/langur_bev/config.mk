@@ -68,6 +68,11 @@ export LANGUR_SDC             = $(SDC_FILE)
 export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl
 export LANGUR_PARTITION_CLOCKS_TCL      = $(LANGUR_ROOT)/flow/langur_bev/partition_clocks.tcl
 export LANGUR_PARTITION_SETUP_LOSS_PS   = 80
+# The root's buffers, the latency buffers and the partitions' clock delay
+# buffers stood together at the spine centre, where the top's static drop
+# was highest (3.38%, runs bev-route-2); they are kept one strap pitch apart.
+export LANGUR_SPREAD_CELLS = delaybuf_* partition_clock_delay_* clkbuf_0_clk clkbuf_0_clk_regs \
+                            clkbuf_1_?_0_clk clkbuf_1_?_0_clk_regs clkbuf_2_?_0_clk clkbuf_2_?_0_clk_regs
 
 # Engineering change
 # The change repairs hold in each sign-off mode in turn.

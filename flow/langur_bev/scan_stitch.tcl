@@ -139,9 +139,12 @@ proc order_by_place {entries} {
 # A hop between two gated clocks goes through a lockup latch on the
 # launching clock. The gated branches of the top are balanced only coarsely
 # against each other, and such hops missed hold by up to 25 ps at sign-off
-# with hold buffers alone.
+# with hold buffers alone. The latch stands at the launching flop, whose
+# clock it shares: placed at the capturing flop, its clock wire ran across
+# the die and read up to 170.9 ps of slew at TT (runs bev-route-2).
 proc stitch_flops {block latch_master previous_net entries} {
     set previous_clock {}
+    set previous_flop {}
     foreach entry $entries {
         set flop [lindex $entry 2]
         set clock_net [lindex $entry 3]
@@ -152,7 +155,7 @@ proc stitch_flops {block latch_master previous_net entries} {
             [$latch findITerm CLK] connect $previous_clock
             set previous_net [odb::dbNet_create $block "[$latch getName]_q"]
             [$latch findITerm Q] connect $previous_net
-            $latch setLocation {*}[$flop getLocation]
+            $latch setLocation {*}[$previous_flop getLocation]
             $latch setPlacementStatus PLACED
         }
         set scan_input [$flop findITerm SI]
@@ -160,6 +163,7 @@ proc stitch_flops {block latch_master previous_net entries} {
         $scan_input connect $previous_net
         set previous_net [[$flop findITerm QN] getNet]
         set previous_clock $clock_net
+        set previous_flop $flop
     }
     return $previous_net
 }

@@ -42,6 +42,13 @@ export POST_DETAIL_PLACE_TCL = $(LANGUR_ROOT)/flow/common/connect_supplies.tcl
 # The SRAM clock pins leave the tree before it is built and join it again
 # after, ahead of their input registers (flow/common/sram_clocks.tcl).
 export PRE_CTS_TCL            = $(LANGUR_ROOT)/flow/common/pre_cts.tcl
+# Clustered by the buffer's load alone, one leaf of the interpolator's
+# slice clock ran long enough for 67.2 ps of slew at TT against 60
+# (runs stripe-route-3). Leaf clusters are held to 30 um across.
+export CTS_CLUSTER_DIAMETER   = 30
+export CTS_CLUSTER_SIZE       = 20
+# The tree builder's latency buffers are kept one strap pitch apart
+export LANGUR_SPREAD_CELLS    = delaybuf_*
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANGUR_SDC             = $(SDC_FILE)
 export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl
