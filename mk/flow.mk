@@ -38,13 +38,23 @@ stripe-place:
 # Stripe views for the top, from the placed stripe until it is finished
 # Each corner's Liberty is written in a session of its own, because with both
 # corners loaded the fast view takes the slow clock to output delays.
+# The views are written again only when their source stage is newer than
+# them or another stage wrote them (views.stamp names it): new views date the
+# top's floorplan, and the top's flow would run again from synthesis.
 STRIPE_VIEW_SOURCE ?= 3_place
+STRIPE_VIEW_STAMP   = $(STRIPE_RESULTS)/views.stamp
 .PHONY: stripe-views
 stripe-views:
+	@if [ -f $(STRIPE_VIEW_STAMP) ] && [ "$$(cat $(STRIPE_VIEW_STAMP))" = "$(STRIPE_VIEW_SOURCE)" ] \
+	    && [ $(STRIPE_VIEW_STAMP) -nt $(STRIPE_RESULTS)/$(STRIPE_VIEW_SOURCE).odb ]; then \
+	  echo "Stripe views from $(STRIPE_VIEW_SOURCE) are up to date"; exit 0; \
+	fi; \
+	rm -f $(STRIPE_VIEW_STAMP); \
 	for corner in slow fast typical; do \
 	  VIEW_SOURCE=$(STRIPE_VIEW_SOURCE) $(call orfs,langur_stripe) CORNERS=$$corner run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	done
+	done; \
+	echo $(STRIPE_VIEW_SOURCE) > $(STRIPE_VIEW_STAMP)
 
 # Picture of the placed stripe
 STRIPE_IMAGE ?= $(STRIPE_RESULTS)/3_place.png

@@ -53,6 +53,7 @@ export LANGUR_SRAM_CLOCK_LEAD_PS = 60
 # arrival after the tree (flow/common/port_clocks.tcl). Sign-off allows
 # 47 ps; the rest is for routing, which put one register of the first
 # layout 52 ps late at SS from a window of 20 ps.
+export LANGUR_PORT_CLOCKS          ?= 1
 export LANGUR_PORT_CLOCK_WINDOW_PS = 15
 
 # Engineering change

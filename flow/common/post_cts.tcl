@@ -6,6 +6,18 @@ set ::clock_tree_built 1
 read_sdc $::env(LANGUR_SDC)
 set_propagated_clock [all_clocks]
 
+# Keep the large clock buffers apart, for the static drop, before any step
+# that reads the tree's arrivals
+if {[info exists ::env(LANGUR_SPREAD_CELLS)]} {
+    source $::env(LANGUR_ROOT)/flow/common/spread_clock_buffers.tcl
+    detailed_placement
+}
+
+# Clock the top's port units' gates earlier
+if {[info exists ::env(LANGUR_PORT_GATE_SHIFTS)]} {
+    source $::env(LANGUR_ROOT)/flow/langur_bev/port_gates.tcl
+}
+
 # Hang the SRAM clock pins, which pre_cts.tcl took off, on the built tree
 if {[info exists ::langur_sram_clocks] && [llength $::langur_sram_clocks] > 0} {
     source $::env(LANGUR_ROOT)/flow/common/sram_clocks.tcl
@@ -21,14 +33,10 @@ if {[info exists ::env(LANGUR_PARTITION_CLOCKS_TCL)]} {
     source $::env(LANGUR_PARTITION_CLOCKS_TCL)
 }
 
-# Keep the large clock buffers apart, for the static drop
-if {[info exists ::env(LANGUR_SPREAD_CELLS)]} {
-    source $::env(LANGUR_ROOT)/flow/common/spread_clock_buffers.tcl
-    detailed_placement
-}
-
 # Bring the port registers near their mean clock arrival
-source $::env(LANGUR_ROOT)/flow/common/port_clocks.tcl
+if {$::env(LANGUR_PORT_CLOCKS)} {
+    source $::env(LANGUR_ROOT)/flow/common/port_clocks.tcl
+}
 
 # Repair setup and hold, then legalize
 estimate_parasitics -placement

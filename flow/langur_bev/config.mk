@@ -68,11 +68,31 @@ export LANGUR_SDC             = $(SDC_FILE)
 export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl
 export LANGUR_PARTITION_CLOCKS_TCL      = $(LANGUR_ROOT)/flow/langur_bev/partition_clocks.tcl
 export LANGUR_PARTITION_SETUP_LOSS_PS   = 80
-# The root's buffers, the latency buffers and the partitions' clock delay
-# buffers stood together at the spine centre, where the top's static drop
-# was highest (3.38%, runs bev-route-2); they are kept one strap pitch apart.
-export LANGUR_SPREAD_CELLS = delaybuf_* partition_clock_delay_* clkbuf_0_clk clkbuf_0_clk_regs \
-                            clkbuf_1_?_0_clk clkbuf_1_?_0_clk_regs clkbuf_2_?_0_clk clkbuf_2_?_0_clk_regs
+# The root's buffers stood together at the spine centre, where the top's
+# static drop was highest (3.38%, runs bev-route-2); they are kept one strap
+# pitch apart. Run bev-exp3-1 also spread the latency and partition delay
+# buffers (152 moved, after the partition clock offsets were set) and delayed
+# 392 port registers, and its hold repair after the tree took 7,934 buffers
+# against 2,768 in run bev-route-2.
+export LANGUR_SPREAD_CELLS = clkbuf_0_clk clkbuf_0_clk_regs clkbuf_1_?_0_clk clkbuf_1_?_0_clk_regs \
+                            clkbuf_2_?_0_clk clkbuf_2_?_0_clk_regs
+
+# The port registers are left where the tree builder hangs them. The flow's
+# estimate after the tree put the top's port registers before the clock's
+# mean, and it delayed 151 (run bev-route-2) and 392 (run bev-exp3-1) of
+# them; sign-off then read every one of them after the mean, up to 85 ps, and
+# the delays cost hold buffers at the ports.
+export LANGUR_PORT_CLOCKS = 0
+
+# Instead, the input units' gates are clocked earlier by these shifts
+# (flow/langur_bev/port_gates.tcl): the group centres that sign-off read on
+# run bev-route-2 (feature input +65 ps, state input +46 ps from the clock's
+# mean), the state input's less the flow's delays. The output collector's
+# group stood at +13 ps (-12 to +38 ps), inside the window and under the
+# 25 ps step of the delay chain beside its gate, and stays.
+export LANGUR_PORT_GATE_SHIFTS   = u_clock_control/u_feature_gate/u_icg 65 \
+                                   u_clock_control/u_state_gate/u_icg 35
+export LANGUR_PORT_GATE_REACH_UM = 80
 
 # Engineering change
 # The change repairs hold in each sign-off mode in turn.
