@@ -12,6 +12,11 @@ if {[llength [get_cells -quiet scan_lockup*]] > 0} {
     unset_path_exceptions -to [get_pins {u_stripe*/scan_in[*]}]
     set_false_path -setup -to [get_pins {u_stripe*/scan_in[*]}]
 }
+# and likewise on the paths from the hop latches
+if {[llength [get_cells -quiet scan_lockup_hop_*]] > 0} {
+    unset_path_exceptions -from [get_cells scan_lockup_hop_*]
+    set_false_path -setup -from [get_cells scan_lockup_hop_*]
+}
 
 # Time the test controls from the clock edge in the flow
 # Their func budget would leave 300 ps to reach every scan enable pin. In

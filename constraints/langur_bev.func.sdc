@@ -98,3 +98,15 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 if {[llength [get_cells -quiet scan_lockup*]] > 0} {
     set_false_path -to [get_pins {u_stripe*/scan_in[*]}]
 }
+
+# Scan hop latches
+# The lockup latches at the top's hops between gated clocks carry scan data
+# alone: make check-scan-inputs shows on the top's final netlist that each
+# one's output reaches only SI pins of scan flops whose SE is scan_en, which
+# is 0 in this mode, so no register takes their data. The shift mode times
+# these paths in full. Timed here, the hop into the early clocked enable
+# register u_clock_control/stripe_enable[2] missed setup by 38.2 ps (run
+# bev-route-3).
+if {[llength [get_cells -quiet scan_lockup_hop_*]] > 0} {
+    set_false_path -from [get_cells scan_lockup_hop_*]
+}

@@ -236,9 +236,17 @@ SCAN_INPUTS_LIBERTY  = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT 
                          $(wildcard $(SCAN_INPUTS_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
                        $(SCAN_INPUTS_LIB_DIR)/fakeram_256x128.lib $(SCAN_INPUTS_LIB_DIR)/fakeram7_64x256.lib
 
-# Check one netlist: $(call scan_inputs_check,NETLIST,MODULE)
+# Check one netlist: $(call scan_inputs_check,NETLIST,MODULE[,EXTRA])
 scan_inputs_check = $(PYTHON) scripts/check_scan_inputs.py --netlist $(1) --module $(2) \
-	$(addprefix --liberty ,$(SCAN_INPUTS_LIBERTY)) --scan-in 'scan_in[*]' --scan-enable scan_en
+	$(addprefix --liberty ,$(SCAN_INPUTS_LIBERTY)) --scan-in 'scan_in[*]' --scan-enable scan_en $(3)
+
+# The top's hop latches between gated clocks carry only scan data: the top's
+# functional constraints cut the paths from them, and this check shows on the
+# top's netlist that each one's output reaches only SI pins of scan flops
+# whose SE follows scan_en, as each top scan_in bit does.
+SCAN_HOPS_NETLIST ?= $(BEV_RESULTS)/6_final.v
+SCAN_HOPS_LIBERTY  = $(SCAN_INPUTS_LIBERTY) $(SCAN_INPUTS_LIB_DIR)/fakeram_256x64.lib \
+                     $(STRIPE_RESULTS)/langur_stripe_slow.lib
 
 .PHONY: check-scan-inputs
 check-scan-inputs:
@@ -246,6 +254,11 @@ check-scan-inputs:
 	@echo "check-scan-inputs: $(SCAN_INPUTS_NETLIST)"
 	@$(call scan_inputs_check,$(SCAN_INPUTS_NETLIST),langur_stripe) 2>&1 | tee $(CHECKS_DIR)/scan_inputs.txt
 	@tail -n 1 $(CHECKS_DIR)/scan_inputs.txt | grep -qx PASS
+	@echo "check-scan-inputs: $(SCAN_HOPS_NETLIST), hop latches"
+	@$(PYTHON) scripts/check_scan_inputs.py --netlist $(SCAN_HOPS_NETLIST) --module langur_bev \
+	  $(addprefix --liberty ,$(SCAN_HOPS_LIBERTY)) --scan-in 'scan_in[*]' --scan-enable scan_en \
+	  --from-cells 'scan_lockup_hop_*' 2>&1 | tee $(CHECKS_DIR)/scan_hops.txt
+	@tail -n 1 $(CHECKS_DIR)/scan_hops.txt | grep -qx PASS
 
 # Self-tests
 # Each check must fail on a bad input from tests/cases, and say why.
@@ -283,4 +296,6 @@ checks-selftest:
 	  $(call scan_inputs_check,tests/cases/scan_inputs_d_pin.v,scan_d_pin))
 	@$(call must_fail,scan_inputs_gated_enable,FAIL: SE of chain_flop is driven by pin Y of enable_gate (OR2x2_ASAP7_75t_R), \
 	  $(call scan_inputs_check,tests/cases/scan_inputs_gated_enable.v,scan_gated_enable))
+	@$(call must_fail,scan_inputs_latch_d_pin,FAIL: latch_state reaches D of scan flop data_flop (SDFHx1_ASAP7_75t_R), \
+	  $(call scan_inputs_check,tests/cases/scan_inputs_latch_d_pin.v,scan_latch_d_pin,--from-cells 'scan_lockup_hop_*'))
 	@echo "checks-selftest: every check failed on its bad input"

@@ -37,12 +37,13 @@ check-targets-selftest:
 SRAM_CHECK_STAGE  ?= 6_final
 SRAM_CHECK_LEVELS ?= langur_stripe langur_bev
 .PHONY: check-sram-clocks check-sram-clocks-selftest
+# Every level is checked, and the target fails at the end if any level did.
 check-sram-clocks:
-	for level in $(SRAM_CHECK_LEVELS); do \
+	status=0; for level in $(SRAM_CHECK_LEVELS); do \
 	  CHECK_ODB=$(SRAM_CHECK_STAGE).odb CHECK_SDC=$(CURDIR)/constraints/$$level.func.sdc \
 	  $(call orfs,$$level) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/scripts/check_sram_clocks.tcl \
-	    RUN_LOG_NAME_STEM=check_sram_clocks || exit 1; \
-	done
+	    RUN_LOG_NAME_STEM=check_sram_clocks || status=1; \
+	done; exit $$status
 
 # The SRAM clock check must fail on a lead that no layout gives
 check-sram-clocks-selftest:

@@ -609,13 +609,13 @@ class Design:
             drivers.append("port")
         return drivers
 
-    def forward(self, port):
+    def forward(self, port, source="port"):
         failures = []
         flops = []
         passes = 0
         inversions = 0
         seen = set()
-        pending = [(port, "port", ())]
+        pending = [(port, source, ())]
         while pending:
             net, source, path = pending.pop()
             through = f" through {', '.join(path)}" if path else ""
@@ -714,6 +714,8 @@ def main():
                         help="a Liberty file or a folder of them; may be repeated")
     parser.add_argument("--scan-in", default="scan_in[*]", help="port bits to trace, * matches any text")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--from-cells", default=None,
+                        help="instances, * matches any text, whose outputs are traced like scan inputs")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -750,15 +752,32 @@ def main():
                 raise CheckError(f"{port} is an {netlist.ports[port]} port")
         if netlist.ports.get(arguments.scan_enable) != "input":
             raise CheckError(f"{arguments.module} has no input port {arguments.scan_enable}")
+        # Output nets of the named cells, each traced from its one driver
+        starts = [(port, "port") for port in scan_inputs]
+        if arguments.from_cells:
+            cell_pattern = simple_pattern(arguments.from_cells)
+            named = [index for index, instance in enumerate(netlist.instances)
+                     if cell_pattern.match(display(instance["name"]))]
+            if not named:
+                raise CheckError(f"no instance of {arguments.module} matches {arguments.from_cells}")
+            for index in named:
+                instance = netlist.instances[index]
+                outputs = [(pin, nets) for pin, nets in instance["connections"].items()
+                           if cells[instance["master"]]["pins"].get(pin, {}).get("direction") == "output"]
+                if len(outputs) != 1 or len(outputs[0][1]) != 1:
+                    raise CheckError(f"{display(instance['name'])} ({instance['master']}) has not one output bit")
+                pin, nets = outputs[0]
+                starts.append((nets[0], (index, pin)))
+            progress(f"{count(len(named), 'instance')} match {arguments.from_cells}")
     except CheckError as error:
         print(f"FAIL: {error}")
         return 1
 
-    # Trace each scan input bit
+    # Trace each scan input bit, then each named cell's output
     progress(f"tracing {count(len(scan_inputs), 'bit')} of {arguments.scan_in}, SE back to {arguments.scan_enable}")
     failures = []
-    for port in scan_inputs:
-        flops, route, found = design.forward(port)
+    for port, origin in starts:
+        flops, route, found = design.forward(port, origin)
         sources = set()
         for flop in flops:
             source, problems = design.enable_source(flop, arguments.scan_enable)
@@ -772,7 +791,8 @@ def main():
         enables = "; ".join(f"SE {source}" for source in sorted(sources)) or "SE not traced to a known source"
         if names:
             pins += f" ({names})"
-        print(f"{port}: {pins} {route}; {enables}")
+        start = display(port) if origin == "port" else f"{display(netlist.instances[origin[0]]['name'])}/{origin[1]}"
+        print(f"{start}: {pins} {route}; {enables}")
         failures.extend(found)
 
     # Give the verdict

@@ -61,6 +61,8 @@ export LANGUR_PORT_CLOCK_WINDOW_PS = 15
 # and one for setup this much hold slack.
 export LANGUR_ECO_SETUP_KEEP_PS = 25
 export LANGUR_ECO_HOLD_KEEP_PS  = 15
+# Hold paths under this slack count as misses
+export LANGUR_ECO_HOLD_TARGET_PS = 2
 
 # The change speeds up the clock driver of a port register this far after
 # the mean at SS, and of a clock pin with this much slew at SS, where
@@ -68,6 +70,9 @@ export LANGUR_ECO_HOLD_KEEP_PS  = 15
 # registers stayed late and read 48.0 ps at sign-off (runs stripe-route-3).
 export LANGUR_ECO_PORT_LATE_PS   = 30
 export LANGUR_ECO_CLOCK_SLEW_PS  = 68
+# and of a data net with this much slew at SS, where sign-off allows 320 ps
+# and read more than the flow's estimate on the line buffer's wide nets
+export LANGUR_ECO_DATA_SLEW_PS   = 250
 
 # Large clock buffers that stand closer than this in x and y are moved apart
 # after the tree (flow/common/spread_clock_buffers.tcl): one strap pitch.

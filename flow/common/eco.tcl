@@ -98,10 +98,13 @@ proc langur_path_cells {path} {
 
 # The cells of each missing path, read in full before any swap, since a
 # swap leaves the paths already found invalid
+# A hold miss is a path under LANGUR_ECO_HOLD_TARGET_PS: the top's sign-off
+# read one path at -0.007 ps that this extraction had met (run bev-route-3).
 proc langur_misses {side} {
+    set target [expr {$side eq "min" ? $::env(LANGUR_ECO_HOLD_TARGET_PS) : 0}]
     set misses {}
-    foreach path [find_timing_paths -path_delay $side -group_path_count 200 -slack_max 0] {
-        if {[get_property $path slack] < 0} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 200 -slack_max $target] {
+        if {[get_property $path slack] < $target} {
             set end [get_cells -quiet -of_objects [get_property $path endpoint]]
             lappend misses [list [langur_path_cells $path] [expr {$end eq {} ? {} : [sta::sta_to_db_inst $end]}]]
         }
@@ -200,10 +203,40 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Speed up the drivers of slow data nets
+# On run stripe-route-4 a BUFx10 on 134 loads of the line buffer read 320.8 ps
+# of slew at FF at sign-off, against 320, where the flow's own estimate kept
+# it under the repair margin. A driver whose loads see more than
+# LANGUR_ECO_DATA_SLEW_PS at SS by this extraction takes a faster threshold
+# voltage.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [langur_drives_clock $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set slew [get_property [get_pins [langur_pin_name [$load getInst] [[$load getMTerm] getName]]] slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst > $::env(LANGUR_ECO_DATA_SLEW_PS)} {
+            dict set faster_drivers $inst "data net [[$iterm getNet] getName] at [format %.1f $worst] ps"
+        }
+    }
+}
+
 dict for {driver reason} $faster_drivers {
     set faster [langur_vt_master $driver -1]
     if {$faster ne "NULL"} {
-        puts "Clock driver for $reason"
+        puts "Driver for $reason"
         dict set ::langur_sped_up [$driver getName] 1
         langur_swap $driver $faster
     }

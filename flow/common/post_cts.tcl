@@ -6,6 +6,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LANGUR_SDC)
 set_propagated_clock [all_clocks]
 
+# Split the clock leaves that straddle a macro, and bring back the leaf
+# buffers that stand across one from their registers
+if {[info exists ::env(LANGUR_LEAF_SPAN_UM)]} {
+    source $::env(LANGUR_ROOT)/flow/common/split_leaves.tcl
+}
+
 # Keep the large clock buffers apart, for the static drop, before any step
 # that reads the tree's arrivals
 if {[info exists ::env(LANGUR_SPREAD_CELLS)]} {

@@ -47,6 +47,11 @@ export PRE_CTS_TCL            = $(LANGUR_ROOT)/flow/common/pre_cts.tcl
 # (runs stripe-route-3). Leaf clusters are held to 30 um across.
 export CTS_CLUSTER_DIAMETER   = 30
 export CTS_CLUSTER_SIZE       = 20
+# That left one leaf at 68.7 ps (run stripe-route-4): its buffer stood
+# across a window bank from its registers. Leaves that straddle a macro or
+# span more than this are split, and leaf buffers across a macro from their
+# registers move back to them (flow/common/split_leaves.tcl).
+export LANGUR_LEAF_SPAN_UM    = 30
 # The tree builder's latency buffers are kept one strap pitch apart
 export LANGUR_SPREAD_CELLS    = delaybuf_*
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,173 @@
+# Split the clock leaves that straddle a macro
+# The tree builder clusters leaf registers by distance alone. On run
+# stripe-route-4 one leaf buffer drove 20 registers on both sides of a window
+# bank, its wire crossed the SRAM, and 16 clock pins read up to 68.7 ps of
+# slew at TT against 60. Here each leaf net whose registers stand on both
+# sides of a macro, or whose registers lie further apart than
+# LANGUR_LEAF_SPAN_UM, is split at the widest gap between its registers
+# along its longer side: a copy of its buffer, on the same input net, drives
+# the registers beyond the gap, and each buffer stands at the centre of its
+# own registers. Then each leaf buffer that stands across a macro from its
+# registers moves to their centre. detailed_placement legalizes them.
+
+set block [ord::get_db_block]
+set span_limit [ord::microns_to_dbu $::env(LANGUR_LEAF_SPAN_UM)]
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Does the open segment between two points cross a macro box?
+proc langur_crosses_macro {x0 y0 x1 y1 macro_boxes} {
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Leaf nets: clock nets driven by a buffer, whose loads are all registers
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver {}
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+                  && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend sinks $iterm
+        } else {
+            set leaf 0
+        }
+    }
+    if {$leaf && $driver ne {} && [llength $sinks] >= 4
+        && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        lappend leaves [list [$net getName] $net $driver $sinks]
+    }
+}
+
+set split 0
+foreach leaf [lsort -dictionary -index 0 $leaves] {
+    lassign $leaf name net driver sinks
+    set points {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] ok x y
+        lappend points [list $x $y $sink]
+    }
+    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+
+    # Widest gap between neighbours along the longer side
+    set gap_at -1
+    set gap 0
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$step > $gap} {
+            set gap $step
+            set gap_at $i
+        }
+    }
+    set first [lrange $sorted 0 [expr {$gap_at - 1}]]
+    set second [lrange $sorted $gap_at end]
+    lassign [lindex $first end] ax ay
+    lassign [lindex $second 0] bx by
+    set crosses [langur_crosses_macro $ax $ay $bx $by $macro_boxes]
+    if {!$crosses && max($width, $height) <= $span_limit} {
+        continue
+    }
+    if {[llength $first] < 2 || [llength $second] < 2} {
+        continue
+    }
+
+    # The copy drives the second group from the same input net
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$buffer getMaster] "leaf_split_$split"]
+    set copy_net [odb::dbNet_create $block "leaf_split_${split}_clk"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach point $second {
+        lassign $point x y sink
+        $sink disconnect
+        $sink connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $second]}] [expr {$sum_y / [llength $second]}]
+    $copy setPlacementStatus PLACED
+    set sum_x 0
+    set sum_y 0
+    foreach point $first {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $first]}] [expr {$sum_y / [llength $first]}]
+    incr split
+    puts [format "Split %s: %d and %d registers, %.1f um apart%s" $name [llength $first] [llength $second] \
+        [ord::dbu_to_microns $gap] [expr {$crosses ? ", across a macro" : ""}]]
+}
+global_connect
+puts "Split $split of [llength $leaves] leaf nets"
+
+# Bring back the leaf buffers that stand across a macro from their registers
+# On stripe-route-4 the slowest leaf's buffer stood at (108.6, 55.8) um, left
+# of a window bank, and all its 20 registers right of it: the tree had put
+# the buffer over the SRAM and legalization moved it to the near side.
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver {}
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
+                  && ![string match ICG* [[$inst getMaster] getName]]} {
+            lassign [$iterm getAvgXY] ok x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        } else {
+            set leaf 0
+        }
+    }
+    if {!$leaf || $driver eq {} || $count == 0 || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    lassign [$driver getAvgXY] ok dx dy
+    if {[langur_crosses_macro $dx $dy $cx $cy $macro_boxes]} {
+        set buffer [$driver getInst]
+        $buffer setLocation $cx $cy
+        incr moved
+        puts [format "Moved %s to the centre of its %d registers, %.1f um" [$buffer getName] $count \
+            [ord::dbu_to_microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]]
+    }
+}
+puts "Moved $moved leaf buffers across a macro to their registers"
