@@ -180,6 +180,26 @@ only from the stage where they are measured.
      - not routed
      - not routed
      - 8.96% hold buffers estimated in the third
+   * - stripe-route-4
+     - ``langur_stripe``
+     - 311d362
+     - clock tree to GDS on stripe-route-3's placement
+     - +9.8 (sign-off, SS)
+     - 0
+     - +0.8 ps (sign-off, SS), +0.9 ps (FF); 1,174 hold buffers added at global route
+     - 0 on every layer
+     - 0; DRC check passes
+     - 8,612 um2 at 57.9%; drop 0.559%
+   * - bev-exp3-1 to -3
+     - ``langur_bev``
+     - 311d362 to fbaea20, on stripe-route-3's views
+     - synthesis to global route (-2 and -3: clock tree and global route again)
+     - see record
+     - see record
+     - 3,477 and 2,974 hold buffers at global route in -2 and -3
+     - 0 on every layer
+     - not routed
+     - see record
 
 Records:
 
@@ -203,6 +223,9 @@ Records:
   buffered scan ports and balanced port registers.
 - ``top_clock_trials.rst``: the top's hold buffers by cause, and the trials
   of partition clock offsets and an earlier SRAM gate.
+- ``port_skew_and_drop.rst``: the mean that sign-off judges port registers
+  against, the spread clock buffers, the partition's fourth run and the
+  top's third, with its earlier input gates.
 
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in
