@@ -190,6 +190,26 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0; DRC check passes
      - 8,612 um2 at 57.9%; drop 0.559%
+   * - stripe-route-5
+     - ``langur_stripe``
+     - 656c537
+     - clock tree to GDS on stripe-route-3's placement; signed off
+     - +2.6 (sign-off, SS)
+     - 0
+     - +2.3 ps (sign-off, FF); 763 hold buffers added at global route, 5.27%
+     - 0 on every layer
+     - 0; DRC check passes
+     - 8,547 um2 at 57.7%; drop 0.558%
+   * - bev-route-3
+     - ``langur_bev``
+     - fbaea20, ECO of 656c537
+     - synthesis to GDS on stripe-route-4's views; signed off with stripe-route-5's
+     - 0, a latch borrows (sign-off, SS)
+     - 0
+     - +1.9 ps (sign-off, FF); 2,330 hold buffers added, 6.48%
+     - 0 on every layer
+     - 0; DRC check passes
+     - 4,197 um2; drop 3.19% from the bumps
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views

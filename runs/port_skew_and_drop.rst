@@ -222,3 +222,51 @@ longer moves or delays its port registers. The delay chains beside the
 input gates step by about 25 ps, so the output collector's 13 ps could not
 be taken; its group stays. In bev-exp3-3 the gates moved from 687.4 to
 626.0 ps and from 708.2 to 681.9 ps.
+
+bev-route-3 placed its gates as bev-exp3-3 did (from 687.0 to 626.3 ps and
+from 707.7 to 681.5 ps) and routed with no violation. Its first ECO read a
+setup miss of 38.2 ps from the hop latch ``scan_lockup_hop_31`` into the
+early clocked enable register ``u_clock_control/stripe_enable[2]``, and
+sign-off (on stripe-route-4's views, pending file of the time) read the same
+miss and a hold miss of 0.007 ps. The func constraints now cut the paths
+from the hop latches, with ``make check-scan-inputs`` as their proof, and
+the ECO's hold target is 2 ps; the second ECO ran on the same routed
+database. Changing the flow constraint file dated the top's synthesis, and
+``make bev-finish`` began the top again; it was stopped in placement, and
+the final stage ran through ORFS's ``do-finish`` and ``do-gds``, which do
+not look at older stages. The GDS was merged again after stripe-route-5
+replaced stripe-route-4, since the first merge carried stripe-route-4's
+cell and failed LVS.
+
+``signoff run signoff/langur_bev.toml --record`` at commit 656c537, with
+stripe-route-5's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - bev-route-2
+     - bev-route-3
+   * - Setup, SS / hold, FF
+     - +3.0 ps / -1.2 ps
+     - met (latch borrowing) / +1.9 ps
+   * - Port registers over 47.15 ps at SS
+     - 202 of 465, worst 85.0 ps
+     - 1 of 465, 50.9 ps (``u_core_reset/reset_out_n``)
+   * - Clock slew, TT
+     - 170.9 ps, 76 pins
+     - 239.3 ps, 47 pins
+   * - Data slew
+     - 330.5 ps, 2 pins
+     - 484 ps, 1 pin (the first flop of scan chain 1)
+   * - Static drop, VDD / VSS (limit 1.8%)
+     - 3.38% / 3.29%
+     - 2.485% / 3.195%
+   * - Hold buffers (``make check-targets``)
+     - 7.55% of cell area
+     - 6.48%
+
+The slowest clock pins are the root gates' enable registers and hop latches
+on one clock net that a repair buffer at (167.0, 198.9) um drives to loads
+up to 97 um away; the late port register hangs on a level-two tree net whose
+driver stands 100 um from it. Neither was worked on in this round.

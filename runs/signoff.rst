@@ -1,6 +1,54 @@
 Sign-off runs and the project's checks
 ======================================
 
+Final layouts of the fourth round
+---------------------------------
+
+The partition's run stripe-route-5 and the top's run bev-route-3 were signed
+off at commit 656c537 with ``signoff run signoff/<level>.toml --record``.
+The partition ends ``SIGNOFF PASS`` with 27 checks; the top ends
+``SIGNOFF FAIL`` with 24 passed, levels failed, and macros, ir, clocks and
+electrical open (listed in ``signoff/pending``). Figures are in
+``port_skew_and_drop.rst``. The project's checks on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - ``make check-targets``
+     - partition SLVT 0.23%, hold buffers 5.27%, gated flops 90.19%,
+       utilization 57.70%; top SLVT 1.13%, hold buffers 6.48%, gated flops
+       91.22%
+     - 25%, 8%, 90%, 56%
+   * - ``make check-sram-clocks``
+     - partition 4 of 6 (line buffers -4.8 and -10.4 ps), top none of 8
+       (-70.0 to +17.6 ps)
+     - 25 ps at FF
+   * - ``make check-scan-inputs``
+     - pass: 8 partition scan inputs; 9 top scan inputs and 84 hop latches
+       reach only SI pins whose SE follows ``scan_en``
+     - every bit
+   * - ``make gatesim``
+     - scan 8 and 9 chains, reset (25 outputs known in 84 cycles) and
+       memory BIST (0, bit 27, bit 7) pass
+     - pass
+   * - ``make power-ratios FLAT_SOURCE=flow``
+     - idle 2.73%, parking 51.73% of 89.59 mW; no SRAM enabled while idle
+     - 15% and 65%
+   * - ``make flat-timing FLAT_SOURCE=signoff``
+     - setup -136.3 ps (SS func), +257.8 (SS shift), +103.5 (FF func),
+       +535.0 (FF shift); hold -13.7 ps (SS), -7.1 ps (FF)
+     - no negative slack
+   * - ``make drop-total``
+     - 3.804% VDD, 4.646% VSS at 1.25 times full load
+     - 3% a rail
+
+``make drop-total`` now reads an ir check that ended open (a failing item
+listed in ``signoff/pending``), and a figure given as a record with its
+value; before, it stopped on both.
+
 Rebuilt layouts
 ---------------
 

@@ -33,7 +33,9 @@ def level_drop(path, rails):
     ir = checks.get("ir")
     if not isinstance(ir, dict):
         raise CheckError(f"{path} has no ir section: the sign-off run left the drop analysis out")
-    if ir.get("status") not in ("pass", "fail"):
+    # An open check is a failing one that signoff/pending lists; its items
+    # still carry the drop.
+    if ir.get("status") not in ("pass", "fail", "open"):
         raise CheckError(f"{path}: the ir check ended as {ir.get('status')}, so it gives no drop")
 
     # Take each rail's drop from its item
@@ -58,7 +60,13 @@ def level_drop(path, rails):
     figures.update(checks.get("power", {}).get("figures", {}))
     if "power_mw" not in figures:
         raise CheckError(f"{path} has no power_mw figure, so the drop's power is unknown")
-    return name, drops, float(figures["power_mw"])
+    # signoff writes a figure as a number or as a record with its value
+    power = figures["power_mw"]
+    if isinstance(power, dict):
+        if "value" not in power:
+            raise CheckError(f"{path}: the power_mw figure has no value")
+        power = power["value"]
+    return name, drops, float(power)
 
 
 def main():
