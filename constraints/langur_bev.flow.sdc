@@ -6,16 +6,11 @@ source $::env(LANGUR_ROOT)/constraints/langur_bev.func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Repair hold on the partitions' scan inputs in the flow, and leave their
-# setup, which only the 10 ns shift cycle times, as func leaves it
+# Repair hold on the paths from the lockup latches in the flow, and leave
+# their setup, which only the 10 ns shift cycle times, as func leaves it
 if {[llength [get_cells -quiet scan_lockup*]] > 0} {
-    unset_path_exceptions -to [get_pins {u_stripe*/scan_in[*]}]
-    set_false_path -setup -to [get_pins {u_stripe*/scan_in[*]}]
-}
-# and likewise on the paths from the hop latches
-if {[llength [get_cells -quiet scan_lockup_hop_*]] > 0} {
-    unset_path_exceptions -from [get_cells scan_lockup_hop_*]
-    set_false_path -setup -from [get_cells scan_lockup_hop_*]
+    unset_path_exceptions -from [get_cells scan_lockup*]
+    set_false_path -setup -from [get_cells scan_lockup*]
 }
 
 # Time the test controls from the clock edge in the flow

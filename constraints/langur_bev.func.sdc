@@ -25,6 +25,19 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# Early arcs of the partitions
+# A partition's timing view has one arc for each output, the nominal late
+# delay through its clock tree, register and output buffer, where flat timing
+# derates each of those cells early. On the final layouts (runs stripe-route-5
+# and bev-route-3) out_data[8] of u_stripe2 read 544.5 ps in the slow view
+# and 464.6 ps flat at SS (0.853 of it), and out_data[118] of u_stripe0
+# 315.8 and 278.5 ps at FF (0.882): the top passed hold on these paths and
+# flat timing missed it by 13.7 and 7.1 ps. The partitions' early arcs are
+# therefore taken at 0.85 of the views.
+if {[llength [get_lib_cells -quiet */langur_stripe]] > 0} {
+    set_timing_derate -early 0.85 -cell_delay [get_lib_cells */langur_stripe]
+}
+
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -86,27 +99,21 @@ set_max_delay -ignore_clock_latency 943 -from [get_clocks reg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# Partition scan inputs
-# The partitions' timing views keep setup and hold arcs on scan_in whatever
-# scan_en is, so the func case analysis above cannot reach them. In this mode
-# scan_en is 0, and inside each partition every scan_in bit reaches only scan
-# flops' SI pins whose SE is scan_en, so no scan_in bit changes any register
-# or output. make check-scan-inputs proves that on the partition's final
-# netlist; the shift mode times these paths in full. Before the chains are
-# stitched the pins are tied, so the exception stands only once the lockup
-# latches exist.
-if {[llength [get_cells -quiet scan_lockup*]] > 0} {
-    set_false_path -to [get_pins {u_stripe*/scan_in[*]}]
-}
-
-# Scan hop latches
-# The lockup latches at the top's hops between gated clocks carry scan data
-# alone: make check-scan-inputs shows on the top's final netlist that each
-# one's output reaches only SI pins of scan flops whose SE is scan_en, which
-# is 0 in this mode, so no register takes their data. The shift mode times
-# these paths in full. Timed here, the hop into the early clocked enable
+# Scan lockup latches
+# The lockup latches carry scan data alone, at the top's hops between gated
+# clocks and where each chain enters a partition. make check-scan-inputs
+# shows on the top's final netlist that each latch output reaches only SI
+# pins of scan flops whose SE is scan_en, or a partition's scan_in pin, and
+# on the partition's final netlist that each scan_in bit reaches only such SI
+# pins. scan_en is 0 in this mode, so no register takes their data; the
+# shift mode times these paths in full. The partitions' timing views keep
+# setup and hold arcs on scan_in whatever scan_en is, so the case analysis
+# above cannot reach them. Timed here, the hop into the early clocked enable
 # register u_clock_control/stripe_enable[2] missed setup by 38.2 ps (run
-# bev-route-3).
-if {[llength [get_cells -quiet scan_lockup_hop_*]] > 0} {
-    set_false_path -from [get_cells scan_lockup_hop_*]
+# bev-route-3), and flat timing, which sees the partitions' flops behind
+# their scan_in pins, missed setup by 136.3 ps from the latch scan_lockup0_2
+# into the first scan flop of u_stripe2. Before the chains are stitched there
+# are no latches and the exception stands for nothing.
+if {[llength [get_cells -quiet scan_lockup*]] > 0} {
+    set_false_path -from [get_cells scan_lockup*]
 }

@@ -25,6 +25,19 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# Early arcs of the partitions
+# A partition's timing view has one arc for each output, the nominal late
+# delay through its clock tree, register and output buffer, where flat timing
+# derates each of those cells early. On the final layouts (runs stripe-route-5
+# and bev-route-3) out_data[8] of u_stripe2 read 544.5 ps in the slow view
+# and 464.6 ps flat at SS (0.853 of it), and out_data[118] of u_stripe0
+# 315.8 and 278.5 ps at FF (0.882): the top passed hold on these paths and
+# flat timing missed it by 13.7 and 7.1 ps. The partitions' early arcs are
+# therefore taken at 0.85 of the views.
+if {[llength [get_lib_cells -quiet */langur_stripe]] > 0} {
+    set_timing_derate -early 0.85 -cell_delay [get_lib_cells */langur_stripe]
+}
+
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -240,10 +240,12 @@ SCAN_INPUTS_LIBERTY  = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT 
 scan_inputs_check = $(PYTHON) scripts/check_scan_inputs.py --netlist $(1) --module $(2) \
 	$(addprefix --liberty ,$(SCAN_INPUTS_LIBERTY)) --scan-in 'scan_in[*]' --scan-enable scan_en $(3)
 
-# The top's hop latches between gated clocks carry only scan data: the top's
-# functional constraints cut the paths from them, and this check shows on the
-# top's netlist that each one's output reaches only SI pins of scan flops
-# whose SE follows scan_en, as each top scan_in bit does.
+# The top's lockup latches, at the hops between gated clocks and where a
+# chain enters a partition, carry only scan data: the top's functional
+# constraints cut the paths from them, and this check shows on the top's
+# netlist that each one's output reaches only SI pins of scan flops whose SE
+# follows scan_en, as each top scan_in bit does, or a partition's scan_in
+# pin, which the partition's own check above proves.
 SCAN_HOPS_NETLIST ?= $(BEV_RESULTS)/6_final.v
 SCAN_HOPS_LIBERTY  = $(SCAN_INPUTS_LIBERTY) $(SCAN_INPUTS_LIB_DIR)/fakeram_256x64.lib \
                      $(STRIPE_RESULTS)/langur_stripe_slow.lib
@@ -254,10 +256,10 @@ check-scan-inputs:
 	@echo "check-scan-inputs: $(SCAN_INPUTS_NETLIST)"
 	@$(call scan_inputs_check,$(SCAN_INPUTS_NETLIST),langur_stripe) 2>&1 | tee $(CHECKS_DIR)/scan_inputs.txt
 	@tail -n 1 $(CHECKS_DIR)/scan_inputs.txt | grep -qx PASS
-	@echo "check-scan-inputs: $(SCAN_HOPS_NETLIST), hop latches"
+	@echo "check-scan-inputs: $(SCAN_HOPS_NETLIST), lockup latches"
 	@$(PYTHON) scripts/check_scan_inputs.py --netlist $(SCAN_HOPS_NETLIST) --module langur_bev \
 	  $(addprefix --liberty ,$(SCAN_HOPS_LIBERTY)) --scan-in 'scan_in[*]' --scan-enable scan_en \
-	  --from-cells 'scan_lockup_hop_*' 2>&1 | tee $(CHECKS_DIR)/scan_hops.txt
+	  --from-cells 'scan_lockup*' --proven-pins 'u_stripe*/scan_in[*]' 2>&1 | tee $(CHECKS_DIR)/scan_hops.txt
 	@tail -n 1 $(CHECKS_DIR)/scan_hops.txt | grep -qx PASS
 
 # Self-tests
@@ -298,4 +300,6 @@ checks-selftest:
 	  $(call scan_inputs_check,tests/cases/scan_inputs_gated_enable.v,scan_gated_enable))
 	@$(call must_fail,scan_inputs_latch_d_pin,FAIL: latch_state reaches D of scan flop data_flop (SDFHx1_ASAP7_75t_R), \
 	  $(call scan_inputs_check,tests/cases/scan_inputs_latch_d_pin.v,scan_latch_d_pin,--from-cells 'scan_lockup_hop_*'))
+	@$(call must_fail,scan_inputs_proven_pin,FAIL: latch_state reaches logic input A of stray_gate (NAND2xp5_ASAP7_75t_R), \
+	  $(call scan_inputs_check,tests/cases/scan_inputs_proven_pin.v,scan_proven_pin,--from-cells 'scan_lockup*' --proven-pins 'u_stripe*/A'))
 	@echo "checks-selftest: every check failed on its bad input"

@@ -532,6 +532,7 @@ class Design:
         self.drivers = {}
         self.kinds = {}
         self.unknown = {}
+        self.proven_pins = None
 
         # Sort each instance's pins by direction
         missing = {}
@@ -612,6 +613,7 @@ class Design:
     def forward(self, port, source="port"):
         failures = []
         flops = []
+        proven = []
         passes = 0
         inversions = 0
         seen = set()
@@ -638,7 +640,9 @@ class Design:
             for terminal in self.loads.get(net, []):
                 index, pin = terminal
                 kind = self.kinds[index]
-                if kind[0] == "pass" and pin == kind[1]:
+                if self.proven_pins and self.proven_pins.match(f"{display(self.netlist.instances[index]['name'])}/{pin}"):
+                    proven.append(terminal)
+                elif kind[0] == "pass" and pin == kind[1]:
                     passes += 1
                     inversions += kind[3]
                     step = path + (display(self.netlist.instances[index]["name"]),)
@@ -652,7 +656,7 @@ class Design:
                     failures.append(f"{display(port)} reaches macro pin {pin} of {self.label(index)}{through}")
                 else:
                     failures.append(f"{display(port)} reaches logic input {pin} of {self.label(index)}{through}")
-        return flops, f"after {count(passes, 'cell')}, {inversions} inverting", failures
+        return flops, proven, f"after {count(passes, 'cell')}, {inversions} inverting", failures
 
     def enable_source(self, flop, enable_port):
         instance = self.netlist.instances[flop]
@@ -716,6 +720,9 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--from-cells", default=None,
                         help="instances, * matches any text, whose outputs are traced like scan inputs")
+    parser.add_argument("--proven-pins", default=None,
+                        help="instance pins (INSTANCE/PIN, * matches any text) where a trace may end, "
+                             "because a check of the instance's own netlist proves them")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -741,6 +748,8 @@ def main():
         # Read the netlist
         netlist = Netlist(arguments.netlist, arguments.module)
         design = Design(netlist, cells)
+        if arguments.proven_pins:
+            design.proven_pins = simple_pattern(arguments.proven_pins)
         progress(f"{arguments.netlist}: {count(len(netlist.instances), 'instance')}, {count(len(netlist.ports), 'port bit')}")
 
         pattern = simple_pattern(arguments.scan_in)
@@ -777,7 +786,7 @@ def main():
     progress(f"tracing {count(len(scan_inputs), 'bit')} of {arguments.scan_in}, SE back to {arguments.scan_enable}")
     failures = []
     for port, origin in starts:
-        flops, route, found = design.forward(port, origin)
+        flops, proven, route, found = design.forward(port, origin)
         sources = set()
         for flop in flops:
             source, problems = design.enable_source(flop, arguments.scan_enable)
@@ -791,6 +800,8 @@ def main():
         enables = "; ".join(f"SE {source}" for source in sorted(sources)) or "SE not traced to a known source"
         if names:
             pins += f" ({names})"
+        if proven:
+            pins += f", {count(len(proven), 'proven pin')} ({', '.join(design.describe(terminal) for terminal in proven[:2])})"
         start = display(port) if origin == "port" else f"{display(netlist.instances[origin[0]]['name'])}/{origin[1]}"
         print(f"{start}: {pins} {route}; {enables}")
         failures.extend(found)

@@ -39,6 +39,13 @@ if {[info exists ::env(LANGUR_PARTITION_CLOCKS_TCL)]} {
     source $::env(LANGUR_PARTITION_CLOCKS_TCL)
 }
 
+# Split again the leaves that the enable registers and SRAM clock pins
+# joined: on run bev-route-3 the root gates' enable registers hung on a leaf
+# whose buffer stood 130 um away
+if {[info exists ::env(LANGUR_LEAF_SPLIT_LATE)] && $::env(LANGUR_LEAF_SPLIT_LATE)} {
+    source $::env(LANGUR_ROOT)/flow/common/split_leaves.tcl
+}
+
 # Bring the port registers near their mean clock arrival
 if {$::env(LANGUR_PORT_CLOCKS)} {
     source $::env(LANGUR_ROOT)/flow/common/port_clocks.tcl

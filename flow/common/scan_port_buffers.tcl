@@ -41,6 +41,53 @@ proc langur_buffer_port {block bterm} {
     }
 }
 
+# Repeaters on long scan input nets
+# The top's chains run in columns from west to east, and its scan inputs
+# all stand at the east edge: chain 1's port buffer drove its first flop
+# 350 um away, and sign-off read 484 ps of slew there at SS against 320
+# (run bev-route-3). With LANGUR_SCAN_REPEATER_UM set, a buffered input whose
+# load stands further away gets repeaters spaced no more than that along the
+# line from its pin, and detailed placement legalizes them. (Set dont_touch,
+# they stopped hold repair after the tree, RSZ-3009, which could not buffer
+# the port buffer's output.)
+set ::langur_repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc langur_repeat_scan_input {block bterm spacing_um} {
+    set buffer [$block findInst "scan_port_buffer_[string map {[ _ ] {}} [$bterm getName]]"]
+    set net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set load [lindex $loads 0]
+    lassign [$buffer getLocation] x0 y0
+    lassign [$load getAvgXY] ok x1 y1
+    set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set count [expr {int(ceil($length / $spacing_um)) - 1}]
+    if {$count < 1} {
+        return 0
+    }
+    set previous $net
+    $load disconnect
+    for {set i 1} {$i <= $count} {incr i} {
+        set name "[$buffer getName]_repeater_$i"
+        set repeater [odb::dbInst_create $block $::langur_repeater_master $name]
+        set fraction [expr {double($i) / ($count + 1)}]
+        $repeater setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "${name}_y"]
+        [$repeater findITerm Y] connect $previous
+    }
+    $load connect $previous
+    puts [format "Scan input %s: %d repeaters over %.1f um" [$bterm getName] $count $length]
+    return $count
+}
+
 set count 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[regexp {^scan_(in|out)\[[0-9]+\]$} [$bterm getName]]} {
@@ -52,3 +99,12 @@ if {$count == 0} {
     error "no scan ports to buffer"
 }
 puts "Buffered $count scan ports"
+if {[info exists ::env(LANGUR_SCAN_REPEATER_UM)]} {
+    set repeaters 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} {
+            incr repeaters [langur_repeat_scan_input [ord::get_db_block] $bterm $::env(LANGUR_SCAN_REPEATER_UM)]
+        }
+    }
+    puts "Placed $repeaters repeaters on the scan inputs"
+}

@@ -9,6 +9,14 @@
 # the registers beyond the gap, and each buffer stands at the centre of its
 # own registers. Then each leaf buffer that stands across a macro from its
 # registers moves to their centre. detailed_placement legalizes them.
+#
+# LANGUR_LEAF_SPLIT_ROUNDS (default 1) splits the halves again, round after
+# round, until no leaf is over the span. At the top the tree builder gave the
+# ungated register clock four leaves over the whole spine, and one of them
+# drove registers up to 130 um from its buffer, with 239 ps of clock slew at
+# TT against 60 (run bev-route-3). LANGUR_LEAF_MIN_GROUP (default 2) is the
+# fewest registers that a half may keep. The script may be sourced more than
+# once in a session: the copies are numbered on.
 
 set block [ord::get_db_block]
 set span_limit [ord::microns_to_dbu $::env(LANGUR_LEAF_SPAN_UM)]
@@ -32,101 +40,120 @@ proc langur_crosses_macro {x0 y0 x1 y1 macro_boxes} {
     return 0
 }
 
-# Leaf nets: clock nets driven by a buffer, whose loads are all registers
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver {}
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
-                  && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-            lappend sinks $iterm
-        } else {
-            set leaf 0
+set split_rounds [expr {[info exists ::env(LANGUR_LEAF_SPLIT_ROUNDS)] ? $::env(LANGUR_LEAF_SPLIT_ROUNDS) : 1}]
+set ::langur_leaf_min_group [expr {[info exists ::env(LANGUR_LEAF_MIN_GROUP)] ? $::env(LANGUR_LEAF_MIN_GROUP) : 2}]
+if {![info exists ::langur_leaf_splits]} {
+    set ::langur_leaf_splits 0
+}
+
+# Leaf nets among the given nets: clock nets driven by a buffer, whose loads
+# are all registers, enough of them to split
+proc langur_leaf_nets {nets} {
+    set leaves {}
+    foreach net $nets {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver {}
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+                      && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+                lappend sinks $iterm
+            } else {
+                set leaf 0
+            }
+        }
+        if {$leaf && $driver ne {} && [llength $sinks] >= 2 * $::langur_leaf_min_group
+            && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves [list [$net getName] $net $driver $sinks]
         }
     }
-    if {$leaf && $driver ne {} && [llength $sinks] >= 4
-        && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        lappend leaves [list [$net getName] $net $driver $sinks]
-    }
+    return [lsort -dictionary -index 0 $leaves]
 }
 
 set split 0
-foreach leaf [lsort -dictionary -index 0 $leaves] {
-    lassign $leaf name net driver sinks
-    set points {}
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] ok x y
-        lappend points [list $x $y $sink]
-    }
-    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
-    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
-    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $points]
-
-    # Widest gap between neighbours along the longer side
-    set gap_at -1
-    set gap 0
-    for {set i 1} {$i < [llength $sorted]} {incr i} {
-        set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-        if {$step > $gap} {
-            set gap $step
-            set gap_at $i
+set leaves [langur_leaf_nets [$block getNets]]
+set leaf_count [llength $leaves]
+for {set round 1} {$round <= $split_rounds && [llength $leaves] > 0} {incr round} {
+    set halves {}
+    foreach leaf $leaves {
+        lassign $leaf name net driver sinks
+        set points {}
+        foreach sink $sinks {
+            lassign [$sink getAvgXY] ok x y
+            lappend points [list $x $y $sink]
         }
-    }
-    set first [lrange $sorted 0 [expr {$gap_at - 1}]]
-    set second [lrange $sorted $gap_at end]
-    lassign [lindex $first end] ax ay
-    lassign [lindex $second 0] bx by
-    set crosses [langur_crosses_macro $ax $ay $bx $by $macro_boxes]
-    if {!$crosses && max($width, $height) <= $span_limit} {
-        continue
-    }
-    if {[llength $first] < 2 || [llength $second] < 2} {
-        continue
-    }
+        set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+        set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+        set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $points]
 
-    # The copy drives the second group from the same input net
-    set buffer [$driver getInst]
-    set input_net [[$buffer findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$buffer getMaster] "leaf_split_$split"]
-    set copy_net [odb::dbNet_create $block "leaf_split_${split}_clk"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm Y] connect $copy_net
-    set sum_x 0
-    set sum_y 0
-    foreach point $second {
-        lassign $point x y sink
-        $sink disconnect
-        $sink connect $copy_net
-        incr sum_x $x
-        incr sum_y $y
+        # Widest gap between neighbours along the longer side
+        set gap_at -1
+        set gap 0
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+            if {$step > $gap} {
+                set gap $step
+                set gap_at $i
+            }
+        }
+        set first [lrange $sorted 0 [expr {$gap_at - 1}]]
+        set second [lrange $sorted $gap_at end]
+        lassign [lindex $first end] ax ay
+        lassign [lindex $second 0] bx by
+        set crosses [langur_crosses_macro $ax $ay $bx $by $macro_boxes]
+        if {!$crosses && max($width, $height) <= $span_limit} {
+            continue
+        }
+        if {[llength $first] < $::langur_leaf_min_group || [llength $second] < $::langur_leaf_min_group} {
+            continue
+        }
+
+        # The copy drives the second group from the same input net
+        set buffer [$driver getInst]
+        set input_net [[$buffer findITerm A] getNet]
+        set copy [odb::dbInst_create $block [$buffer getMaster] "leaf_split_$::langur_leaf_splits"]
+        set copy_net [odb::dbNet_create $block "leaf_split_${::langur_leaf_splits}_clk"]
+        incr ::langur_leaf_splits
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach point $second {
+            lassign $point x y sink
+            $sink disconnect
+            $sink connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $second]}] [expr {$sum_y / [llength $second]}]
+        $copy setPlacementStatus PLACED
+        set sum_x 0
+        set sum_y 0
+        foreach point $first {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $first]}] [expr {$sum_y / [llength $first]}]
+        incr split
+        puts [format "Split %s: %d and %d registers, %.1f um apart%s" $name [llength $first] [llength $second] \
+            [ord::dbu_to_microns $gap] [expr {$crosses ? ", across a macro" : ""}]]
+        lappend halves $net $copy_net
     }
-    $copy setLocation [expr {$sum_x / [llength $second]}] [expr {$sum_y / [llength $second]}]
-    $copy setPlacementStatus PLACED
-    set sum_x 0
-    set sum_y 0
-    foreach point $first {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-    }
-    $buffer setLocation [expr {$sum_x / [llength $first]}] [expr {$sum_y / [llength $first]}]
-    incr split
-    puts [format "Split %s: %d and %d registers, %.1f um apart%s" $name [llength $first] [llength $second] \
-        [ord::dbu_to_microns $gap] [expr {$crosses ? ", across a macro" : ""}]]
+    # The next round looks at this round's halves
+    set leaves [langur_leaf_nets $halves]
 }
 global_connect
-puts "Split $split of [llength $leaves] leaf nets"
+puts "Split $split times among $leaf_count leaf nets"
 
 # Bring back the leaf buffers that stand across a macro from their registers
 # On stripe-route-4 the slowest leaf's buffer stood at (108.6, 55.8) um, left

@@ -49,6 +49,10 @@ export PDN_TCL             = $(LANGUR_ROOT)/flow/langur_bev/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(LANGUR_ROOT)/flow/common/scan_swap.tcl
 export POST_PDN_TCL        = $(LANGUR_ROOT)/flow/langur_bev/supply_ports.tcl
 
+# Scan inputs stand at the east edge and chains start up to 350 um west of
+# them: repeaters every 80 um (flow/common/scan_port_buffers.tcl)
+export LANGUR_SCAN_REPEATER_UM = 80
+
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(LANGUR_ROOT)/flow/langur_bev/global_place.tcl
 
@@ -57,6 +61,17 @@ export POST_GLOBAL_PLACE_TCL = $(LANGUR_ROOT)/flow/langur_bev/global_place.tcl
 # up to 100 um from their buffers, with 87 to 96 ps of clock slew.
 export CTS_CLUSTER_DIAMETER = 25
 export CTS_BUF_DISTANCE     = 40
+
+# The ungated register clock has few registers over the whole spine, and the
+# tree builder gave it four leaves: one drove registers up to 130 um from
+# its buffer, with 239 ps of clock slew at TT against 60 (run bev-route-3).
+# Leaves over 40 um are split round after round, down to single registers,
+# before the tree's arrivals are read and again once the enable registers
+# have joined it (flow/common/split_leaves.tcl).
+export LANGUR_LEAF_SPAN_UM      = 40
+export LANGUR_LEAF_SPLIT_ROUNDS = 8
+export LANGUR_LEAF_MIN_GROUP    = 1
+export LANGUR_LEAF_SPLIT_LATE   = 1
 
 # Timing repair runs in POST_CTS_TCL, after the constraints are read again.
 # The SRAM clock pins leave the tree before it is built and join it again

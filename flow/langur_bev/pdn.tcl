@@ -10,17 +10,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each rail's M8 and M9 straps lie under its own 50 um bump grid: VDD bumps
 # at x = 17.566 + 50i, y = 41.97 + 50j, VSS bumps 25 um further in both
 # directions. The cut pitches keep the stacked vias to the deck's spacing.
+#
+# On run bev-route-3, with one 1.6 um M8 and M9 strap a rail under each bump
+# row and column and M7 at a 10.8 um pitch, the drop from the bumps was
+# 2.49% on VDD and 3.19% on VSS against 1.8%, worst between the weight
+# store's SRAMs at the spine centre, and it lay in every layer: on that
+# layout, at 0.2 times the M8 and M9 resistance, at half the M7 resistance
+# or at half the M5 and M6 resistance, VSS read 2.68% each time. Now each
+# rail has three 2 um straps 6 um apart on M8 and on M9 (2 um is the layers'
+# widest wire, and pdngen kept only every second strap of five 3.2 um
+# apart), all under the 16 um pad, and M7 straps at 5.4 um. The same layout
+# with this grid read 1.80% on VSS and 1.21% on VDD fed on the middle strap
+# of each bump, and 1.65% and 1.12% fed on all three, as
+# flow/langur_bev/power_sources.tcl now writes the feed points.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 \
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 \
     -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 16.97 \
-    -starts_with GROUND -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 17.566 \
-    -starts_with POWER -extend_to_boundary
+foreach {layer net centre} {M8 VDD 41.97 M8 VSS 16.97 M9 VDD 17.566 M9 VSS 42.566} {
+    foreach shift {-6.0 0.0 6.0} {
+        add_pdn_stripe -grid top -layer $layer -width 2.0 -pitch 50.0 -offset [expr {$centre + $shift}] \
+            -nets $net -extend_to_boundary
+    }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -10,8 +10,9 @@ set output $::env(POWER_SOURCES)
 
 # Bump grids
 # Each rail has its own 50 um grid, centred on the die, with VSS 25 um from
-# VDD in both directions. A pad is 16 um square and feeds the M9 strap under
-# it along its whole width, so each bump gives five points 3.5 um apart.
+# VDD in both directions. A pad is 16 um square and feeds each M9 strap
+# under it along its whole height, so each bump gives five points 3.5 um
+# apart on every strap whose centre lies under the pad.
 set pitch 50.0
 set pad 16.0
 set first_x [expr {fmod($die_width / 2, $pitch)}]
@@ -47,21 +48,24 @@ dict for {net origin} $grids {
     set bumps 0
     for {set x $x0} {$x + $pad / 2 <= $die_width} {set x [expr {$x + $pitch}]} {
         if {$x - $pad / 2 < 0} continue
-        set strap {}
+        set strap_xs {}
         foreach box $straps {
-            if {[lindex $box 0] - $pad / 2 <= $x && $x <= [lindex $box 2] + $pad / 2} {
-                set strap $box
+            set strap_x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+            if {abs($strap_x - $x) <= $pad / 2} {
+                lappend strap_xs $strap_x
             }
         }
-        if {![llength $strap]} {
+        set strap_xs [lsort -real -unique $strap_xs]
+        if {![llength $strap_xs]} {
             error "no $net M9 strap under the bump column at x = $x"
         }
-        set strap_x [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}]
         for {set y $y0} {$y + $pad / 2 <= $die_height} {set y [expr {$y + $pitch}]} {
             if {$y - $pad / 2 < 0} continue
             incr bumps
-            foreach offset {-7.0 -3.5 0.0 3.5 7.0} {
-                lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
+            foreach strap_x $strap_xs {
+                foreach offset {-7.0 -3.5 0.0 3.5 7.0} {
+                    lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
+                }
             }
         }
     }
