@@ -30,3 +30,13 @@ set_false_path -from [get_ports test_mode]
 # paths are timed in shift. Timed from the balanced tree, it missed the
 # partitions' scan_en pins by 367 ps, and repair could not close it.
 set_false_path -from [get_ports scan_en]
+
+# Hold margin into the partitions
+# On run bev-route-4 the flow's hold repair met the paths into the partitions
+# with 8 ps to spare at FF, and sign-off on the routed top missed three of
+# them by up to 6.4 ps, from the command bus into u_stripe1. The flow repairs
+# hold into the partitions' pins against 10 ps more uncertainty; sign-off
+# keeps the 8 ps of the func constraints.
+if {[llength [get_cells -quiet u_stripe*]] > 0} {
+    set_clock_uncertainty -hold 18 [get_pins u_stripe*/clk]
+}

@@ -220,6 +220,15 @@ constraints without port drivers, so that the top supplies its own. The
 constraints take their port budgets from the sign-off tool's
 ``at_mean_arrival``, which you must provide where you read them.
 
+Each output arc of a timing model is one nominal late delay through the
+level's clock tree, register and output buffer, with no early value. On the
+final layouts the partition's early arcs were 0.853 (SS) and 0.882 (FF) of
+its views when timed flat: a top that took the views' arcs for hold passed
+paths that flat timing missed by up to 13.7 ps. The top's constraints
+therefore derate the partition's cell arcs early to 0.85
+(``set_timing_derate -early 0.85 -cell_delay`` on the ``langur_stripe``
+cell); do the same with ``langur_bev``'s views, or time the block flat.
+
 .. list-table::
    :header-rows: 1
 

@@ -270,8 +270,10 @@ kept in ``tests/cases``.
        flip-flop it reaches, with the scan multiplexer of the ``SDFH`` cells
        read from Liberty
      - every bit ends only at ``SI`` pins whose ``SE`` is ``scan_en`` through
-       an even number of inverters, or tied low, so the functional false path
-       to ``u_stripe*/scan_in`` at the top holds
+       an even number of inverters, or tied low; on the top's final netlist
+       every lockup latch output (``scan_lockup*``) ends only at such pins
+       or at a partition's ``scan_in`` pin, so the functional false path from
+       the lockup latches holds
    * - SLVT share (``make check-targets``)
      - instances of the final netlists by threshold voltage
      - at most 25%
@@ -342,8 +344,10 @@ Other weaknesses:
 - ``stalls`` runs one seed.
 - ``make sim`` simulates the clock gate cell with the project's own model in
   ``tb/cells``. Sign-off uses its own model of the kit's cell instead.
-- ``make check-scan-inputs`` covers the partition side of the top's
-  functional false path to ``u_stripe*/scan_in``. That each partition's
+- ``make check-scan-inputs`` covers both sides of the top's functional
+  false path from its lockup latches: the latches' outputs on the top's
+  netlist, and each partition ``scan_in`` pin that they reach on the
+  partition's netlist. That each partition's
   ``scan_en`` pin follows the top's ``scan_en`` port without inversion was
   seen once on the top's final netlist (12 to 30 buffers, none inverting),
   and no committed check holds it. The check is structural and counts only

@@ -3,10 +3,14 @@ include = ["signoff/langur_bev.limits.toml", "signoff/langur_bev.sources.toml"]
 design = "designs/langur_bev.json"
 patience = 4
 
+# The flow variant of the top's layout (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/langur_bev/results/asap7/langur_bev/base/1_2_yosys.v"
-odb = "build/flow/langur_bev/results/asap7/langur_bev/base/6_final.odb"
-gds = "build/flow/langur_bev/results/asap7/langur_bev/base/6_final.gds"
+synth = "build/flow/langur_bev/results/asap7/langur_bev/$variant/1_2_yosys.v"
+odb = "build/flow/langur_bev/results/asap7/langur_bev/$variant/6_final.odb"
+gds = "build/flow/langur_bev/results/asap7/langur_bev/$variant/6_final.gds"
 
 # Own SRAM models, since the kit's OR writes or are missing
 [[macro]]

@@ -32,6 +32,13 @@ foreach {register_name net_name gate_name} $::langur_enable_clocks {
         # Keep to nets within 50 um, since a register hung 100 um from its
         # driver saw 105 ps of clock slew against the 60 ps limit
         set cost [expr {abs($arrival - $target) + 0.5 * $distance + ($distance > 50.0 ? 1000.0 : 0.0)}]
+        # and, with LANGUR_ENABLE_LATEST_PS, to nets at most that long after
+        # the gate: on a trial of run bev-route-5 stripe_enable[3] hung on a
+        # net 702 ps after its gate, and the enable path missed setup by 61.7
+        # ps after repair
+        if {[info exists ::env(LANGUR_ENABLE_LATEST_PS)] && $arrival > $gate_arrival + $::env(LANGUR_ENABLE_LATEST_PS)} {
+            set cost [expr {$cost + 2000.0}]
+        }
         if {$best eq {} || $cost < $best_cost} {
             set best $net
             set best_cost $cost

@@ -52,6 +52,14 @@ if {$::env(LANGUR_PORT_CLOCKS)} {
 }
 
 # Repair setup and hold, then legalize
+# LANGUR_HOLD_DELAY_CELLS frees delay cells for the hold repair, which the
+# platform bars with every other *xp* cell: HB4xp67 gives 34 ps at FF for
+# 0.102 um2, BUFx2 13 ps for 0.073 um2.
+if {[info exists ::env(LANGUR_HOLD_DELAY_CELLS)]} {
+    foreach pattern $::env(LANGUR_HOLD_DELAY_CELLS) {
+        unset_dont_use [get_lib_cells */$pattern]
+    }
+}
 estimate_parasitics -placement
 # The top's hold repair needs more buffers than the default share allows,
 # since its branches are balanced against the partitions' insertion.

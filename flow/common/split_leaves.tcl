@@ -17,6 +17,15 @@
 # TT against 60 (run bev-route-3). LANGUR_LEAF_MIN_GROUP (default 2) is the
 # fewest registers that a half may keep. The script may be sourced more than
 # once in a session: the copies are numbered on.
+#
+# LANGUR_LEAF_IGNORE_LOADS names load cells (glob patterns) that neither make
+# a net no leaf nor follow a split: the tree builder's dummy loads
+# (clkload*). On run bev-route-4 two leaves with one each went unsplit, one
+# with a port register 88 um from its buffer and one with a hand-over lockup
+# latch 140 um from it (126 ps of clock slew at TT). LANGUR_LEAF_PULL_UM
+# moves a leaf buffer that stands further than that from the centre of its
+# registers to that centre, whether or not a macro lies between: a leaf
+# buffer 40 um from its 19 registers read 75 ps there.
 
 set block [ord::get_db_block]
 set span_limit [ord::microns_to_dbu $::env(LANGUR_LEAF_SPAN_UM)]
@@ -45,6 +54,18 @@ set ::langur_leaf_min_group [expr {[info exists ::env(LANGUR_LEAF_MIN_GROUP)] ? 
 if {![info exists ::langur_leaf_splits]} {
     set ::langur_leaf_splits 0
 }
+set ::langur_leaf_ignored [expr {[info exists ::env(LANGUR_LEAF_IGNORE_LOADS)] ? $::env(LANGUR_LEAF_IGNORE_LOADS) : {}}]
+set pull_limit [expr {[info exists ::env(LANGUR_LEAF_PULL_UM)] ? [ord::microns_to_dbu $::env(LANGUR_LEAF_PULL_UM)] : -1}]
+
+# Is a load one that the leaf tests pass over?
+proc langur_leaf_ignored {inst} {
+    foreach pattern $::langur_leaf_ignored {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 
 # Leaf nets among the given nets: clock nets driven by a buffer, whose loads
 # are all registers, enough of them to split
@@ -64,7 +85,7 @@ proc langur_leaf_nets {nets} {
             } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
                       && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
                 lappend sinks $iterm
-            } else {
+            } elseif {![langur_leaf_ignored $inst]} {
                 set leaf 0
             }
         }
@@ -179,7 +200,7 @@ foreach net [$block getNets] {
             incr sum_x $x
             incr sum_y $y
             incr count
-        } else {
+        } elseif {![langur_leaf_ignored $inst]} {
             set leaf 0
         }
     }
@@ -189,7 +210,8 @@ foreach net [$block getNets] {
     set cx [expr {$sum_x / $count}]
     set cy [expr {$sum_y / $count}]
     lassign [$driver getAvgXY] ok dx dy
-    if {[langur_crosses_macro $dx $dy $cx $cy $macro_boxes]} {
+    set far [expr {$pull_limit >= 0 && abs($dx - $cx) + abs($dy - $cy) > $pull_limit}]
+    if {$far || [langur_crosses_macro $dx $dy $cx $cy $macro_boxes]} {
         set buffer [$driver getInst]
         $buffer setLocation $cx $cy
         incr moved
@@ -197,4 +219,4 @@ foreach net [$block getNets] {
             [ord::dbu_to_microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]]
     }
 }
-puts "Moved $moved leaf buffers across a macro to their registers"
+puts "Moved $moved leaf buffers across a macro from their registers, or far from them, to their centre"

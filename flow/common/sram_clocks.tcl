@@ -60,6 +60,13 @@ proc langur_sram_pick {block inst_name net_name lead_ps} {
             continue
         }
         set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        # LANGUR_SRAM_CLOCK_REACH_UM bounds the clock wire: on run bev-route-4
+        # two SRAM clock pins 31 and 75 um from their net's buffer slowed it,
+        # and a clock gate on the same net read 77 ps of slew at TT
+        if {[info exists ::env(LANGUR_SRAM_CLOCK_REACH_UM)]
+            && [ord::dbu_to_microns $distance] > $::env(LANGUR_SRAM_CLOCK_REACH_UM)} {
+            continue
+        }
         set cost [expr {[ord::dbu_to_microns $distance] + 2.0 * ($target - $arrival)}]
         if {$best eq {} || $cost < $best_cost} {
             set best $net

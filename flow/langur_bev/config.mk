@@ -72,15 +72,28 @@ export LANGUR_LEAF_SPAN_UM      = 40
 export LANGUR_LEAF_SPLIT_ROUNDS = 8
 export LANGUR_LEAF_MIN_GROUP    = 1
 export LANGUR_LEAF_SPLIT_LATE   = 1
+# LANGUR_LEAF_IGNORE_LOADS (clkload*) and LANGUR_LEAF_PULL_UM (20) would
+# split the leaves that hold a tree builder's dummy load and pull far leaf
+# buffers to their registers (126 and 75 ps of clock slew at TT on two such
+# leaves of run bev-route-4). On a trial they split 30 leaves and moved 37
+# buffers, a root gate's enable register then hung 702 ps after its gate,
+# and repair after the tree ended 61.7 ps short of setup and inserted 8 hold
+# buffers where 2,721 were needed. They are left off.
+export LANGUR_ENABLE_LATEST_PS  = 600
 
 # Timing repair runs in POST_CTS_TCL, after the constraints are read again.
 # The SRAM clock pins leave the tree before it is built and join it again
 # after, ahead of their input registers (flow/common/sram_clocks.tcl).
 export PRE_CTS_TCL            = $(LANGUR_ROOT)/flow/common/pre_cts.tcl
+export LANGUR_SRAM_CLOCK_REACH_UM = 40
 export LANGUR_ROOT_GATES      = u_clock_control/g_root*
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANGUR_SDC             = $(SDC_FILE)
 export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl
+# Hold repair after the tree may use the delay cells, which give up to 2.6
+# times a BUFx2's delay for its area: on run bev-route-4 hold buffers took
+# 8.79% of the top's cell area against a target under 8%.
+export LANGUR_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export LANGUR_PARTITION_CLOCKS_TCL      = $(LANGUR_ROOT)/flow/langur_bev/partition_clocks.tcl
 export LANGUR_PARTITION_SETUP_LOSS_PS   = 80
 # The root's buffers stood together at the spine centre, where the top's

@@ -23,12 +23,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # with this grid read 1.80% on VSS and 1.21% on VDD fed on the middle strap
 # of each bump, and 1.65% and 1.12% fed on all three, as
 # flow/langur_bev/power_sources.tcl now writes the feed points.
+#
+# Built so (run bev-route-4), the top read 1.85% on VSS and 1.93% on VDD,
+# worst now inside the partitions, whose current reaches the top's M7 through
+# their M6 supply pins: on that layout, half the M6 and V6 resistance gave
+# 1.24% on VDD, half the M7 1.72%. M7 takes no wire wider than 0.544 um, so
+# its straps stand at 2.7 um, which gives twice the M6 to M7 vias over the
+# partitions: 1.64% on VSS and 1.35% on VDD on that layout. M7 carried 0.12%
+# of the top's signal wire at global route.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 \
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0 \
     -starts_with POWER -extend_to_boundary
 foreach {layer net centre} {M8 VDD 41.97 M8 VSS 16.97 M9 VDD 17.566 M9 VSS 42.566} {
     foreach shift {-6.0 0.0 6.0} {

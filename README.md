@@ -47,7 +47,7 @@ a line `ci: N passed, M failed`.
 | `make stripe-views STRIPE_VIEW_SOURCE=6_final` | the partition's LEF and Liberty for the top, one corner a session |
 | `make bev-place`, `bev-cts`, `bev-grt`, `bev-route`, `bev-eco`, `bev-finish` | the top to one stage |
 | `make check-targets`, `make check-sram-clocks` | SLVT share, hold-buffer share, gated flops, utilization and the SRAM clock lead |
-| `make check-scan-inputs` | the partition's scan inputs, and the outputs of the top's scan hop latches, reach only scan multiplexers that `scan_en` selects |
+| `make check-scan-inputs` | the partition's scan inputs, and the outputs of the top's lockup latches, reach only scan multiplexers that `scan_en` selects, or a partition's scan input |
 | `make gatesim` | scan shift, four-state reset and memory BIST on the netlists |
 | `make flat-timing`, `make power-ratios`, `make drop-total` | flat timing over the hierarchy, idle and parking power, and the total static drop |
 | `make handoff-stripe`, `make handoff` | the hand-off views under `build/handoff` |
