@@ -251,10 +251,9 @@ Status
 ------
 
 ``make handoff`` gathers the views of both levels from their final layouts
-(runs stripe-route-5 and bev-route-3) and their sign-off runs. The
-partition is signed off; the top is not, and it was placed and routed on
-the views of the partition's previous run, stripe-route-4, whose pins and
-outline are the same and whose LEF differs in its obstructions only. The sizes and times in these notes come from the specification
-and the runs in ``runs/``. The SRAMs have a typical timing view only, so
-figures that rest on them are estimates. Items that are still open stand in
-``signoff/pending``.
+(runs stripe-route-5 and bev-route-5) and their sign-off runs. The
+partition is signed off; the top, built on the partition's final views,
+misses only its clock checks (``runs/README.rst``). The sizes and times in
+these notes come from the specification and the runs in ``runs/``. The
+SRAMs have a typical timing view only, so figures that rest on them are
+estimates. Items that are still open stand in ``signoff/pending``.

@@ -210,6 +210,56 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0; DRC check passes
      - 4,197 um2; drop 3.19% from the bumps
+   * - bev-route-4
+     - ``langur_bev``
+     - baa2639
+     - synthesis to GDS on stripe-route-5's views; sign-off of slack, clocks, electrical, ir, macros, levels and constraints only
+     - 0, a latch borrows (sign-off, SS)
+     - 0
+     - -6.4 ps (sign-off, FF), 3 endpoints into u_stripe1; 3,753 hold cells, 8.79%
+     - 0 on every layer
+     - 0 router violations; DRC check not run
+     - 4,295 um2; drop 1.93% VDD, 1.85% VSS from the bumps
+   * - bev-route-5-trial
+     - ``langur_bev``
+     - working tree after baa2639
+     - clock tree (bev-route-4's flow with dummy loads ignored and leaf buffers pulled to their registers), stopped
+     - -61.7 (flow, after repair)
+     - see record
+     - 8 hold buffers inserted, -108.3 ps left
+     - not routed
+     - not routed
+     - see record
+   * - bev-route-5
+     - ``langur_bev``
+     - c0d74aa
+     - synthesis to GDS on stripe-route-5's views; signed off
+     - +1.7 (sign-off)
+     - 0
+     - +3.1 ps (sign-off); hold cells 4.49% of cell area
+     - 0 on every layer
+     - 0 router violations; DRC check passes
+     - 4,135 um2; drop 1.355% VDD, 1.640% VSS from the bumps
+   * - bev-route-6-trial
+     - ``langur_bev``
+     - c0d74aa with ``LANGUR_LEAF_IGNORE_LOADS='clkload*'``
+     - clock tree and global route, stopped in detailed routing to free the machine
+     - -27.3 (flow, after repair)
+     - see record
+     - +0.5 ps after repair at the tree (flow)
+     - not judged
+     - not routed
+     - see record
+   * - signoff-clean-1
+     - both
+     - baa2639
+     - ``make signoff`` on a clean clone: both levels to GDS, sign-off, own checks
+     - see record
+     - see record
+     - partition -0.009 ps (sign-off, FF)
+     - 0 on every layer
+     - partition: one M4 spacing spot
+     - see record
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -246,6 +296,11 @@ Records:
 - ``port_skew_and_drop.rst``: the mean that sign-off judges port registers
   against, the spread clock buffers, the partition's fourth run and the
   top's third, with its earlier input gates.
+- ``top_grid_and_views.rst``: the top's bump straps and M7, its clock
+  leaves and scan input repeaters, the partition views' early arcs, and the
+  top's fourth and fifth runs.
+- ``clean_signoff.rst``: ``make signoff`` as one command from a clean
+  checkout.
 
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in
