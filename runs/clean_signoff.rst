@@ -21,7 +21,15 @@ shared the machine for most of it, so its times are long.
   Misses: clock slew 89.2 ps at TT (20 pins), static drop 1.937% and
   1.856%, one scan input slew of 407 ps, levels (the partition's own run
   failed) and record (cell area 4,281 um2 against the recorded 4,197).
-- The own checks ran after both.
+- The own checks ran after both: check-targets passes at both levels
+  (hold buffers 5.23% and 7.71%), scan inputs and gatesim pass, power ratios
+  pass (idle 2.81%, parking 51.82%, no SRAM enabled where a run forbids it);
+  SRAM clock leads fail (partition 4 of 6, the line buffers at 18.8 and
+  20.0 ps; top 4 of 8), flat timing fails (setup -6.5 ps at SS func, hold
+  -6.0 ps at FF) and the total drop fails on VDD (3.105% at 1.25 times full
+  load; VSS 2.964%).
+- The whole command took 263 minutes and ended ``make signoff: some steps
+  failed``.
 
 The partition's synthesis is the same as that of run stripe-route-5 (55,790
 cells), but stripe-route-5 was built from the clock tree on with the flow of

@@ -1,6 +1,56 @@
 Sign-off runs and the project's checks
 ======================================
 
+Final layouts of the fifth round
+--------------------------------
+
+The top's run bev-route-5 was signed off at commit c0d74aa with ``signoff
+run signoff/langur_bev.toml --record``, on the views of the partition's run
+stripe-route-5, whose own sign-off (commit 656c537) is below. The top ends
+``SIGNOFF OPEN langur_bev (not signed off): 28 passed; open: clocks``, with
+the clock slew and port skew items listed in ``signoff/pending``. Figures
+are in ``top_grid_and_views.rst``. The project's checks on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - ``make check-targets``
+     - partition SLVT 0.23%, hold buffers 5.27%, gated flops 90.19%,
+       utilization 57.70%; top SLVT 1.20%, hold buffers 4.49%, gated flops
+       91.22%
+     - 25%, 8%, 90%, 56%
+   * - ``make check-sram-clocks``
+     - partition 4 of 6 (line buffers -4.8 and -10.4 ps), top 6 of 8 (weight
+       store +36.4 to +79.3 ps, row buffer -71.3 and -66.9 ps)
+     - 25 ps at FF
+   * - ``make check-scan-inputs``
+     - pass: 8 partition scan inputs; 9 top scan inputs, 86 hop latches and
+       32 hand-over latches reach only SI pins whose SE follows ``scan_en``,
+       or a partition's ``scan_in`` pin
+     - every bit
+   * - ``make gatesim``
+     - scan 8 and 9 chains, reset (25 outputs known in 84 cycles) and
+       memory BIST (0, bit 27, bit 7) pass
+     - pass
+   * - ``make power-ratios``
+     - idle 2.85%, parking 51.85% of 89.88 mW of standard cells; no SRAM
+       enabled while idle or in a stopped stripe
+     - 15% and 65%
+   * - ``make flat-timing``
+     - pass: setup +2.7 ps (SS func), +247.5 (SS shift), +110.4 (FF func),
+       +570.1 (FF shift); hold +4.1 ps (SS), +2.3 ps (FF)
+     - no negative slack
+   * - ``make drop-total``
+     - 2.392% VDD, 2.703% VSS at 1.25 times full load
+     - 3% a rail
+   * - ``make checks-selftest``
+     - every check fails on its bad input, the new lockup latch case among
+       them
+     - fail
+
 Final layouts of the fourth round
 ---------------------------------
 

@@ -69,74 +69,84 @@ corners in both modes (setup +2.6 ps, hold +2.3 ps), clocks (slew 57.2 ps,
 port skew 31.3 ps), static drop (0.558% against 0.6%), electrical, drc,
 lvs, equiv, rtl, gatesim, coverage, mutants and power (53.74 mW).
 
-The top is not signed off. Its layout is run bev-route-3 (flow of commit
-fbaea20, ECO and final stage of 656c537), placed and routed on the views of
-the partition's previous run, stripe-route-4, and signed off with those of
-stripe-route-5. `signoff run signoff/langur_bev.toml --record` at commit
-656c537 ends `SIGNOFF FAIL` with 24 checks passed, slack at three corners
-in both modes (setup met, hold +1.9 ps), drc, lvs, routing, equiv, rtl,
-gatesim, mutants, power and the throughput goals among them. It misses its
-static drop (2.49% and 3.19% against 1.8%), clock slew at TT (239.3 ps on
-47 pins, around the root gates' enable registers), one port register 50.9 ps
-from the clock's mean, one scan data slew of 484 ps, and the LEF and levels
-checks of a partition run it was not placed on.
+The top is not signed off. Its layout is run bev-route-5 (flow of commit
+c0d74aa), built from synthesis on stripe-route-5's views, and `signoff run
+signoff/langur_bev.toml --record` at commit c0d74aa ends `SIGNOFF OPEN` with 28 checks passed and only clocks open. It
+passes slack at three corners in both modes (setup +1.7 ps, hold
++3.1 ps), static drop from the bumps (1.355% VDD, 1.640% VSS against
+1.8%), electrical, macros, levels, drc, lvs, routing, equiv, rtl, gatesim,
+coverage, mutants, power and the throughput goals. It misses its clock
+checks: clock slew at TT (93.4 ps on 52 pins, on leaves that the flow's leaf
+splitter passed over and two MBIST leaves whose buffers stand 40 um from
+their registers) and one port register (`reset_out_n`, 72.8 ps from the
+clock's mean at SS, on such a leaf).
 
 Every miss is listed with its figure in `signoff/pending`, and the targets
 that `signoff` does not measure are judged by the project's own scripts
 ([runs/signoff.rst](runs/signoff.rst)). The figures come from the runs
 named in [runs/README.rst](runs/README.rst); the records of this round are
-in [runs/port_skew_and_drop.rst](runs/port_skew_and_drop.rst).
+in [runs/top_grid_and_views.rst](runs/top_grid_and_views.rst) and
+[runs/clean_signoff.rst](runs/clean_signoff.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | stripe-route-5 |
 | Partition setup and hold (3 corners, both modes) | no negative slack | setup +2.6 ps, hold +2.3 ps | stripe-route-5 |
-| Top setup and hold (sign-off) | no negative slack | setup met (a latch borrows), hold +1.9 ps | bev-route-3 |
-| Flat timing over the hierarchy (sign-off extraction) | no negative slack | setup -136.3 ps (SS func, a lockup latch into a partition's first scan flop), hold -13.7 ps (SS), -7.1 ps (FF) | `make flat-timing FLAT_SOURCE=signoff` |
-| Port clock skew | 47.15 ps | partition 31.3 ps; top 50.9 ps (1 of 465) at SS | both |
-| Clock slew (TT) | 60 ps | partition 57.2 ps; top 239.3 ps (47 pins) | both |
-| Data slew | 320 ps | partition 247.6 ps; top 484 ps on one scan input net | both |
-| Routing, DRC, LVS | clean | clean at both levels | both |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, clocks open | bev-route-5 |
+| Top setup and hold (sign-off) | no negative slack | setup +1.7 ps, hold +3.1 ps | bev-route-5 |
+| Flat timing over the hierarchy (sign-off extraction) | no negative slack | pass: setup +2.7 ps (SS func), +247.5 (SS shift), +110.4 (FF func), +570.1 (FF shift); hold +4.1 ps (SS), +2.3 ps (FF) | `make flat-timing` on bev-route-5 and stripe-route-5 |
+| Port clock skew | 47.15 ps | partition 31.3 ps; top 72.8 ps (1 of 465) at SS | both |
+| Clock slew (TT) | 60 ps | partition 57.2 ps; top 93.4 ps (52 pins) | both |
+| Data slew | 320 ps | both levels within | both |
+| Routing, DRC, LVS | clean | partition clean; top clean | both |
 | Static drop, partition | 0.6% | 0.558% VDD, 0.522% VSS | stripe-route-5 |
-| Static drop, top | 1.8% | 2.485% VDD, 3.195% VSS from the bumps | bev-route-3 |
-| Total static drop at 1.25 x full load | 3% a rail | 3.804% VDD, 4.646% VSS | `make drop-total` |
+| Static drop, top | 1.8% | 1.355% VDD, 1.640% VSS from the bumps | bev-route-5 |
+| Total static drop at 1.25 x full load | 3% a rail | 2.392% VDD, 2.703% VSS | `make drop-total` |
 | Partition power, full load (TT) | | 53.74 mW | stripe-route-5 |
-| Top power, full load (TT) | | 52.85 mW, the top alone | bev-route-3 |
+| Top power, full load (TT) | | 53.1 mW, the top alone (268.1 mW with the four partitions at 53.74 mW each) | bev-route-5 |
 | Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
 | Frame time | at most 5.6 ms | 3.64 ms | from the same run |
-| Idle and parking power | 15% and 65% of full load | idle 2.73%, parking 51.73% of 89.59 mW of standard cells | `make power-ratios FLAT_SOURCE=flow` |
+| Idle and parking power | 15% and 65% of full load | idle 2.85%, parking 51.85% of 89.88 mW of standard cells | `make power-ratios` on bev-route-5 |
 | No SRAM enabled without an access | none while idle or in stopped stripes | none | `make power-ratios` |
-| SLVT share | at most 25% | partition 0.23%, top 1.13% | `make check-targets` |
-| Hold-buffer share | under 8% | partition 5.27%, top 6.48% | `make check-targets` |
+| SLVT share | at most 25% | partition 0.23%, top 1.20% | `make check-targets` |
+| Hold-buffer share | under 8% | partition 5.27%, top 4.49% | `make check-targets` |
 | Flops behind clock gates | at least 90% | partition 90.19%, top 91.22% | `make check-targets` |
 | Partition utilization | 56% | 57.70% | `make check-targets` |
-| SRAM clock lead at FF | at least 25 ps | partition 4 of 6, top 0 of 8 | `make check-sram-clocks` |
+| SRAM clock lead at FF | at least 25 ps | partition 4 of 6, top 6 of 8 (the row buffer's two trail by 71.3 and 66.9 ps) | `make check-sram-clocks` |
 | Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition and 9 top chains, every control output known 84 cycles after reset, BIST reports exactly the faulted bits 27 and 7 | `make gatesim` |
 | Mutants | 85% all, 70% control | partition 28 of 30 and 17 of 20 | stripe-route-5 |
 | Coverage (lines, branches) | 90% | top 100% and 99.3%, partition 100% and 100% | `signoff --only coverage` in CI |
 | Partition outline and size | | 214.812 x 143.91 um, 55,790 cells from synthesis, 8,547 um2 of cells | stripe-route-5 |
-| Top outline and size | | 435.132 x 383.94 um, 22,938 cells from synthesis, 4,197 um2 of cells | bev-route-3 |
+| Top outline and size | | 435.132 x 383.94 um, 22,938 cells from synthesis, 4,135 um2 of cells | bev-route-5 |
 
 The own checks (targets, SRAM clocks, scan inputs, gatesim, power ratios,
 flat timing, drop total) ran on these two final layouts, stripe-route-5 and
-bev-route-3.
+bev-route-5.
+
+`make signoff` ran once as one command from a clean checkout (commit
+baa2639, the flow before bev-route-5's): both levels to GDS in 130 minutes,
+then both sign-offs and the own checks
+([runs/clean_signoff.rst](runs/clean_signoff.rst)). The partition it built
+from synthesis does not sign off (routing, drc, slack by 0.009 ps, clock
+slew, data slew): the signed-off partition, stripe-route-5, was built from
+the clock tree on with the flow of 656c537 on an older run's placement, and
+the current flow has not yet rebuilt a partition from synthesis that signs
+off.
 
 Closed: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants and coverage in CI,
-constraints for both modes with the top's `func` false paths to the
-partitions' scan inputs and from its scan hop latches, each with its proof
-(`make check-scan-inputs`), scan with buffered ports and lockup latches at
-both levels, clock trees with the SRAM clocks, root gate enables, partition
-clock offsets, earlier input gates at the top and port registers balanced
-against the clock's mean in the partition, routing and GDS of both levels,
-the ECO stage at both levels, the top's supply pins, the partition's
-sign-off, and the project's own checks.
+constraints for both modes with the top's `func` false paths from its
+lockup latches, with their proof (`make check-scan-inputs`), and the
+partitions' early arcs derated from flat timing, scan with buffered ports,
+repeaters and lockup latches at both levels, clock trees with the SRAM
+clocks, root gate enables, partition clock offsets, earlier input gates at
+the top and port registers balanced against the clock's mean in the
+partition, routing and GDS of both levels, the ECO stage at both levels, the
+top's supply pins and bump grid, the partition's sign-off, flat timing, and
+the project's own checks.
 
-Open: each row of `signoff/pending`: at the top its static drop, clock
-slew, one port register, one scan data slew and the LEF of a partition run
-it was not built on; the SRAM clock leads at both levels; the total drop.
-The next step is a top built on stripe-route-5's views. `make signoff` has
-not been run as one command from a clean checkout; the layouts above were
-built stage by stage with the targets that it calls (the top's final stage
-with ORFS's `do-finish` and `do-gds`, since a changed flow constraint file
-dates its synthesis).
+Open: each row of `signoff/pending`: the top's clock slew and one port
+register, the SRAM clock leads at both levels (the partition's two line
+buffers, the top's row buffer); a partition rebuilt from synthesis by the
+current flow that signs off, and with it `make signoff` from a clean
+checkout ending in pass at both levels.
