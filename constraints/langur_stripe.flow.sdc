@@ -11,3 +11,10 @@ unset_case_analysis [get_ports test_mode]
 # shift mode they have 6 ns, so the flow gives them the whole cycle.
 set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+
+# Fanout for repair
+# A BUFx10 on 134 loads of the line buffer's BIST write data read 354.8 ps
+# of slew at SS at sign-off against 320 (run signoff-clean-1), where the
+# flow's estimate before routing stayed under its margin. Repair splits
+# nets of more loads than this.
+set_max_fanout 40 [current_design]

@@ -3,9 +3,11 @@ include = ["signoff/langur_bev.limits.toml", "signoff/langur_bev.sources.toml"]
 design = "designs/langur_bev.json"
 patience = 4
 
-# The flow variant of the top's layout (signoff run ... -D variant=NAME)
+# The flow variants of the top's layout and of the partition it holds
+# (signoff run ... -D variant=NAME -D stripe=NAME)
 [vars]
 variant = "base"
+stripe = "base"
 
 [files]
 synth = "build/flow/langur_bev/results/asap7/langur_bev/$variant/1_2_yosys.v"
@@ -28,9 +30,9 @@ model = ["rtl/models/fakeram7_64x256.v"]
 # Hardened partition
 [[macro]]
 name = "langur_stripe"
-lef = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe.lef"
-gds = "build/flow/langur_stripe/results/asap7/langur_stripe/base/6_final.gds"
-lib = { slow = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_slow.lib", fast = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_fast.lib", typical = "build/flow/langur_stripe/results/asap7/langur_stripe/base/langur_stripe_typical.lib" }
+lef = "build/flow/langur_stripe/results/asap7/langur_stripe/$stripe/langur_stripe.lef"
+gds = "build/flow/langur_stripe/results/asap7/langur_stripe/$stripe/6_final.gds"
+lib = { slow = "build/flow/langur_stripe/results/asap7/langur_stripe/$stripe/langur_stripe_slow.lib", fast = "build/flow/langur_stripe/results/asap7/langur_stripe/$stripe/langur_stripe_fast.lib", typical = "build/flow/langur_stripe/results/asap7/langur_stripe/$stripe/langur_stripe_typical.lib" }
 
 [[mode]]
 name = "func"

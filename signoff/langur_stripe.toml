@@ -2,10 +2,14 @@
 include = "signoff/langur_stripe.limits.toml"
 design = "designs/langur_stripe.json"
 
+# The flow variant of the layout (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/langur_stripe/results/asap7/langur_stripe/base/1_2_yosys.v"
-odb = "build/flow/langur_stripe/results/asap7/langur_stripe/base/6_final.odb"
-gds = "build/flow/langur_stripe/results/asap7/langur_stripe/base/6_final.gds"
+synth = "build/flow/langur_stripe/results/asap7/langur_stripe/$variant/1_2_yosys.v"
+odb = "build/flow/langur_stripe/results/asap7/langur_stripe/$variant/6_final.odb"
+gds = "build/flow/langur_stripe/results/asap7/langur_stripe/$variant/6_final.gds"
 
 # Own SRAM models, since the kit's OR writes or are missing
 [[macro]]

@@ -220,3 +220,95 @@ foreach net [$block getNets] {
     }
 }
 puts "Moved $moved leaf buffers across a macro from their registers, or far from them, to their centre"
+
+# Give the registers that hang far out on a branch net a buffer of their own
+# The tree builder hangs some registers on the nets that drive its leaf
+# buffers. On the partition rebuilt from synthesis (run signoff-clean-1) a
+# register stood 61 um from the BUFx24 of such a net, with 67.7 ps of clock
+# slew at TT against 60, and the leaf tests above pass over the net because
+# its other loads are buffers. With LANGUR_BRANCH_REGISTER_UM set, each
+# register on a branch net further than that from the net's driver gets a
+# LANGUR_BRANCH_BUFFER beside it, driven from the branch net; registers
+# within that distance of one another share one. The buffer takes about the
+# delay of a leaf buffer, which the registers beside them on leaf nets see.
+if {[info exists ::env(LANGUR_BRANCH_REGISTER_UM)]} {
+    set branch_limit [ord::microns_to_dbu $::env(LANGUR_BRANCH_REGISTER_UM)]
+    set branch_master [[ord::get_db] findMaster $::env(LANGUR_BRANCH_BUFFER)]
+    if {$branch_master eq "NULL"} {
+        error "no master $::env(LANGUR_BRANCH_BUFFER)"
+    }
+    if {![info exists ::langur_branch_buffers]} {
+        set ::langur_branch_buffers 0
+    }
+    set branch_count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver {}
+        set far {}
+        set branch 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
+                      && ![string match ICG* [[$inst getMaster] getName]]} {
+                lappend far $iterm
+            } elseif {![langur_leaf_ignored $inst]} {
+                set branch 1
+            }
+        }
+        if {!$branch || $driver eq {} || [llength $far] == 0} {
+            continue
+        }
+        lassign [$driver getAvgXY] ok dx dy
+        set groups {}
+        foreach sink $far {
+            lassign [$sink getAvgXY] ok x y
+            if {abs($x - $dx) + abs($y - $dy) <= $branch_limit} {
+                continue
+            }
+            set placed 0
+            for {set g 0} {$g < [llength $groups]} {incr g} {
+                lassign [lindex $groups $g 0] gx gy
+                if {abs($x - $gx) + abs($y - $gy) <= $branch_limit} {
+                    lset groups $g [concat [lindex $groups $g] [list [list $x $y $sink]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list [list $x $y $sink]]
+            }
+        }
+        foreach group $groups {
+            set buffer [odb::dbInst_create $block $branch_master "branch_buffer_$::langur_branch_buffers"]
+            set buffer_net [odb::dbNet_create $block "branch_buffer_${::langur_branch_buffers}_clk"]
+            incr ::langur_branch_buffers
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffer_net
+            set sum_x 0
+            set sum_y 0
+            set names {}
+            foreach point $group {
+                lassign $point x y sink
+                $sink disconnect
+                $sink connect $buffer_net
+                incr sum_x $x
+                incr sum_y $y
+                lappend names [[$sink getInst] getName]
+            }
+            set cx [expr {$sum_x / [llength $group]}]
+            set cy [expr {$sum_y / [llength $group]}]
+            $buffer setLocation $cx $cy
+            $buffer setPlacementStatus PLACED
+            incr branch_count
+            puts [format "Buffered %d registers on branch net %s, %.1f um from its driver: %s" [llength $group] \
+                [$net getName] [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] [join $names { }]]
+        }
+    }
+    global_connect
+    puts "Gave $branch_count groups of far registers on branch nets a buffer"
+}

@@ -72,13 +72,22 @@ export LANGUR_LEAF_SPAN_UM      = 40
 export LANGUR_LEAF_SPLIT_ROUNDS = 8
 export LANGUR_LEAF_MIN_GROUP    = 1
 export LANGUR_LEAF_SPLIT_LATE   = 1
-# LANGUR_LEAF_IGNORE_LOADS (clkload*) and LANGUR_LEAF_PULL_UM (20) would
-# split the leaves that hold a tree builder's dummy load and pull far leaf
-# buffers to their registers (126 and 75 ps of clock slew at TT on two such
-# leaves of run bev-route-4). On a trial they split 30 leaves and moved 37
-# buffers, a root gate's enable register then hung 702 ps after its gate,
-# and repair after the tree ended 61.7 ps short of setup and inserted 8 hold
-# buffers where 2,721 were needed. They are left off.
+# Leaves that hold one of the tree builder's dummy loads (clkload*) were
+# left unsplit: on run bev-route-5 such leaves gave 52 clock pins up to
+# 93.4 ps of slew at TT and put u_core_reset/reset_out_n 72.8 ps from the
+# clock mean at SS. The leaf tests now pass over those loads. An earlier
+# trial that also pulled every leaf buffer over 20 um from its registers to
+# their centre (LANGUR_LEAF_PULL_UM) put a root gate's enable register
+# 702 ps after its gate and broke repair after the tree; that stays off, and
+# the enable registers are held to at most LANGUR_ENABLE_LATEST_PS after
+# their gates.
+export LANGUR_LEAF_IGNORE_LOADS = clkload*
+# Registers over 35 um from the driver of a net that also drives buffers
+# get a buffer of their own: on the tree of run bev-route-6-trial, three root
+# gates' enable registers stood 37 to 93 um from the BUFx24 of their delay
+# nets.
+export LANGUR_BRANCH_REGISTER_UM = 35
+export LANGUR_BRANCH_BUFFER      = BUFx4_ASAP7_75t_L
 export LANGUR_ENABLE_LATEST_PS  = 600
 
 # Timing repair runs in POST_CTS_TCL, after the constraints are read again.

@@ -52,11 +52,24 @@ export CTS_CLUSTER_SIZE       = 20
 # span more than this are split, and leaf buffers across a macro from their
 # registers move back to them (flow/common/split_leaves.tcl).
 export LANGUR_LEAF_SPAN_UM    = 30
+# A register that the tree builder hung on a net of leaf buffers stood 61 um
+# from the net's driver, with 67.7 ps of clock slew at TT (run
+# signoff-clean-1): registers over 35 um out on such nets get a buffer. On
+# that run's tree this buffers three groups (1, 1 and 9 registers, 36 to
+# 68 um out); at 20 um it took 38, port registers among them.
+export LANGUR_BRANCH_REGISTER_UM = 35
+export LANGUR_BRANCH_BUFFER      = BUFx4_ASAP7_75t_L
 # The tree builder's latency buffers are kept one strap pitch apart
 export LANGUR_SPREAD_CELLS    = delaybuf_*
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANGUR_SDC             = $(SDC_FILE)
 export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl
+
+# Hold margin
+# From synthesis, one input (cmd_data[17]) kept 8 ps of hold at global
+# route and read -0.009 ps at FF after detailed routing (run
+# signoff-clean-1), where the change can only swap threshold voltages.
+export HOLD_SLACK_MARGIN = 12
 
 # Engineering change
 # The change repairs hold in each sign-off mode in turn.
