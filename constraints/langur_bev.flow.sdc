@@ -40,3 +40,9 @@ set_false_path -from [get_ports scan_en]
 if {[llength [get_cells -quiet u_stripe*]] > 0} {
     set_clock_uncertainty -hold 18 [get_pins u_stripe*/clk]
 }
+
+# Fanout for repair
+# On run bev-route-6 a BUFx5 drove 115 loads of the output collector's
+# capture enable, with 387.8 ps of slew at SS at sign-off against 320. Repair
+# splits nets of more loads than this.
+set_max_fanout 40 [current_design]

@@ -124,12 +124,16 @@ proc langur_port_register_groups {block} {
             lappend clock_ports [get_full_name $source]
         }
     }
-    # The test controls and scan inputs are held or unused in the functional
-    # mode, where the window binds, so their paths do not count.
+    # The test controls are held in the functional mode, where the window
+    # binds, so their paths do not count. The scan ports' do: sign-off
+    # counted 539 port registers on run stripe-route-6, 527 of them on data
+    # ports and 12 behind scan_in or ahead of scan_out, among them a chain's
+    # last register 54.6 ps after the mean at SS that the flow had not
+    # balanced.
     set inputs {}
     foreach port [all_inputs] {
         set name [get_full_name $port]
-        if {$name ni $clock_ports && ![string match scan_* $name] && $name ne "test_mode"} {
+        if {$name ni $clock_ports && $name ni {scan_en test_mode}} {
             lappend inputs $port
         }
     }
@@ -143,9 +147,7 @@ proc langur_port_register_groups {block} {
     }
     set outputs {}
     foreach port [all_outputs] {
-        if {![string match scan_* [get_full_name $port]]} {
-            lappend outputs $port
-        }
+        lappend outputs $port
     }
     foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
                           -endpoint_path_count 1000000 -unique_paths_to_endpoint] {

@@ -52,6 +52,15 @@ export CTS_CLUSTER_SIZE       = 20
 # span more than this are split, and leaf buffers across a macro from their
 # registers move back to them (flow/common/split_leaves.tcl).
 export LANGUR_LEAF_SPAN_UM    = 30
+# One leaf of 13 registers spanned 67 um, its widest gap leaving one register
+# 50 um from the other twelve, and it was not split while each half had to
+# keep two registers: that register read 65.4 ps of clock slew at TT (run
+# stripe-route-6). A half may keep one register, and halves are split again
+# for up to four rounds. Leaves that hold one of the tree builder's dummy
+# loads (clkload*) are split too, as at the top.
+export LANGUR_LEAF_MIN_GROUP    = 1
+export LANGUR_LEAF_SPLIT_ROUNDS = 4
+export LANGUR_LEAF_IGNORE_LOADS = clkload*
 # A register that the tree builder hung on a net of leaf buffers stood 61 um
 # from the net's driver, with 67.7 ps of clock slew at TT (run
 # signoff-clean-1): registers over 35 um out on such nets get a buffer. On
