@@ -67,6 +67,32 @@ proc langur_leaf_ignored {inst} {
     return 0
 }
 
+# A clock net's driver, its register clock pins, and how many other loads it
+# has that the leaf tests do not pass over. Clock gates and macros count as
+# other loads.
+proc langur_clock_loads {net} {
+    set driver {}
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
+                  && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend sinks $iterm
+        } elseif {![langur_leaf_ignored $inst]} {
+            incr others
+        }
+    }
+    return [list $driver $sinks $others]
+}
+
+# Is this driver a buffer?
+proc langur_buffer_driver {driver} {
+    return [expr {$driver ne {} && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Leaf nets among the given nets: clock nets driven by a buffer, whose loads
 # are all registers, enough of them to split
 proc langur_leaf_nets {nets} {
@@ -75,22 +101,8 @@ proc langur_leaf_nets {nets} {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        set driver {}
-        set sinks {}
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
-                      && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-                lappend sinks $iterm
-            } elseif {![langur_leaf_ignored $inst]} {
-                set leaf 0
-            }
-        }
-        if {$leaf && $driver ne {} && [llength $sinks] >= 2 * $::langur_leaf_min_group
-            && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        lassign [langur_clock_loads $net] driver sinks others
+        if {$others == 0 && [llength $sinks] >= 2 * $::langur_leaf_min_group && [langur_buffer_driver $driver]} {
             lappend leaves [list [$net getName] $net $driver $sinks]
         }
     }
@@ -185,28 +197,18 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set driver {}
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
-                  && ![string match ICG* [[$inst getMaster] getName]]} {
-            lassign [$iterm getAvgXY] ok x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        } elseif {![langur_leaf_ignored $inst]} {
-            set leaf 0
-        }
-    }
-    if {!$leaf || $driver eq {} || $count == 0 || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    lassign [langur_clock_loads $net] driver sinks others
+    if {$others > 0 || [llength $sinks] == 0 || ![langur_buffer_driver $driver]} {
         continue
     }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $sinks]
     set cx [expr {$sum_x / $count}]
     set cy [expr {$sum_y / $count}]
     lassign [$driver getAvgXY] ok dx dy
@@ -245,21 +247,8 @@ if {[info exists ::env(LANGUR_BRANCH_REGISTER_UM)]} {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        set driver {}
-        set far {}
-        set branch 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
-                      && ![string match ICG* [[$inst getMaster] getName]]} {
-                lappend far $iterm
-            } elseif {![langur_leaf_ignored $inst]} {
-                set branch 1
-            }
-        }
-        if {!$branch || $driver eq {} || [llength $far] == 0} {
+        lassign [langur_clock_loads $net] driver far others
+        if {$others == 0 || $driver eq {} || [llength $far] == 0} {
             continue
         }
         lassign [$driver getAvgXY] ok dx dy
