@@ -46,6 +46,14 @@ if {[info exists ::env(LANGUR_LEAF_SPLIT_LATE)] && $::env(LANGUR_LEAF_SPLIT_LATE
     source $::env(LANGUR_ROOT)/flow/common/split_leaves.tcl
 }
 
+# Move the port registers that the tree clocks far after the mean
+if {[info exists ::env(LANGUR_PORT_LATE_PS)]} {
+    source $::env(LANGUR_ROOT)/flow/langur_bev/late_port_registers.tcl
+    if {$late_moved > 0} {
+        repair_design_helper
+    }
+}
+
 # Bring the port registers near their mean clock arrival
 if {$::env(LANGUR_PORT_CLOCKS)} {
     source $::env(LANGUR_ROOT)/flow/common/port_clocks.tcl

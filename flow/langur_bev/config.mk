@@ -121,6 +121,15 @@ export LANGUR_SPREAD_CELLS = clkbuf_0_clk clkbuf_0_clk_regs clkbuf_1_?_0_clk clk
 # the delays cost hold buffers at the ports.
 export LANGUR_PORT_CLOCKS = 0
 
+# Only a port register that the flow reads more than this after the clock's
+# mean after the tree moves, to a leaf net of its branch that arrives near
+# the mean (flow/langur_bev/late_port_registers.tcl): the core reset's
+# synchronizer, which sign-off read 103.9 ps late on run bev-route-6 and
+# the flow 118.7 ps late on the next tree. At 50 ps it also took 28 output
+# collector registers that the flow read 51 to 59 ps late, where sign-off
+# found them inside the window on run bev-route-5.
+export LANGUR_PORT_LATE_PS = 80
+
 # Instead, the input units' gates are clocked earlier by these shifts
 # (flow/langur_bev/port_gates.tcl): the group centres that sign-off read on
 # run bev-route-2 (feature input +65 ps, state input +46 ps from the clock's
