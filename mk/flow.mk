@@ -213,8 +213,12 @@ endef
 stripe-eco: $(STRIPE_RESULTS)/5_4_eco.odb
 bev-eco: $(BEV_RESULTS)/5_4_eco.odb
 
-$(STRIPE_RESULTS)/5_4_eco.odb: $(STRIPE_RESULTS)/5_3_fillcell.odb $(CURDIR)/flow/common/eco.tcl
+# The change's settings are in the levels' flow settings
+ECO_INPUTS = $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/eco_apply.tcl \
+             $(CURDIR)/flow/common/tree_nets.tcl $(CURDIR)/flow/common/asap7.mk
+
+$(STRIPE_RESULTS)/5_4_eco.odb: $(STRIPE_RESULTS)/5_3_fillcell.odb $(ECO_INPUTS) $(CURDIR)/flow/langur_stripe/config.mk
 	$(call eco_steps,langur_stripe,$(STRIPE_RESULTS))
 
-$(BEV_RESULTS)/5_4_eco.odb: $(BEV_RESULTS)/5_3_fillcell.odb $(CURDIR)/flow/common/eco.tcl
+$(BEV_RESULTS)/5_4_eco.odb: $(BEV_RESULTS)/5_3_fillcell.odb $(ECO_INPUTS) $(CURDIR)/flow/langur_bev/config.mk
 	$(call eco_steps,langur_bev,$(BEV_RESULTS))

@@ -69,9 +69,12 @@ export LANGUR_ECO_HOLD_TARGET_PS = 2
 # sign-off allows 47.15 ps and 60 ps at TT. At 36 ps, four partition port
 # registers stayed late and read 48.0 ps at sign-off (runs stripe-route-3).
 export LANGUR_ECO_PORT_LATE_PS   = 30
-export LANGUR_ECO_CLOCK_SLEW_PS  = 68
-# and of a data net with this much slew at SS, where sign-off allows 320 ps
-# and read more than the flow's estimate on the line buffer's wide nets
+# With the clock pin bar at 68 ps, four clock pins of run stripe-route-7
+# read 60.5 ps at TT at sign-off against 60.
+export LANGUR_ECO_CLOCK_SLEW_PS  = 60
+# The change also speeds up the driver of a data net with this much slew at
+# SS, where sign-off allows 320 ps and read more than the flow's estimate on
+# the line buffer's wide nets
 export LANGUR_ECO_DATA_SLEW_PS   = 250
 
 # Large clock buffers that stand closer than this in x and y are moved apart

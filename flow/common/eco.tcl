@@ -200,6 +200,16 @@ foreach inst [$block getInsts] {
         lassign [langur_driver [$clock_iterm getNet]] kind driver
         if {$kind eq "iterm"} {
             dict set faster_drivers [$driver getInst] "clock pin [$inst getName] at [format %.1f $slew] ps"
+            # The driver's own driver too, for a sharper input edge: on run
+            # stripe-route-7 a leaf BUFx24 swapped to SLVT took its pins
+            # from 60.5 to 60.2 ps at TT at sign-off, against 60.
+            set input [[$driver getInst] findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                lassign [langur_driver [$input getNet]] kind upstream
+                if {$kind eq "iterm"} {
+                    dict set faster_drivers [$upstream getInst] "input of [[$driver getInst] getName], for clock pin [$inst getName]"
+                }
+            }
         }
     }
 }
