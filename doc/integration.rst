@@ -250,10 +250,14 @@ cell); do the same with ``langur_bev``'s views, or time the block flat.
 Status
 ------
 
-``make handoff`` gathers the views of both levels from their final layouts
-(runs stripe-route-5 and bev-route-5) and their sign-off runs. The
-partition is signed off; the top, built on the partition's final views,
-misses only its clock checks (``runs/README.rst``). The sizes and times in
-these notes come from the specification and the runs in ``runs/``. The
-SRAMs have a typical timing view only, so figures that rest on them are
-estimates. Items that are still open stand in ``signoff/pending``.
+``make handoff`` gathers the views of both levels from the layouts in the
+build's ``base`` folders and their sign-off runs. The views in
+``build/handoff`` at the time of writing came from runs stripe-route-5
+(``SIGNOFF PASS``) and bev-route-5 (``SIGNOFF OPEN``, clock checks only).
+The committed flow now builds runs stripe-route-7 and bev-route-7 from
+synthesis, and neither is signed off yet (``runs/README.rst``); the hand-off
+views will be gathered again from them once they are. The partition's
+outline and pins are the same in both pairs. The sizes and times in these
+notes come from the specification and the runs in ``runs/``. The SRAMs have
+a typical timing view only, so figures that rest on them are estimates.
+Items that are still open stand in ``signoff/pending``.

@@ -240,15 +240,15 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 router violations; DRC check passes
      - 4,135 um2; drop 1.355% VDD, 1.640% VSS from the bumps
-   * - bev-route-6-trial
+   * - bev-route-6
      - ``langur_bev``
      - c0d74aa with ``LANGUR_LEAF_IGNORE_LOADS='clkload*'``
-     - clock tree and global route, stopped in detailed routing to free the machine
-     - -27.3 (flow, after repair)
-     - see record
-     - +0.5 ps after repair at the tree (flow)
-     - not judged
-     - not routed
+     - clock tree and global route at four threads (bev-route-6-trial), then detailed routing at six threads to GDS on stripe-route-5's views; sign-off of clocks, slack and electrical only
+     - 0, a latch borrows (sign-off, SS)
+     - 0
+     - +2.8 ps (sign-off)
+     - 0 on every layer
+     - 0 router violations; DRC check not run
      - see record
    * - signoff-clean-1
      - both
@@ -260,6 +260,46 @@ only from the stage where they are measured.
      - 0 on every layer
      - partition: one M4 spacing spot
      - see record
+   * - stripe-route-6
+     - ``langur_stripe``
+     - 3a062d9
+     - synthesis to GDS; sign-off stopped once its verdicts up to power were in
+     - +18.8 (sign-off, SS)
+     - 0
+     - +2.9 ps (sign-off, FF)
+     - 0 on every layer
+     - 0; routing check passes, DRC check not run
+     - see record
+   * - stripe-route-7
+     - ``langur_stripe``
+     - placement of stripe-route-6, clock tree and routing of b2dd28e, change stage of 6016275
+     - clock tree to GDS; signed off
+     - +23.6 (sign-off, SS)
+     - 0
+     - +3.4 ps (sign-off, FF); hold buffers 6.33% of cell area
+     - 0 on every layer
+     - 0; DRC check passes
+     - 8,657 um2 at 58.1%; drop 0.457%
+   * - bev-route-7-trial
+     - ``langur_bev``
+     - b2dd28e, on stripe-route-6's views
+     - synthesis to detailed routing, stopped when stripe-route-6 was superseded
+     - -19.6 (flow, after repair at the tree)
+     - see record
+     - +8.0 ps after repair at the tree (flow)
+     - not judged
+     - not routed
+     - see record
+   * - bev-route-7
+     - ``langur_bev``
+     - 6016275
+     - synthesis to GDS on stripe-route-7's views; signed off
+     - 0, a latch borrows (sign-off, SS)
+     - 0
+     - +2.5 ps (sign-off, FF); hold cells 4.47% of cell area
+     - 0 on every layer
+     - 0 router violations; DRC check passes
+     - 4,150 um2; drop 1.354% VDD, 1.639% VSS from the bumps
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -301,6 +341,10 @@ Records:
   top's fourth and fifth runs.
 - ``clean_signoff.rst``: ``make signoff`` as one command from a clean
   checkout.
+- ``clock_leaves_and_rebuild.rst``: the partition rebuilt from synthesis by
+  the committed flow, its port registers behind the scan ports and its
+  clock leaves, and the top's dummy-load leaves, branch registers and late
+  port registers.
 
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in

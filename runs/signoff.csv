@@ -5,36 +5,36 @@ langur_bev,bench_idle_start_ns,3163.29
 langur_bev,bench_mac_lanes,24
 langur_bev,bench_steady_end_ns,122733
 langur_bev,bench_steady_start_ns,47291
-langur_bev,cell_area_um2,4135.06
+langur_bev,cell_area_um2,4149.93
 langur_bev,core_area_um2,167065
 langur_bev,die_area_um2,167065
-langur_bev,excepted_endpoints,1126
+langur_bev,excepted_endpoints,1125
 langur_bev,exceptions,17
 langur_bev,frame_ms,3.64018
-langur_bev,hold_slack_ns,0.003119
+langur_bev,hold_slack_ns,0.002492
 langur_bev,lane_cycles_per_cell,10052.6
 langur_bev,max_delays_ns,0.943
 langur_bev,period_ns,0.943
-langur_bev,power_mw,268.087
-langur_bev,setup_slack_ns,0.001747
+langur_bev,power_mw,267.647
+langur_bev,setup_slack_ns,0
 langur_bev,synth_cells,22938
-langur_bev,timed_endpoints,23722
-langur_bev,wire_length_um,499426
+langur_bev,timed_endpoints,23723
+langur_bev,wire_length_um,503155
 langur_stripe,bench_cell_cycles,418.86
 langur_stripe,bench_idle_end_ns,12593.3
 langur_stripe,bench_idle_start_ns,3163.29
 langur_stripe,bench_mac_lanes,24
 langur_stripe,bench_steady_end_ns,122733
 langur_stripe,bench_steady_start_ns,47291
-langur_stripe,cell_area_um2,8547.04
+langur_stripe,cell_area_um2,8656.9
 langur_stripe,core_area_um2,30143.4
 langur_stripe,die_area_um2,30913.6
 langur_stripe,excepted_endpoints,0
 langur_stripe,exceptions,4
-langur_stripe,hold_slack_ns,0.002303
+langur_stripe,hold_slack_ns,0.003436
 langur_stripe,period_ns,0.943
-langur_stripe,power_mw,53.7374
-langur_stripe,setup_slack_ns,0.00259
+langur_stripe,power_mw,53.689
+langur_stripe,setup_slack_ns,0.023643
 langur_stripe,synth_cells,55790
 langur_stripe,timed_endpoints,37220
-langur_stripe,wire_length_um,346078
+langur_stripe,wire_length_um,346744

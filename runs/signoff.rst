@@ -1,6 +1,53 @@
 Sign-off runs and the project's checks
 ======================================
 
+Layouts of the sixth round
+--------------------------
+
+The partition's run stripe-route-7 and the top's run bev-route-7 were built
+by the flow of commit 6016275 (``clock_leaves_and_rebuild.rst``) and signed
+off with ``signoff run signoff/<level>.toml --record``. The partition ends
+``SIGNOFF FAIL`` with 26 checks passed and clocks failed on one item (clock
+slew 60.15 ps at TT on 3 pins, listed in ``signoff/pending`` after the run).
+The top ends ``SIGNOFF OPEN langur_bev (not signed off): 26 passed; open: clocks,
+electrical, levels``, every open item on ``signoff/pending``. The project's checks on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - ``make check-targets``
+     - partition SLVT 0.20%, hold buffers 6.33%, gated flops 90.19%,
+       utilization 58.07%; top SLVT 1.16%, hold buffers 4.47%, gated flops
+       91.22%
+     - 25%, 8%, 90%, 56%
+   * - ``make check-sram-clocks``
+     - partition 2 of 6 (line buffers 18.5 and 22.2 ps, state window banks 0
+       and 1 at -3.8 and +1.9 ps), top 6 of 8 (weight store +34.3 to
+       +91.0 ps, row buffer -73.6 and -69.2 ps)
+     - 25 ps at FF
+   * - ``make check-scan-inputs``
+     - pass
+     - every bit
+   * - ``make gatesim``
+     - scan 8 and 9 chains, reset (25 outputs known in 84 cycles) and
+       memory BIST (0, bit 27, bit 7) pass
+     - pass
+   * - ``make power-ratios``
+     - idle 2.77%, parking 51.81% of 89.46 mW of standard cells; no SRAM
+       enabled while idle or in a stopped stripe
+     - 15% and 65%
+   * - ``make flat-timing``
+     - pass: setup 0.0 ps (SS func), +269.1 (SS shift), +51.0 (FF func),
+       +585.1 (FF shift); hold +26.5 ps (SS func), +9.3 (SS shift), +0.2 ps
+       (FF)
+     - no negative slack
+   * - ``make drop-total``
+     - 2.230% VDD, 2.619% VSS at 1.25 times full load
+     - 3% a rail
+
 Final layouts of the fifth round
 --------------------------------
 

@@ -60,78 +60,77 @@ written by `make stripe-views` from the finished layout.
 
 ## Status
 
+The figures below come from commit 6016275's flow and were recorded at the
+commit that carries this text; the runs are named in
+[runs/README.rst](runs/README.rst), and this round's record is
+[runs/clock_leaves_and_rebuild.rst](runs/clock_leaves_and_rebuild.rst).
+
 The RTL is frozen at commit f86f910 (see the specification's RTL freeze).
 
-The partition is signed off. Its layout is run stripe-route-5 (flow of
-commit 656c537, frozen RTL), and `signoff run signoff/langur_stripe.toml
---record` at commit 656c537 ends `SIGNOFF PASS`: slack at three
-corners in both modes (setup +2.6 ps, hold +2.3 ps), clocks (slew 57.2 ps,
-port skew 31.3 ps), static drop (0.558% against 0.6%), electrical, drc,
-lvs, equiv, rtl, gatesim, coverage, mutants and power (53.74 mW).
+The layouts in the build's `base` folders, which `make signoff` builds from
+a clean checkout, are the partition's run stripe-route-7 and the top's run
+bev-route-7, both made by the committed flow from synthesis (the partition's
+clock tree and change stage ran again on its placement after two flow
+fixes; see the record). Neither level is signed off:
 
-The top is not signed off. Its layout is run bev-route-5 (flow of commit
-c0d74aa), built from synthesis on stripe-route-5's views, and `signoff run
-signoff/langur_bev.toml --record` at commit c0d74aa ends `SIGNOFF OPEN` with 28 checks passed and only clocks open. It
-passes slack at three corners in both modes (setup +1.7 ps, hold
-+3.1 ps), static drop from the bumps (1.355% VDD, 1.640% VSS against
-1.8%), electrical, macros, levels, drc, lvs, routing, equiv, rtl, gatesim,
-coverage, mutants, power and the throughput goals. It misses its clock
-checks: clock slew at TT (93.4 ps on 52 pins, on leaves that the flow's leaf
-splitter passed over and two MBIST leaves whose buffers stand 40 um from
-their registers) and one port register (`reset_out_n`, 72.8 ps from the
-clock's mean at SS, on such a leaf).
+- Partition, `signoff run signoff/langur_stripe.toml -j 7 --record`: `SIGNOFF
+  FAIL`, 26 checks passed, clocks failed on one item: clock slew 60.15 ps at
+  TT against 60 on 3 pins of one leaf, whose buffer stands 25 um from its
+  registers. That item was put in `signoff/pending` after the run; every
+  other check passes: slack at three corners in both modes (setup +23.6 ps,
+  hold +3.4 ps), port skew (27.5 ps of 47.15 over 539 port registers), data
+  slew, static drop (0.457% of 0.6%), drc, lvs, routing, equiv, rtl,
+  gatesim, coverage, mutants (28 of 30, 17 of 20) and power (53.69 mW).
+- Top, `signoff run signoff/langur_bev.toml -j 10 --record`: `SIGNOFF OPEN`, 26 checks passed, open: clocks, electrical and levels, all on `signoff/pending`: the core reset synchronizer's output register 99.5 ps from the clock's mean at SS, clock slew 72.1 ps at TT on 16 pins, one scan input pin's data slew (497.1 ps at SS), and the partition's own run failing. It passes slack at three corners in both modes (setup 0 ps with a lockup latch borrowing, hold +2.5 ps), static drop from the bumps (1.354% VDD, 1.639% VSS against 1.8%), drc, lvs, routing, macros, equiv, rtl, gatesim, coverage, mutants, power (267.65 mW with the four partitions) and the throughput goals.
+
+The partition's earlier run stripe-route-5 (flow of 656c537, on an older
+run's placement) is the only layout of either level that has ended
+`SIGNOFF PASS`; the current flow does not rebuild it, and the top's run
+bev-route-5 built on it ended `SIGNOFF OPEN` with only its clock checks open.
+Their hand-off views are the ones in `build/handoff` until a level signs off
+again.
 
 Every miss is listed with its figure in `signoff/pending`, and the targets
 that `signoff` does not measure are judged by the project's own scripts
-([runs/signoff.rst](runs/signoff.rst)). The figures come from the runs
-named in [runs/README.rst](runs/README.rst); the records of this round are
-in [runs/top_grid_and_views.rst](runs/top_grid_and_views.rst) and
-[runs/clean_signoff.rst](runs/clean_signoff.rst).
+([runs/signoff.rst](runs/signoff.rst)).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | stripe-route-5 |
-| Partition setup and hold (3 corners, both modes) | no negative slack | setup +2.6 ps, hold +2.3 ps | stripe-route-5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, clocks open | bev-route-5 |
-| Top setup and hold (sign-off) | no negative slack | setup +1.7 ps, hold +3.1 ps | bev-route-5 |
-| Flat timing over the hierarchy (sign-off extraction) | no negative slack | pass: setup +2.7 ps (SS func), +247.5 (SS shift), +110.4 (FF func), +570.1 (FF shift); hold +4.1 ps (SS), +2.3 ps (FF) | `make flat-timing` on bev-route-5 and stripe-route-5 |
-| Port clock skew | 47.15 ps | partition 31.3 ps; top 72.8 ps (1 of 465) at SS | both |
-| Clock slew (TT) | 60 ps | partition 57.2 ps; top 93.4 ps (52 pins) | both |
-| Data slew | 320 ps | both levels within | both |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, clock slew 0.15 ps over on 3 pins | stripe-route-7 |
+| Partition setup and hold (3 corners, both modes) | no negative slack | setup +23.6 ps, hold +3.4 ps | stripe-route-7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; clocks, electrical and levels open | bev-route-7 |
+| Top setup and hold (sign-off) | no negative slack | setup 0 ps (a lockup latch borrows), hold +2.5 ps | bev-route-7 |
+| Flat timing over the hierarchy (sign-off extraction) | no negative slack | pass: setup 0.0 ps (SS func), +269.1 (SS shift), +51.0 (FF func), +585.1 (FF shift); hold +26.5 ps (SS func), +9.3 (SS shift), +0.2 ps (FF) | `make flat-timing` on bev-route-7 and stripe-route-7 |
+| Port clock skew | 47.15 ps | partition 27.5 ps; top 99.5 ps (1 of 465, `reset_out_n`) at SS | both |
+| Clock slew (TT) | 60 ps | partition 60.15 ps (3 pins); top 72.1 ps (16 pins) | both |
+| Data slew | 320 ps | partition 246.0 ps; top 497.1 ps on one scan input pin | both |
 | Routing, DRC, LVS | clean | partition clean; top clean | both |
-| Static drop, partition | 0.6% | 0.558% VDD, 0.522% VSS | stripe-route-5 |
-| Static drop, top | 1.8% | 1.355% VDD, 1.640% VSS from the bumps | bev-route-5 |
-| Total static drop at 1.25 x full load | 3% a rail | 2.392% VDD, 2.703% VSS | `make drop-total` |
-| Partition power, full load (TT) | | 53.74 mW | stripe-route-5 |
-| Top power, full load (TT) | | 53.1 mW, the top alone (268.1 mW with the four partitions at 53.74 mW each) | bev-route-5 |
+| Static drop, partition | 0.6% | 0.430% VDD, 0.457% VSS | stripe-route-7 |
+| Static drop, top | 1.8% | 1.354% VDD, 1.639% VSS from the bumps | bev-route-7 |
+| Total static drop at 1.25 x full load | 3% a rail | 2.230% VDD, 2.619% VSS | `make drop-total` |
+| Partition power, full load (TT) | | 53.69 mW | stripe-route-7 |
+| Top power, full load (TT) | | 52.9 mW, the top alone (267.65 mW with the four partitions) | bev-route-7 |
 | Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
 | Frame time | at most 5.6 ms | 3.64 ms | from the same run |
-| Idle and parking power | 15% and 65% of full load | idle 2.85%, parking 51.85% of 89.88 mW of standard cells | `make power-ratios` on bev-route-5 |
-| No SRAM enabled without an access | none while idle or in stopped stripes | none | `make power-ratios` |
-| SLVT share | at most 25% | partition 0.23%, top 1.20% | `make check-targets` |
-| Hold-buffer share | under 8% | partition 5.27%, top 4.49% | `make check-targets` |
+| Idle and parking power | 15% and 65% of full load | idle 2.77%, parking 51.81% of 89.46 mW of standard cells | `make power-ratios` on bev-route-7 |
+| No SRAM enabled without an access | none while idle or in stopped stripes | none (0 SRAM-enabled cycles while idle; none in a stopped stripe while parking) | `make power-ratios` |
+| SLVT share | at most 25% | partition 0.20%, top 1.16% | `make check-targets` |
+| Hold-buffer share | under 8% | partition 6.33%, top 4.47% | `make check-targets` |
 | Flops behind clock gates | at least 90% | partition 90.19%, top 91.22% | `make check-targets` |
-| Partition utilization | 56% | 57.70% | `make check-targets` |
-| SRAM clock lead at FF | at least 25 ps | partition 4 of 6, top 6 of 8 (the row buffer's two trail by 71.3 and 66.9 ps) | `make check-sram-clocks` |
+| Partition utilization | 56% | 58.07% | `make check-targets` |
+| SRAM clock lead at FF | at least 25 ps | partition 2 of 6 (line buffers 18.5 and 22.2 ps, state window banks 0 and 1 -3.8 and 1.9 ps), top 6 of 8 (row buffer -73.6 and -69.2 ps) | `make check-sram-clocks` |
 | Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition and 9 top chains, every control output known 84 cycles after reset, BIST reports exactly the faulted bits 27 and 7 | `make gatesim` |
-| Mutants | 85% all, 70% control | partition 28 of 30 and 17 of 20 | stripe-route-5 |
+| Scan inputs reach only scan multiplexers (func false path) | every bit | pass | `make check-scan-inputs` |
+| Mutants | 85% all, 70% control | partition 28 of 30 and 17 of 20 | stripe-route-7 |
 | Coverage (lines, branches) | 90% | top 100% and 99.3%, partition 100% and 100% | `signoff --only coverage` in CI |
-| Partition outline and size | | 214.812 x 143.91 um, 55,790 cells from synthesis, 8,547 um2 of cells | stripe-route-5 |
-| Top outline and size | | 435.132 x 383.94 um, 22,938 cells from synthesis, 4,135 um2 of cells | bev-route-5 |
-
-The own checks (targets, SRAM clocks, scan inputs, gatesim, power ratios,
-flat timing, drop total) ran on these two final layouts, stripe-route-5 and
-bev-route-5.
+| Partition outline and size | | 214.812 x 143.91 um, 55,790 cells from synthesis, 8,657 um2 of cells | stripe-route-7 |
+| Top outline and size | | 435.132 x 383.94 um, 22,938 cells from synthesis, 4,150 um2 of cells | bev-route-7 |
 
 `make signoff` ran once as one command from a clean checkout (commit
-baa2639, the flow before bev-route-5's): both levels to GDS in 130 minutes,
-then both sign-offs and the own checks
-([runs/clean_signoff.rst](runs/clean_signoff.rst)). The partition it built
-from synthesis does not sign off (routing, drc, slack by 0.009 ps, clock
-slew, data slew): the signed-off partition, stripe-route-5, was built from
-the clock tree on with the flow of 656c537 on an older run's placement, and
-the current flow has not yet rebuilt a partition from synthesis that signs
-off.
+baa2639, run signoff-clean-1, [runs/clean_signoff.rst](runs/clean_signoff.rst)).
+It has not run as one command on the current flow; the runs above followed
+its steps (the partition's clock tree and change stage twice, see the
+record).
 
 Closed: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants and coverage in CI,
@@ -142,11 +141,12 @@ repeaters and lockup latches at both levels, clock trees with the SRAM
 clocks, root gate enables, partition clock offsets, earlier input gates at
 the top and port registers balanced against the clock's mean in the
 partition, routing and GDS of both levels, the ECO stage at both levels, the
-top's supply pins and bump grid, the partition's sign-off, flat timing, and
-the project's own checks.
+top's supply pins and bump grid, a partition rebuilt from synthesis by the
+committed flow, flat timing, and the project's own checks.
 
-Open: each row of `signoff/pending`: the top's clock slew and one port
-register, the SRAM clock leads at both levels (the partition's two line
-buffers, the top's row buffer); a partition rebuilt from synthesis by the
-current flow that signs off, and with it `make signoff` from a clean
-checkout ending in pass at both levels.
+Open: each row of `signoff/pending`: the partition's clock slew on one leaf
+(0.15 ps over), the top's core reset port register (99.5 ps from the mean),
+its clock slew on an MBIST leaf and the weight store's copy 3 gates, one
+scan input pin's data slew at the top, the SRAM clock leads at both levels;
+and with them `make signoff` from a clean checkout ending in pass at both
+levels.
