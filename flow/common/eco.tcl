@@ -171,31 +171,80 @@ proc langur_swap_one {cells step side keep} {
 
 source $::env(LANGUR_ROOT)/flow/common/tree_nets.tcl
 
-# Speed up the clock drivers of late port registers and of slow clock pins
+# Speed up the clock drivers of late port registers and of slow clock pins,
+# and slow down those of early port registers
 # The first rebuilt partition's port registers came up to 0.8 ps over the
 # 47.15 ps window at sign-off, and one with them missed hold by 0.5 ps; five
 # clock pins saw 67.7 ps of slew at TT against 60. A faster threshold
 # voltage on the driving clock buffer brings each of them in, and moves the
 # other registers on that net a few picoseconds with it. The hold and setup
 # rounds below see the new clocks.
+# Each port register's clock is read as sign-off reads it, midway between its
+# early and late latency, against the mean over the clock's registers at each
+# loaded corner (the port budgets' at_mean_arrival, which the mode's
+# constraints source). The change had read late arrivals against their own
+# mean, and put the output collector's registers 85.7 ps late where sign-off
+# read 52.7 (run bev-route-10); the state input's registers, which sign-off
+# read up to 57.5 ps early, it did not look at.
 read_sdc [lindex $::env(LANGUR_ECO_SDC) 0]
 set_propagated_clock [all_clocks]
+if {[info commands ::clock_arrival::measure] eq ""} {
+    error "the mode's constraints did not load the port budgets' clock arrival measure"
+}
 set faster_drivers [dict create]
+set slower_drivers [dict create]
 dict for {clock_port members} [langur_port_register_groups $block] {
-    set arrivals [dict create]
-    foreach member $members {
-        dict set arrivals [lindex $member 0] [langur_clock_arrival [langur_pin_name [lindex $member 0] CLK]]
-    }
-    set mean [lindex [langur_clock_sink_mean $clock_port] 0]
-    puts [format "Port registers of %s: %d, mean clock arrival of all its registers %.1f ps" \
-        $clock_port [dict size $arrivals] $mean]
-    dict for {inst arrival} $arrivals {
-        if {$arrival > $mean + $::env(LANGUR_ECO_PORT_LATE_PS)} {
-            lassign [langur_driver [[$inst findITerm CLK] getNet]] kind driver
-            if {$kind eq "iterm"} {
-                dict set faster_drivers [$driver getInst] "port register [$inst getName] [format %.1f [expr {$arrival - $mean}]] ps late"
+    set clock_name {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $clock_port} {
+                set clock_name [get_name $clock]
             }
         }
+    }
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set latency [dict create]
+    # By the database's instance names, which keep their escapes
+    dict for {pin corners} $pins {
+        dict set latency [[sta::sta_to_db_inst [$pin instance]] getName] $corners
+    }
+    set late_count 0
+    set early_count 0
+    set unread 0
+    foreach member $members {
+        set inst [lindex $member 0]
+        if {![dict exists $latency [$inst getName]]} {
+            incr unread
+            continue
+        }
+        # The offset from the mean that is largest in size over the corners
+        set offset 0.0
+        dict for {corner time} [dict get $latency [$inst getName]] {
+            set here [expr {($time - [dict get $means $corner]) * 1e12}]
+            if {abs($here) > abs($offset)} {
+                set offset $here
+            }
+        }
+        lassign [langur_driver [[$inst findITerm CLK] getNet]] kind driver
+        if {$kind ne "iterm"} {
+            continue
+        }
+        if {$offset > $::env(LANGUR_ECO_PORT_LATE_PS)} {
+            dict set faster_drivers [$driver getInst] "port register [$inst getName] [format %.1f $offset] ps late"
+            incr late_count
+        } elseif {$offset < -$::env(LANGUR_ECO_PORT_LATE_PS)} {
+            dict set slower_drivers [$driver getInst] "port register [$inst getName] [format %.1f [expr {-$offset}]] ps early"
+            incr early_count
+        }
+    }
+    puts [format "Port registers of %s: %d, %d over %s ps late and %d over it early, %d with no latency" \
+        $clock_port [llength $members] $late_count $::env(LANGUR_ECO_PORT_LATE_PS) $early_count $unread]
+}
+dict for {driver reason} $slower_drivers {
+    set slower [langur_vt_master $driver 1]
+    if {$slower ne "NULL" && ![dict exists $faster_drivers $driver]} {
+        puts "Driver for $reason"
+        langur_swap $driver $slower
     }
 }
 foreach inst [$block getInsts] {

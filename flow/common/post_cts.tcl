@@ -19,6 +19,12 @@ if {[info exists ::env(LANGUR_SPREAD_CELLS)]} {
     detailed_placement
 }
 
+# Repeat the long clock wires, before any step reads the tree's arrivals
+if {[info exists ::env(LANGUR_CLOCK_WIRE_UM)]} {
+    source $::env(LANGUR_ROOT)/flow/common/clock_repeaters.tcl
+    detailed_placement
+}
+
 # Clock the top's port units' gates earlier
 if {[info exists ::env(LANGUR_PORT_GATE_SHIFTS)]} {
     source $::env(LANGUR_ROOT)/flow/langur_bev/port_gates.tcl
@@ -44,6 +50,10 @@ if {[info exists ::env(LANGUR_PARTITION_CLOCKS_TCL)]} {
 # whose buffer stood 130 um away
 if {[info exists ::env(LANGUR_LEAF_SPLIT_LATE)] && $::env(LANGUR_LEAF_SPLIT_LATE)} {
     source $::env(LANGUR_ROOT)/flow/common/split_leaves.tcl
+    if {[info exists ::env(LANGUR_CLOCK_WIRE_UM)]} {
+        source $::env(LANGUR_ROOT)/flow/common/clock_repeaters.tcl
+        detailed_placement
+    }
 }
 
 # Move the port registers that the tree clocks far after the mean

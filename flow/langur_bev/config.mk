@@ -97,6 +97,15 @@ export LANGUR_BRANCH_REGISTER_UM = 35
 export LANGUR_BRANCH_BUFFER      = BUFx4_ASAP7_75t_L
 export LANGUR_BRANCH_GATES       = 1
 export LANGUR_ENABLE_LATEST_PS  = 600
+# The tree builder's upper levels and the moved leaf buffers left clock wires
+# of up to 133 um with no repeater (run bev-route-10): 105.8 ps of clock slew
+# at TT, the output collector's leaf 55 ps late at SS, and the tree's most
+# loaded buffer (eight such wires) at the spine centre at the top's worst
+# static drop. Loads further than this get a repeater halfway
+# (flow/common/clock_repeaters.tcl).
+export LANGUR_CLOCK_WIRE_UM       = 50
+export LANGUR_CLOCK_REPEATER      = BUFx12f_ASAP7_75t_L
+export LANGUR_CLOCK_REPEATER_SKIP = clkload* partition_clock_delay*
 
 # Timing repair runs in POST_CTS_TCL, after the constraints are read again.
 # The SRAM clock pins leave the tree before it is built and join it again
@@ -140,17 +149,23 @@ export LANGUR_PORT_CLOCKS = 0
 # synchronizer, which sign-off read 103.9 ps late on run bev-route-6 and
 # the flow 118.7 ps late on the next tree. At 50 ps it also took 28 output
 # collector registers that the flow read 51 to 59 ps late, where sign-off
-# found them inside the window on run bev-route-5.
-export LANGUR_PORT_LATE_PS = 80
+# found them inside the window on run bev-route-5. At 80 ps the synchronizer
+# stayed where the flow read it 69 to 84 ps late, and sign-off read it 59.4
+# ps late (run bev-route-10); with the long clock wires repeated, the flow
+# reads no output collector register more than 31 ps late on that tree.
+export LANGUR_PORT_LATE_PS = 50
 
 # Instead, the input units' gates are clocked earlier by these shifts
 # (flow/langur_bev/port_gates.tcl): the group centres that sign-off read on
 # run bev-route-2 (feature input +65 ps, state input +46 ps from the clock's
 # mean), the state input's less the flow's delays. The output collector's
 # group stood at +13 ps (-12 to +38 ps), inside the window and under the
-# 25 ps step of the delay chain beside its gate, and stays.
-export LANGUR_PORT_GATE_SHIFTS   = u_clock_control/u_feature_gate/u_icg 65 \
-                                   u_clock_control/u_state_gate/u_icg 35
+# 25 ps step of the delay chain beside its gate, and stays. On run
+# bev-route-10 sign-off read the feature input's group at -11.7 ps on
+# average and the state input's at -47.6 ps (-57.5 to -36.1), 98 of its
+# 147 port registers over the window: the state input's gate is no longer
+# shifted.
+export LANGUR_PORT_GATE_SHIFTS   = u_clock_control/u_feature_gate/u_icg 65
 export LANGUR_PORT_GATE_REACH_UM = 80
 
 # Engineering change
