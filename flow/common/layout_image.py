@@ -21,7 +21,7 @@ def def_options(macro_lefs):
     return options
 
 
-view = pya.LayoutView()
+view = pya.LayoutView(True)
 index = view.load_layout(def_file, def_options([name for name in extra_lefs.split() if name]), True)
 layout = view.cellview(index).layout()
 print("Read %s" % def_file)
@@ -38,6 +38,19 @@ for macro_def in globals().get("macro_defs", "").split():
     target.clear()
     target.copy_tree(source)
     print("Read %s into %s" % (macro_def, source.name))
+    # The DEF reader placed the abstract as if it had no size, so a mirrored
+    # copy's transformation puts its box below or left of its DEF location
+    # (the top's northern stripes drew over the southern ones). Move each
+    # instance so that its box starts at that location, as DEF means.
+    for top in layout.top_cells():
+        for inst in top.each_inst():
+            if inst.cell_index == target.cell_index():
+                box = inst.bbox()
+                location = inst.trans.disp
+                shift = pya.Vector(location.x - box.left, location.y - box.bottom)
+                if shift.x or shift.y:
+                    inst.transform(pya.Trans(shift))
+                print("%s at %s, box %s" % (source.name, inst.trans, inst.bbox()))
 
 # Show cell outlines, macro bodies and pins, and the M3 and M4 wires when
 # routed, since the supply rails and straps fill M1, M2, M5 and M6
