@@ -113,8 +113,10 @@ export LANGUR_CLOCK_REPEATER_SKIP = clkload* partition_clock_delay*
 export PRE_CTS_TCL            = $(LANGUR_ROOT)/flow/common/pre_cts.tcl
 export LANGUR_SRAM_CLOCK_REACH_UM = 40
 # The row buffer's SRAMs share a shallow gated tree with their input
-# registers (flow/common/sram_leads.tcl)
-export LANGUR_SRAM_DELAY_BRANCH = 3
+# registers (flow/common/sram_leads.tcl). Three delay rounds of about 13 ps
+# each left them 30.1 and 22.0 ps behind their registers in the flow's
+# estimate (run bev-route-10), the first SRAM having taken all three.
+export LANGUR_SRAM_DELAY_BRANCH = 7
 export LANGUR_SRAM_DELAY_CELL   = BUFx4_ASAP7_75t_L
 export LANGUR_SRAM_DELAY_SRAMS  = u_row_buffer/*
 export LANGUR_ROOT_GATES      = u_clock_control/g_root*
