@@ -513,7 +513,16 @@ their mean clock arrival at every corner, so after the tree is built they
 are moved onto tree nets near that mean or given delay buffers. At the top,
 each partition's clock pin takes delay buffers until the fast-corner hold
 slack of its outputs equals that of its inputs, because the top's tree
-speeds up less from SS to FF than the partitions' own.
+speeds up less from SS to FF than the partitions' own. The change stage on
+the routed layout reads each port register's clock as sign-off reads it and
+gives the clock buffer of any register more than 30 ps from the mean a
+faster or slower threshold voltage.
+
+No clock wire at the top runs more than 50 um from its driver to a load
+other than an SRAM, a partition's delay buffer or the tree builder's dummy
+loads: a longer one gets a repeater halfway. The spine's tree spans 440 um,
+and unrepeated wires of 90 to 130 um between its levels gave clock slew,
+port skew and a drop hot spot at the buffer that drove them.
 
 Resets
 ------
