@@ -73,6 +73,9 @@ export LANGUR_ECO_HOLD_TARGET_PS = 2
 # sign-off allows 47.15 ps and 60 ps at TT. At 36 ps, four partition port
 # registers stayed late and read 48.0 ps at sign-off (runs stripe-route-3).
 export LANGUR_ECO_PORT_LATE_PS   = 30
+# Rounds of the port registers' balance: each walks one buffer further up
+# a register's clock path
+export LANGUR_ECO_PORT_ROUNDS    = 6
 # With the clock pin bar at 68 ps, four clock pins of run stripe-route-7
 # read 60.5 ps at TT at sign-off against 60.
 export LANGUR_ECO_CLOCK_SLEW_PS  = 60

@@ -191,62 +191,122 @@ set_propagated_clock [all_clocks]
 if {[info commands ::clock_arrival::measure] eq ""} {
     error "the mode's constraints did not load the port budgets' clock arrival measure"
 }
-set faster_drivers [dict create]
-set slower_drivers [dict create]
-dict for {clock_port members} [langur_port_register_groups $block] {
-    set clock_name {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            if {[get_full_name $source] eq $clock_port} {
-                set clock_name [get_name $clock]
+
+# Each port register's offset from its clock's mean, largest in size over
+# the loaded corners, in ps: {instance_name offset}
+proc langur_port_offsets {groups} {
+    set offsets [dict create]
+    dict for {clock_port members} $groups {
+        set clock_name {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                if {[get_full_name $source] eq $clock_port} {
+                    set clock_name [get_name $clock]
+                }
             }
         }
-    }
-    lassign [::clock_arrival::measure $clock_name] name pins means
-    set latency [dict create]
-    # By the database's instance names, which keep their escapes
-    dict for {pin corners} $pins {
-        dict set latency [[sta::sta_to_db_inst [$pin instance]] getName] $corners
-    }
-    set late_count 0
-    set early_count 0
-    set unread 0
-    foreach member $members {
-        set inst [lindex $member 0]
-        if {![dict exists $latency [$inst getName]]} {
-            incr unread
-            continue
+        lassign [::clock_arrival::measure $clock_name] name pins means
+        # By the database's instance names, which keep their escapes
+        set latency [dict create]
+        dict for {pin corners} $pins {
+            dict set latency [[sta::sta_to_db_inst [$pin instance]] getName] $corners
         }
-        # The offset from the mean that is largest in size over the corners
-        set offset 0.0
-        dict for {corner time} [dict get $latency [$inst getName]] {
-            set here [expr {($time - [dict get $means $corner]) * 1e12}]
-            if {abs($here) > abs($offset)} {
-                set offset $here
+        foreach member $members {
+            set inst [lindex $member 0]
+            if {![dict exists $latency [$inst getName]]} {
+                error "port register [$inst getName] has no clock latency on $clock_name"
             }
+            set offset 0.0
+            dict for {corner time} [dict get $latency [$inst getName]] {
+                set here [expr {($time - [dict get $means $corner]) * 1e12}]
+                if {abs($here) > abs($offset)} {
+                    set offset $here
+                }
+            }
+            dict set offsets [$inst getName] [list $inst $offset]
         }
-        lassign [langur_driver [[$inst findITerm CLK] getNet]] kind driver
+    }
+    return $offsets
+}
+
+# The clock buffers from a register's leaf up to its clock gate or root,
+# nearest first
+proc langur_clock_path {inst} {
+    set path {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        lassign [langur_driver $net] kind driver
         if {$kind ne "iterm"} {
+            break
+        }
+        set cell [$driver getInst]
+        if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+            break
+        }
+        lappend path $cell
+        set net [[$cell findITerm A] getNet]
+    }
+    return $path
+}
+
+# Rounds: each port register still more than LANGUR_ECO_PORT_LATE_PS from
+# the mean swaps the nearest buffer of its clock path that no round has
+# swapped, one step faster if late and slower if early. A buffer that also
+# clocks a register off the other way is left alone.
+set port_groups [langur_port_register_groups $block]
+set clock_swapped [dict create]
+set window $::env(LANGUR_ECO_PORT_LATE_PS)
+for {set round 0} {$round < $::env(LANGUR_ECO_PORT_ROUNDS)} {incr round} {
+    set offsets [langur_port_offsets $port_groups]
+    set wanted [dict create]
+    set late 0
+    set early 0
+    set worst 0.0
+    dict for {name entry} $offsets {
+        lassign $entry inst offset
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+        if {abs($offset) <= $window} {
             continue
         }
-        if {$offset > $::env(LANGUR_ECO_PORT_LATE_PS)} {
-            dict set faster_drivers [$driver getInst] "port register [$inst getName] [format %.1f $offset] ps late"
-            incr late_count
-        } elseif {$offset < -$::env(LANGUR_ECO_PORT_LATE_PS)} {
-            dict set slower_drivers [$driver getInst] "port register [$inst getName] [format %.1f [expr {-$offset}]] ps early"
-            incr early_count
+        set step [expr {$offset > 0 ? -1 : 1}]
+        if {$step < 0} {incr late} else {incr early}
+        foreach cell [langur_clock_path $inst] {
+            if {[dict exists $clock_swapped [$cell getName]]} {
+                continue
+            }
+            if {[dict exists $wanted $cell] && [lindex [dict get $wanted $cell] 0] != $step} {
+                dict set wanted $cell [list 0 {}]
+            } elseif {![dict exists $wanted $cell]} {
+                dict set wanted $cell [list $step [format "port register %s %.1f ps %s" $name [expr {abs($offset)}] \
+                    [expr {$step < 0 ? "late" : "early"}]]]
+            }
+            break
         }
     }
-    puts [format "Port registers of %s: %d, %d over %s ps late and %d over it early, %d with no latency" \
-        $clock_port [llength $members] $late_count $::env(LANGUR_ECO_PORT_LATE_PS) $early_count $unread]
-}
-dict for {driver reason} $slower_drivers {
-    set slower [langur_vt_master $driver 1]
-    if {$slower ne "NULL" && ![dict exists $faster_drivers $driver]} {
-        puts "Driver for $reason"
-        langur_swap $driver $slower
+    puts [format "Port round %d: %d registers over %s ps late, %d early, worst %.1f ps" $round $late $window $early $worst]
+    set changed 0
+    dict for {cell entry} $wanted {
+        lassign $entry step reason
+        dict set clock_swapped [$cell getName] 1
+        if {$step == 0} {
+            continue
+        }
+        set master [langur_vt_master $cell $step]
+        if {$master eq "NULL"} {
+            continue
+        }
+        puts "Clock buffer for $reason"
+        langur_swap $cell $master
+        dict set ::langur_sped_up [$cell getName] 1
+        incr changed
+    }
+    if {!$changed} {
+        break
     }
 }
+set faster_drivers [dict create]
 foreach inst [$block getInsts] {
     set clock_iterm [$inst findITerm CLK]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
