@@ -48,7 +48,7 @@ proc langur_sram_pick {block inst_name net_name lead_ps} {
     # on a gate's own output slowed that gate by 110 ps.
     foreach entry [langur_tree_nets [$block findNet $net_name]] {
         lassign $entry net driver x y repeater
-        if {!$repeater} {
+        if {!$repeater || [string match sram_clock_repeater_* $driver]} {
             continue
         }
         set arrival [langur_arrival $driver]
@@ -63,7 +63,7 @@ proc langur_sram_pick {block inst_name net_name lead_ps} {
         # LANGUR_SRAM_CLOCK_REACH_UM bounds the clock wire: on run bev-route-4
         # two SRAM clock pins 31 and 75 um from their net's buffer slowed it,
         # and a clock gate on the same net read 77 ps of slew at TT
-        if {[info exists ::env(LANGUR_SRAM_CLOCK_REACH_UM)]
+        if {[info exists ::env(LANGUR_SRAM_CLOCK_REACH_UM)] && ![info exists ::env(LANGUR_SRAM_CLOCK_REPEAT)]
             && [ord::dbu_to_microns $distance] > $::env(LANGUR_SRAM_CLOCK_REACH_UM)} {
             continue
         }
@@ -130,6 +130,79 @@ proc langur_gate_earlier {block net_name shift_ps} {
     return 1
 }
 
+# Hang an SRAM's clock pin on a tree net
+# With LANGUR_SRAM_CLOCK_REPEAT set, a pin further than
+# LANGUR_SRAM_CLOCK_REACH_UM from the net's driver hangs behind a repeater of
+# its own halfway, and the pick is not bounded by the reach. On run
+# stripe-route-9 line buffer 0's clock pin hung on a leaf whose BUFx24 stood
+# 60 um away, and the change stage's faster threshold voltage on it, for the
+# slew, gave the partition's worst static drop (1.036% against 0.6%). Bounded
+# to 40 um, no net of the tree was early enough for three of the six SRAMs,
+# which then fell back on the earliest net of the root's delay chain and
+# trailed their registers by up to 75 ps.
+proc langur_sram_hang {block inst net} {
+    set clk_iterm [$inst findITerm clk]
+    set name "sram_clock_repeater_[string map {/ _ \\ {} [ {} ] {}} [$inst getName]]"
+    set old [$block findInst $name]
+    if {[$clk_iterm getNet] ne "NULL"} {
+        $clk_iterm disconnect
+    }
+    if {$old ne "NULL"} {
+        set old_net [[$old findITerm Y] getNet]
+        odb::dbInst_destroy $old
+        if {$old_net ne "NULL"} {
+            odb::dbNet_destroy $old_net
+        }
+    }
+    lassign [langur_driver $net] kind driver
+    if {![info exists ::env(LANGUR_SRAM_CLOCK_REPEAT)] || $kind ne "iterm"} {
+        $clk_iterm connect $net
+        return 0
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    lassign [$clk_iterm getAvgXY] ok sx sy
+    set distance [ord::dbu_to_microns [expr {abs($sx - $dx) + abs($sy - $dy)}]]
+    if {$distance <= $::env(LANGUR_SRAM_CLOCK_REACH_UM)} {
+        $clk_iterm connect $net
+        return 0
+    }
+    # Halfway, or the nearest point along the wire outside every macro
+    set point {}
+    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+        set x [expr {round($dx + $fraction * ($sx - $dx))}]
+        set y [expr {round($dy + $fraction * ($sy - $dy))}]
+        set inside 0
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] isBlock]} {
+                set box [$other getBBox]
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set inside 1
+                    break
+                }
+            }
+        }
+        if {!$inside} {
+            set point [list $x $y]
+            break
+        }
+    }
+    if {$point eq {}} {
+        error "no free point for the clock repeater of [$inst getName]"
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LANGUR_CLOCK_REPEATER)] $name]
+    set repeated [odb::dbNet_create $block "${name}_clk"]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    $clk_iterm connect $repeated
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    global_connect
+    puts [format "SRAM clock %s: repeater %s halfway along %.1f um to %s" \
+        [$inst getName] $name $distance [$net getName]]
+    return 1
+}
+
 set ::langur_moved_gates {}
 estimate_parasitics -placement
 foreach {inst_name net_name} $::langur_sram_clocks {
@@ -175,7 +248,7 @@ foreach {inst_name net_name} $::langur_sram_clocks {
         puts [format "WARNING: %s: no tree net is %s ps ahead of its registers, earliest %.1f ps ahead" \
             $inst_name $lead_ps [expr {$earliest - $earliest_arrival}]]
     }
-    $clk_iterm connect $best
+    langur_sram_hang $block $inst $best
     puts [format "SRAM clock %s on %s: input registers from %.1f ps, net driven at %.1f ps, %.1f um away" \
         $inst_name [$best getName] $earliest $best_arrival [ord::dbu_to_microns $best_distance]]
 }

@@ -91,8 +91,7 @@ foreach {inst_name net_name} $::langur_sram_clocks {
             set round 3
             continue
         }
-        $clock_iterm disconnect
-        $clock_iterm connect $best
+        langur_sram_hang $block $inst $best
     }
 }
 puts "SRAM leads checked at the pins: $short short of $pin_lead_ps ps"

@@ -41,8 +41,14 @@ export PRE_CTS_TCL            = $(LANGUR_ROOT)/flow/common/pre_cts.tcl
 # bank, far from the SRAM. Its BUFx24, at a row end beside the bank, then
 # drove the long SRAM wire, took an SLVT swap for its slew in the change
 # stage, and sign-off read 0.97% and 1.04% of static drop there against 0.6%
-# (run stripe-route-9). SRAM clock pins take tree nets within this reach.
+# (run stripe-route-9). Bounded to tree nets within 40 um, three of the six
+# SRAMs found none early enough and fell back on the earliest net of the
+# root's delay chain, up to 75 ps behind their registers (a trial from
+# synthesis, stopped). An SRAM clock pin further than this from its net's
+# driver now hangs behind a repeater of its own halfway.
 export LANGUR_SRAM_CLOCK_REACH_UM = 40
+export LANGUR_SRAM_CLOCK_REPEAT   = 1
+export LANGUR_CLOCK_REPEATER      = BUFx12f_ASAP7_75t_L
 # Clustered by the buffer's load alone, one leaf of the interpolator's
 # slice clock ran long enough for 67.2 ps of slew at TT against 60
 # (runs stripe-route-3). Leaf clusters are held to 30 um across.
