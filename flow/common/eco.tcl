@@ -229,8 +229,11 @@ proc langur_port_offsets {groups} {
     return $offsets
 }
 
-# The clock buffers from a register's leaf up to its clock gate or root,
+# The clock buffers and gates from a register's leaf up to the root,
 # nearest first
+# The walk passes the clock gates: on run bev-route-12 a weight store
+# register 48.8 ps after the mean at SS, against 47.15, had taken both
+# buffers below its gate, and the gate and the repeaters above it had none.
 proc langur_clock_path {inst} {
     set path {}
     set net [[$inst findITerm CLK] getNet]
@@ -240,11 +243,16 @@ proc langur_clock_path {inst} {
             break
         }
         set cell [$driver getInst]
-        if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+        set master [[$cell getMaster] getName]
+        if {[regexp {^BUF} $master]} {
+            set input [$cell findITerm A]
+        } elseif {[regexp {^ICG} $master]} {
+            set input [$cell findITerm CLK]
+        } else {
             break
         }
         lappend path $cell
-        set net [[$cell findITerm A] getNet]
+        set net [$input getNet]
     }
     return $path
 }

@@ -107,6 +107,13 @@ export LANGUR_CLOCK_WIRE_UM       = 50
 export LANGUR_CLOCK_REPEATER      = BUFx12f_ASAP7_75t_L
 export LANGUR_CLOCK_REPEATER_SKIP = clkload* partition_clock_delay*
 
+# No gate cloning in timing repair: on run bev-route-12 repair cloned clock
+# gates after the tree was built, which split their gated branches, and the
+# clones' flat names hold a '/', so the change stage read no parasitics for
+# their nets from the SPEF and saw none of the -2.3 ps that sign-off read at
+# one clone's enable.
+export SKIP_GATE_CLONING = 1
+
 # Timing repair runs in POST_CTS_TCL, after the constraints are read again.
 # The SRAM clock pins leave the tree before it is built and join it again
 # after, ahead of their input registers (flow/common/sram_clocks.tcl).
