@@ -26,15 +26,15 @@ langur_stripe,bench_idle_start_ns,3163.29
 langur_stripe,bench_mac_lanes,24
 langur_stripe,bench_steady_end_ns,122733
 langur_stripe,bench_steady_start_ns,47291
-langur_stripe,cell_area_um2,8780.73
+langur_stripe,cell_area_um2,8731.68
 langur_stripe,core_area_um2,31279.2
 langur_stripe,die_area_um2,32063.6
 langur_stripe,excepted_endpoints,0
 langur_stripe,exceptions,3
-langur_stripe,hold_slack_ns,0.00221
+langur_stripe,hold_slack_ns,0.003582
 langur_stripe,period_ns,0.943
-langur_stripe,power_mw,53.8561
-langur_stripe,setup_slack_ns,0.006977
+langur_stripe,power_mw,53.9532
+langur_stripe,setup_slack_ns,0.008527
 langur_stripe,synth_cells,55790
 langur_stripe,timed_endpoints,45854
-langur_stripe,wire_length_um,348904
+langur_stripe,wire_length_um,346855
