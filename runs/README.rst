@@ -350,6 +350,36 @@ only from the stage where they are measured.
      - resolved
      - 0 router violations; lvs and grid pass
      - 4,137 um2; drop 1.971% VDD, 1.987% VSS from the bumps
+   * - stripe-trial-13
+     - ``langur_stripe``
+     - 565d58b, from synthesis
+     - synthesis to the clock tree; stopped
+     - see record
+     - see record
+     - not judged
+     - not routed
+     - not routed
+     - three SRAM clocks on the root's delay chain (``clock_wires_and_port_rounds.rst``)
+   * - stripe-route-13
+     - ``langur_stripe``
+     - 7914fe2, from synthesis
+     - synthesis to GDS; signed off, ``SIGNOFF PASS``
+     - +8.5 (sign-off, SS)
+     - 0
+     - +3.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; DRC check passes
+     - 8,732 um2, 56.20%; drop 0.512% VDD, 0.571% VSS
+   * - bev-route-12
+     - ``langur_bev``
+     - 9aec9b6, on stripe-route-9's hand-off views (a trial)
+     - synthesis to GDS; four sign-off checks run
+     - -2.3 (sign-off, SS, one endpoint)
+     - -2.3
+     - +2.3 ps (sign-off, FF)
+     - resolved
+     - 0 router violations
+     - drop 1.524% VDD, 1.529% VSS from the bumps
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -401,6 +431,9 @@ Records:
   from the project's own analysis.
 - ``workload_power.rst``: workload power by level and group, and the SRAM
   enables against the schedule's accesses.
+- ``clock_wires_and_port_rounds.rst``: the top's long clock wires, the port
+  registers balanced in the change stage, the partition's SRAM clock
+  repeaters, and the top's trial bev-route-12.
 
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in

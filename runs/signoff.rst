@@ -1,6 +1,34 @@
 Sign-off runs and the project's checks
 ======================================
 
+Layouts of the eighth round
+---------------------------
+
+The partition's run stripe-route-13 (variant s13, the flow of commit 7914fe2, from
+synthesis) was signed off with the files of commit 99ef8d7 (whose
+record it wrote) by ``signoff run
+signoff/langur_stripe.toml -j 7 --record`` (results base linked to s13),
+in 1,152 s:
+
+::
+
+    PASS  slack        36 of 36 items passed, 139 s
+    PASS  clocks       10 of 10 items passed, 483 s
+    PASS  ir           2 of 2 items passed, 688 s
+    PASS  drc          3 of 3 items passed, 966 s
+    PASS  mutants      2 of 2 items passed, 1152 s
+    SIGNOFF PASS langur_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +8.5 ps and hold +3.6 ps (worst over three corners and
+both modes), port skew 29.4 ps at SS over 540 registers, clock slew 31.5 ps
+at TT, static drop 0.512% on VDD and 0.571% on VSS against 0.6% (worst at
+the leaf buffers ``clkbuf_leaf_48_clk_regs`` and ``clkbuf_leaf_42_clk_regs``),
+power 53.95 mW at TT over the workload window, utilization 56.20%, 0 router
+and drc violations, mutants 28 of 30 and 17 of 20. ``make
+check-sram-clocks`` on it: 6 of 6 SRAMs lead their first input register
+by 44.7 to 80.5 ps at FF. Its hand-off views (``make handoff-stripe``) are
+the views the top's run bev-route-14 was built and signed off on.
+
 Layouts of the seventh round
 ----------------------------
 
