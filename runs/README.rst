@@ -372,7 +372,7 @@ only from the stage where they are measured.
      - 8,732 um2, 56.20%; drop 0.512% VDD, 0.571% VSS
    * - bev-route-12
      - ``langur_bev``
-     - 9aec9b6, on stripe-route-9's hand-off views (a trial)
+     - 9aec9b6 (change stage of 565d58b), on stripe-route-9's hand-off views (a trial)
      - synthesis to GDS; four sign-off checks run
      - -2.3 (sign-off, SS, one endpoint)
      - -2.3

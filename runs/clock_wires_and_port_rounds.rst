@@ -102,9 +102,9 @@ Fixes
 Trial bev-route-12
 ------------------
 
-Run bev-route-12 (variant s12, commit 62ce08c with the seven delay rounds of
-the next commit, on stripe-route-9's hand-off views, so not a level that
-can be signed off) took the top from synthesis to GDS with 0 router
+Run bev-route-12 (variant s12, the flow of commit 9aec9b6 with the change
+stage of commit 565d58b, on stripe-route-9's hand-off views, so not a level
+that can be signed off) took the top from synthesis to GDS with 0 router
 violations. ``signoff run signoff/langur_bev.toml -D variant=s12 -D
 stripe_views=... --only slack,clocks,electrical,ir -j 6``:
 
