@@ -74,7 +74,11 @@ layout-images:
 	klayout -zz -rd def_file=$(STRIPE_RESULTS)/6_final.def -rd png_file=runs/langur_stripe_route.png \
 	  -rd width=1200 -rd extra_lefs= -rd routed=1 -r flow/common/layout_image.py
 	klayout -zz -rd def_file=$(BEV_RESULTS)/6_final.def -rd png_file=runs/langur_bev_route.png \
-	  -rd width=1200 -rd extra_lefs=$(HANDOFF_DIR)/langur_stripe/langur_stripe.lef -rd routed=1 -r flow/common/layout_image.py
+	  -rd width=1200 -rd extra_lefs=$(HANDOFF_DIR)/langur_stripe/langur_stripe.lef \
+	  -rd macro_defs=$(STRIPE_RESULTS)/6_final.def -rd routed=1 -r flow/common/layout_image.py
+	klayout -zz -rd def_file=$(BEV_RESULTS)/6_final.def -rd png_file=runs/langur_bev_small.png \
+	  -rd width=480 -rd extra_lefs=$(HANDOFF_DIR)/langur_stripe/langur_stripe.lef \
+	  -rd macro_defs=$(STRIPE_RESULTS)/6_final.def -rd routed=1 -r flow/common/layout_image.py
 .PHONY: bev-synth bev-floorplan bev-power-sources
 
 bev-synth:

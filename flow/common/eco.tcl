@@ -120,23 +120,51 @@ proc langur_misses {side} {
     return $misses
 }
 
-# Speed up the clock buffer of a capturing register by one step, once
+# Speed up a clock buffer of a capturing register or macro by one step
+# The nearest buffer of its clock path that no earlier round sped up takes
+# a faster threshold voltage, at most three buffers or gates up. On run
+# bev-route-14 two paths from the feature input into the row buffer's SRAMs
+# missed hold by up to 1.8 ps at FF, their data paths already all RVT, and
+# the SRAMs' clock pins (clk) were not looked at; with the SRAM's clock
+# buffer sped up, 0.5 ps was left, and the walk then stopped at its gate.
 proc langur_capture_earlier {inst} {
-    if {$inst eq {} || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    if {$inst eq {}} {
         return 0
     }
-    lassign [langur_driver [[$inst findITerm CLK] getNet]] kind driver
-    if {$kind ne "iterm" || [dict exists $::langur_sped_up [[$driver getInst] getName]]} {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} {
+        set clock_iterm [$inst findITerm clk]
+    }
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
         return 0
     }
-    set faster [langur_vt_master [$driver getInst] -1]
-    if {$faster eq "NULL"} {
-        return 0
+    set net [$clock_iterm getNet]
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        lassign [langur_driver $net] kind driver
+        if {$kind ne "iterm"} {
+            return 0
+        }
+        set buffer [$driver getInst]
+        set master [[$buffer getMaster] getName]
+        if {[regexp {^BUF} $master]} {
+            set input [$buffer findITerm A]
+        } elseif {[regexp {^ICG} $master]} {
+            set input [$buffer findITerm CLK]
+        } else {
+            return 0
+        }
+        if {![dict exists $::langur_sped_up [$buffer getName]]} {
+            set faster [langur_vt_master $buffer -1]
+            if {$faster ne "NULL"} {
+                dict set ::langur_sped_up [$buffer getName] 1
+                puts "Clock driver for the hold miss at [$inst getName]"
+                langur_swap $buffer $faster
+                return 1
+            }
+        }
+        set net [$input getNet]
     }
-    dict set ::langur_sped_up [[$driver getInst] getName] 1
-    puts "Clock driver for the hold miss at [$inst getName]"
-    langur_swap [$driver getInst] $faster
-    return 1
+    return 0
 }
 set ::langur_sped_up [dict create]
 
