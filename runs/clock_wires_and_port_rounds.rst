@@ -163,3 +163,55 @@ clone nets; it was not traced further.
 Not run in this round: the remaining sign-off checks on bev-route-12 (it
 stands on the previous partition's views), and the project's own checks on
 it.
+
+Partition stripe-route-13
+-------------------------
+
+Run stripe-route-13 (variant s13, the flow of commit 7914fe2, from
+synthesis, with the flow constraints' input hold margin of 20 ps that
+stripe-route-9 had not been synthesized with) routed with 0 violations. Its
+clock tree put line buffers 0 and 1 and state window bank 0 behind repeaters
+of their own, halfway along 54.6 to 84.7 um of wire, and led all six SRAMs
+by 44.7 to 80.5 ps at their pins in the flow's estimate. Its change stage
+read 26 port registers more than 30 ps late (worst 34.8 ps) and one round
+brought the worst to 29.4 ps. ``signoff run`` ends ``SIGNOFF PASS`` with 28
+checks (``signoff.rst``). The drop that failed on stripe-route-9 (1.036%)
+reads 0.571% against 0.6%, at a leaf buffer of the register tree.
+
+Top bev-route-14
+----------------
+
+Run bev-route-14 (variant s14, the flow of commit 2be5322, from synthesis
+on stripe-route-13's hand-off views) placed 87 and then 10 clock
+repeaters (longest wire before them 140.5 um), moved the two reset
+synchronizers' stages to a leaf 0.7 ps from the mean, and routed with 0
+violations. Its change stage took the port registers from 41.7 ps to 28.0
+ps off the mean in three rounds. The row buffer's SRAMs stayed short of
+their lead: their first input registers are the feature input's output
+registers, on the feature gate that ``LANGUR_PORT_GATE_SHIFTS`` clocks 65 ps
+early, and the row buffer's branch delays only move the row buffer's own
+registers (``make check-sram-clocks``: -45.4 and -41.2 ps at FF).
+
+Sign-off (``signoff run signoff/langur_bev.toml --record -j 8``, stopped
+once the run below replaced it) passed placement, size, structure, design,
+grid, parasitics, electrical, corners, crossings, bench, clocks, constrained,
+exceptions, sdc, coverage, macros, power, routing, lvs, gatesim and equiv,
+and failed:
+
+::
+
+    fail hold/func/FF: -0.001831 ns (at least 0), u_feature_input/out_data[91]$_DFF_P_/QN to u_row_buffer/g_sram[0].u_sram/u_ram/wd_in[91]; 2 of 11576 endpoints miss
+    fail drop/VSS: 2.0544 % (at most 1.8), 14.4 mV at delaybuf_88_clk (198.774, 217.62)
+    fail pending/port_skew/*: nothing fails under the pending row langur_bev:clocks:port_skew/*: remove the row
+
+Port skew and clock slew pass at every corner. The hold paths' data cells
+were all RVT already, and the change stage did not look at the SRAMs'
+clock pins. VDD drops 1.55%. The VSS hot spot is one rail where two of the
+root's delay-chain BUFx24 (``delaybuf_88``, ``delaybuf_144``) and two repair
+buffers stand together between VSS bumps; bev-route-12's tree had put its
+worst VSS point at 1.529%.
+
+The change stage now speeds a missing path's SRAM clock buffer and then its
+gate (commit 03653a0). Run bev-route-14f is bev-route-14's routed database
+with that change stage rerun: it swapped ``clkbuf_0_row_buffer_clk`` to SLVT
+and the row buffer's gate to LVT, and read hold +2.06 ps.
