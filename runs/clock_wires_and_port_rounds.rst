@@ -181,7 +181,7 @@ reads 0.571% against 0.6%, at a leaf buffer of the register tree.
 Top bev-route-14
 ----------------
 
-Run bev-route-14 (variant s14, the flow of commit 2be5322, from synthesis
+Run bev-route-14 (variant s14, the flow of commit 7914fe2, from synthesis
 on stripe-route-13's hand-off views) placed 87 and then 10 clock
 repeaters (longest wire before them 140.5 um), moved the two reset
 synchronizers' stages to a leaf 0.7 ps from the mean, and routed with 0
