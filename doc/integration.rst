@@ -304,10 +304,14 @@ Keep these limits in mind when you use the views:
 Power figures
 ~~~~~~~~~~~~~
 
-The full-load power that the idle and parking ratios take is the
-standard-cell power that ``make power-ratios`` measures on the final
-netlists of both levels, with each of the four partition copies on its own
-activity. The ``power`` check of sign-off reads the same window but gives
+The block's full-load figure is 91.39 mW of standard cells at the typical
+corner, and the SRAMs' Liberty adds 95.49 mW, an estimate (``make
+power-ratios`` on runs stripe-route-13 and bev-route-14, with their routed
+extraction). In parking the standard cells draw 47.62 mW (52.11%) and in
+idle 3.01% of the full-load figure. This is the full-load power that the
+idle and parking ratios take: the standard-cell power that ``make
+power-ratios`` measures on the final netlists of both levels, with each of
+the four partition copies on its own activity. The ``power`` check of sign-off reads the same window but gives
 another figure. It counts the partition copy that the partition's bench
 names (``u_stripe0``) four times, and it adds the limits' SRAM power
 (``power.macro_mw``) on top of the power that each SRAM's Liberty gives.

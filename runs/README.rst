@@ -380,6 +380,26 @@ only from the stage where they are measured.
      - resolved
      - 0 router violations
      - drop 1.524% VDD, 1.529% VSS from the bumps
+   * - bev-route-14
+     - ``langur_bev``
+     - 7914fe2, from synthesis on stripe-route-13's hand-off views
+     - synthesis to GDS; sign-off stopped after 24 checks
+     - 0 (sign-off, SS)
+     - 0
+     - -1.8 ps (sign-off, FF) on 2 SRAM inputs
+     - resolved
+     - 0 router violations; lvs passes
+     - 4,188 um2; drop 1.55% VDD, 2.054% VSS from the bumps
+   * - bev-route-14f
+     - ``langur_bev``
+     - bev-route-14's routed database, change stage of 03653a0
+     - change stage and GDS; signed off, ``SIGNOFF OPEN`` (ir)
+     - 0 (sign-off, SS)
+     - 0
+     - +2.1 ps (sign-off, FF)
+     - resolved
+     - 0 router violations; drc and lvs pass
+     - 4,188 um2; drop 1.55% VDD, 2.054% VSS from the bumps
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -437,6 +457,8 @@ Records:
 
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in
-blue), and the placed ones in ``langur_stripe_place.png`` and
-``langur_bev_place.png``. The top's pictures show the spine only, because
-the partitions' abstracts have no shape that the picture script draws.
+blue; ``langur_bev_small.png`` is the README's copy), from stripe-route-13
+and bev-route-14 by ``make layout-images``, the top with the partition's
+routed layout in each of its four places. The placed ones are in
+``langur_stripe_place.png`` and ``langur_bev_place.png``, whose top shows
+the spine only.

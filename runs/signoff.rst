@@ -29,6 +29,78 @@ check-sram-clocks`` on it: 6 of 6 SRAMs lead their first input register
 by 44.7 to 80.5 ps at FF. Its hand-off views (``make handoff-stripe``) are
 the views the top's run bev-route-14 was built and signed off on.
 
+The top's run bev-route-14f (bev-route-14's routed database with the change
+stage of commit 03653a0, ``clock_wires_and_port_rounds.rst``), built on
+stripe-route-13's hand-off views, was signed off with the files of commit
+03653a0 by ``signoff run signoff/langur_bev.toml -D variant=s14f -j 10
+--record``, in 2,509 s:
+
+::
+
+    PASS  slack        36 of 36 items passed, 100 s
+    PASS  clocks       16 of 16 items passed, 453 s
+    OPEN  ir           1 of 2 items passed, 956 s
+            fail drop/VSS: 2.0544 % (at most 1.8), 14.4 mV at delaybuf_88_clk (198.774, 217.62) [open: ...]
+    PASS  drc          3 of 3 items passed, 2509 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN langur_bev (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup 0 ps and hold +2.1 ps (at FF, into the row buffer's
+SRAM), port skew 28.0 ps at SS over 465 registers, clock slew 44.1 ps at
+TT, data slew 294.9 ps at SS, drop 1.55% on VDD and 2.054% on VSS, 0 router
+and drc violations (351 of 1,755 windows), power 269.5 mW by sign-off's
+setting (``doc/integration.rst``, Power figures). The run bev-route-14
+before its change stage was rerun failed hold by 1.8 ps on two SRAM inputs
+at FF and was stopped.
+
+The project's checks on stripe-route-13 and bev-route-14 (bev-route-14f
+differs by four threshold-voltage swaps, two of them on the row buffer's
+clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - ``make check-targets``
+     - pass: partition SLVT 0.22%, hold buffers 7.16%, gated flops 90.19%,
+       utilization 56.20%; top SLVT 1.29%, hold buffers 5.27%, gated flops
+       91.22%, 42 plain synchronizer flops
+     - 25%, 8%, 90%, 56% within half a point
+   * - ``make check-sram-clocks``
+     - fail: partition 6 of 6 (44.7 to 80.5 ps); top 6 of 8 (weight store
+       33.6 to 86.1 ps, row buffer -45.4 and -41.2 ps)
+     - 25 ps at FF
+   * - ``make check-scan-inputs``
+     - pass
+     -
+   * - ``make gatesim`` on the final netlists
+     - pass: scan shift through 8 partition and 9 top chains with 15
+       synchronizer outputs and root gate enables held, reset known in 84
+       cycles, memory BIST finds exactly the planted faults
+     -
+   * - ``make power-ratios FLAT_SOURCE=flow``
+     - pass: 91.39 mW of standard cells at full load (SRAMs' Liberty 95.49
+       mW), parking 47.62 mW (52.11%), idle 3.01%, no SRAM enabled where
+       the runs forbid it
+     - 65% and 15%
+   * - ``make flat-timing FLAT_SOURCE=flow``
+     - fail: slow corner, func mode, setup -14.8 ps on one endpoint inside a
+       level (paths across the partitions' pins met), hold +13.7 ps; fast
+       corner, func mode, hold -14.2 ps across the partitions' pins; shift
+       mode setup +243.8 and +579.1 ps; clk at the partitions' registers up
+       to 53.4 ps off the top's mean; 0 registers unclocked. The missing
+       paths were not traced in this round.
+     - no negative slack
+   * - ``make ir-static``
+     - @@IRSTATIC@@
+     - 3% a rail
+
+The flow's extraction (``FLAT_SOURCE=flow``) is the extraction that the
+sign-off runs read: on bev-route-10 it gave every port register's clock
+latency to the same 0.1 ps.
+
 Layouts of the seventh round
 ----------------------------
 

@@ -7,7 +7,7 @@ BEV features in a convolutional GRU cell with INT8 weights. It is one top
 level, `langur_bev`, and four copies of one hardened partition,
 `langur_stripe`, in ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C).
 
-![Routed partition](runs/langur_stripe_route.png)
+![Routed top level with its four partitions (M3 in green, SRAMs in red, rows in blue)](runs/langur_bev_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst). The review table is
@@ -85,87 +85,88 @@ placed partition's views from `make stripe-views` instead.
 
 ## Status
 
-The figures below come from the flow of commit e84013a and were recorded at
-the commit that carries this text; the runs are named in
-[runs/README.rst](runs/README.rst), and this round's record is
-[runs/outline_and_closure.rst](runs/outline_and_closure.rst).
+The figures below come from the layouts stripe-route-13 (the flow of
+commit 7914fe2) and bev-route-14f (the flow of commit 7914fe2 with the
+change stage of commit 03653a0), and were recorded at the commit that
+carries this text. The runs are named in [runs/README.rst](runs/README.rst),
+and this round's record is
+[runs/clock_wires_and_port_rounds.rst](runs/clock_wires_and_port_rounds.rst).
 
 The RTL is frozen at commit f86f910 (see the specification's RTL freeze).
-Both levels now stand in the specification's outline (218.70 x 146.61 um
-for the partition, 442.908 x 389.34 um for the top). Neither level is
-signed off:
+Both levels stand in the specification's outline (218.70 x 146.61 um for
+the partition, 442.908 x 389.34 um for the top).
 
-- Partition, run stripe-route-9, `signoff run signoff/langur_stripe.toml -D
-  variant=s9 -j 7 --record`: `SIGNOFF FAIL`, 27 checks passed, static drop
-  failed: 0.971% on VDD and 1.036% on VSS against 0.6%, at a leaf buffer at
-  a row end beside window bank 3 that drives line buffer 0's clock wire.
-  Every other check passes: slack at three corners in both modes (setup
-  +7.0 ps, hold +2.2 ps), clock slew (29.0 ps at TT), port skew (31.4 ps over
-  540 registers), data slew, drc, lvs, routing, equiv, rtl, gatesim,
-  coverage, mutants (28 of 30, 17 of 20), power (53.86 mW) and the outline.
-- Top, run bev-route-10, built from synthesis on stripe-route-9's hand-off
-  views; `signoff run signoff/langur_bev.toml -D variant=s10 --only
-  slack,clocks,electrical,lvs,grid,placement,macros,ir -j 8` (the other
-  checks were not run on it): slack passes at three corners in both modes
-  (setup 0 ps, hold +2.2 ps), and so do electrical, lvs, grid, placement
-  and macros. Failed: port skew (117 of 465 port registers over 47.15 ps at
-  SS, worst 59.4 ps), clock slew (105.8 ps at TT on one pin) and static drop
-  (1.971% and 1.987% against 1.8% at the root gates). The earlier run
-  bev-route-8 is not valid: it stands on the old partition abstract.
+- The partition is signed off. Run stripe-route-13, `signoff run
+  signoff/langur_stripe.toml -j 7 --record`: `SIGNOFF PASS langur_stripe:
+  28 passed`, with setup +8.5 ps, hold +3.6 ps, port skew 29.4 ps, clock
+  slew 31.5 ps at TT and static drop 0.571% against 0.6%.
+- The top is not signed off. Run bev-route-14f, built from synthesis on
+  stripe-route-13's hand-off views, `signoff run signoff/langur_bev.toml -D
+  variant=s14f -j 10 --record`: `SIGNOFF OPEN langur_bev (not signed off): 28 passed; open: ir`, so every check passes but the static drop, which is on `signoff/pending`. Slack passes at three corners in both modes (setup 0 ps, hold +2.1 ps), and so do clocks (port skew 28.0 ps, clock slew 44.1 ps at TT), electrical, drc, lvs, routing, equiv, rtl, gatesim, mutants, power and levels (the top timed on the partition's signed-off views). Its one failing figure is the
+  static drop on VSS, 2.054% against 1.8%, at one rail where two of the
+  root's delay-chain buffers and two repair buffers stand together between
+  VSS bumps; VDD drops 1.55%. The earlier trial bev-route-12, on the
+  previous partition's views, read 1.529% on VSS with a different tree.
 
 Every miss is listed with its figure and cause in `signoff/pending`, and the
 targets that `signoff` does not measure are judged by the project's own
-scripts ([runs/signoff.rst](runs/signoff.rst)).
+scripts ([runs/signoff.rst](runs/signoff.rst)). The project's own checks
+ran on bev-route-14's netlist, which differs from bev-route-14f's by four
+threshold-voltage swaps of the change stage.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, static drop 1.036% | stripe-route-9 |
-| Partition setup and hold (3 corners, both modes) | no negative slack | setup +7.0 ps, hold +2.2 ps | stripe-route-9 |
-| Top sign-off | SIGNOFF PASS | not signed off: of eight checks run, slack, electrical, lvs, grid, placement and macros pass; clocks and ir fail | bev-route-10 |
-| Top setup and hold (sign-off) | no negative slack | setup 0 ps, hold +2.2 ps | bev-route-10 |
-| Port clock skew | 47.15 ps | partition 31.4 ps; top 59.4 ps at SS (117 of 465 over) | stripe-route-9, bev-route-10 |
-| Clock slew (TT) | 60 ps | partition 29.0 ps; top 105.8 ps on one pin | stripe-route-9, bev-route-10 |
-| Data slew | 320 ps | partition 239.6 ps at SS; top passes | stripe-route-9, bev-route-10 |
-| Routing, DRC, LVS | clean | partition clean; top 0 router violations and lvs clean, drc not run | stripe-route-9, bev-route-10 |
-| Static drop, partition | 0.6% | 0.971% VDD, 1.036% VSS | stripe-route-9 |
-| Static drop, top | 1.8% | 1.971% VDD, 1.987% VSS from the bumps | bev-route-10 |
-| Total static drop at 1.25 x full load | 3% a rail | 2.095% VDD, 2.388% VSS (own analysis, previous outline) | `make ir-static` on stripe-route-7 and bev-route-7 |
-| Partition power, full load (TT) | | 53.86 mW (sign-off) | stripe-route-9 |
-| Block standard-cell power, full load (TT) | | 90.16 mW (185.65 mW with the SRAMs' Liberty power) | `make power-ratios FLAT_SOURCE=flow` on stripe-route-9 and bev-route-8's netlist |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | stripe-route-13 |
+| Partition setup and hold (3 corners, both modes) | no negative slack | setup +8.5 ps, hold +3.6 ps | stripe-route-13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, ir open (static drop on VSS, on `signoff/pending`) | bev-route-14f |
+| Top setup and hold (sign-off) | no negative slack | setup 0 ps, hold +2.1 ps | bev-route-14f |
+| Port clock skew | 47.15 ps | partition 29.4 ps; top 28.0 ps at SS (0 of 465 over) | stripe-route-13, bev-route-14f |
+| Clock slew (TT) | 60 ps | partition 31.5 ps; top 44.1 ps | stripe-route-13, bev-route-14f |
+| Data slew | 320 ps | partition 241.5 ps at SS; top 294.9 ps at SS | stripe-route-13, bev-route-14f |
+| Routing, DRC, LVS | clean | partition clean; top 0 router violations, drc and lvs pass | stripe-route-13, bev-route-14f |
+| Static drop, partition | 0.6% | 0.512% VDD, 0.571% VSS | stripe-route-13 |
+| Static drop, top | 1.8% | 1.55% VDD, 2.054% VSS from the bumps | bev-route-14f |
+| Total static drop at 1.25 x full load | 3% a rail | @@IRTOTAL@@ | @@IRRUN@@ |
+| Partition power, full load (TT) | | 53.95 mW (sign-off) | stripe-route-13 |
+| Block standard-cell power, full load (TT) | | 91.39 mW (186.88 mW with the SRAMs' Liberty power) | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-14 |
 | Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
 | Frame time | at most 5.6 ms | 3.64 ms | from the same run |
-| Idle and parking power | 15% and 65% of full load | idle 2.80%, parking 51.70% of 90.16 mW | `make power-ratios FLAT_SOURCE=flow` on stripe-route-9 and bev-route-8's netlist |
+| Idle and parking power | 15% and 65% of full load | idle 3.01%, parking 52.11% of 91.39 mW | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-14 |
 | No SRAM enabled without an access | none | each of the 32 SRAMs enabled exactly on its needed accesses in the workload and parking runs | `make sram-enables` |
-| SLVT share | at most 25% | partition 0.23%, top 0.88% | `make check-targets` |
-| Hold-buffer share | under 8% | partition 7.69%, top 5.09% | `make check-targets` |
+| SLVT share | at most 25% | partition 0.22%, top 1.29% | `make check-targets` on stripe-route-13 and bev-route-14 |
+| Hold-buffer share | under 8% | partition 7.16%, top 5.27% | `make check-targets` |
 | Flops behind clock gates | at least 90% | partition 90.19%, top 91.22% (42 plain synchronizer flops counted) | `make check-targets` |
-| Partition utilization | 56% within half a point | 56.36% final, 52.73% placed | `make check-targets`, `make check-floorplan` |
-| SRAM clock lead at FF | at least 25 ps | partition 6 of 6 (48.6 to 101.3 ps); top 6 of 8 (row buffer -6.0 and -1.6 ps, flow's extraction) | `make check-sram-clocks` on stripe-route-9 and bev-route-8 |
-| Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition and 9 top chains, 15 reset synchronizer outputs and root gate enables held during shift, every control output known 84 cycles after reset, BIST reports exactly the faulted bits | `make gatesim` on stripe-route-9 and bev-route-8 |
-| Scan inputs reach only scan multiplexers (func false path) | every bit | pass | `make check-scan-inputs` |
-| Mutants | 85% all, 70% control | partition 28 of 30 and 17 of 20 | stripe-route-9 |
-| Coverage (lines, branches) | 90% | top 100% and 99.4%, partition 100% and 100% | `signoff --only coverage` in CI |
-| Partition outline and size | 31,700 to 32,400 um2 | 218.70 x 146.61 um (32,064 um2), 55,790 cells from synthesis, 8,781 um2 of cells | stripe-route-9 |
-| Top outline | at most 174,500 um2 | 442.908 x 389.34 um (172,442 um2), 4,137 um2 of cells | bev-route-10 |
+| Partition utilization | 56% within half a point | 56.20% final | `make check-targets` |
+| SRAM clock lead at FF | at least 25 ps | partition 6 of 6 (44.7 to 80.5 ps); top 6 of 8 (row buffer -45.4 and -41.2 ps) | `make check-sram-clocks` on stripe-route-13 and bev-route-14 |
+| Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition and 9 top chains, 15 reset synchronizer outputs and root gate enables held during shift, every control output known 84 cycles after reset, BIST reports exactly the faulted bits | `make gatesim` on stripe-route-13 and bev-route-14 |
+| Scan inputs reach only scan multiplexers (func false path) | every bit | pass | `make check-scan-inputs` on stripe-route-13 and bev-route-14 |
+| Flat timing of the block | no negative slack | setup -14.8 ps at SS (one endpoint), hold -14.2 ps at FF across the partitions' pins | `make flat-timing FLAT_SOURCE=flow` on stripe-route-13 and bev-route-14 |
+| Mutants | 85% all, 70% control | partition 28 of 30 and 17 of 20 | stripe-route-13 |
+| Coverage (lines, branches) | 90% | partition 100% and 100% | stripe-route-13 |
+| Partition outline and size | 31,700 to 32,400 um2 | 218.70 x 146.61 um (32,064 um2), 55,790 cells from synthesis, 8,732 um2 of cells | stripe-route-13 |
+| Top outline | at most 174,500 um2 | 442.908 x 389.34 um (172,442 um2), 4,188 um2 of cells | bev-route-14 |
 
 `make signoff` ran once as one command from a clean checkout (commit
 baa2639, run signoff-clean-1, [runs/clean_signoff.rst](runs/clean_signoff.rst)).
-It has not run as one command on the current flow.
+It has not run as one command on the current flow: a start at commit
+565d58b was stopped after the partition's clock tree, when its SRAM clocks
+fell back on the root's delay chain (fixed in commit a825bcf), and the
+levels were then built and signed off step by step.
 
 Closed: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants and coverage in CI,
 constraints for both modes with the top's `func` false paths from its
-lockup latches, with their proof (`make check-scan-inputs`), and the
-partitions' early arcs derated from flat timing, scan with buffered ports,
-repeaters and lockup latches at both levels, clock trees with the SRAM
-clocks, root gate enables, partition clock offsets, earlier input gates at
-the top and port registers balanced against the clock's mean in the
-partition, routing and GDS of both levels, the ECO stage at both levels, the
-top's supply pins and bump grid, a partition rebuilt from synthesis by the
-committed flow, flat timing, and the project's own checks.
+lockup latches, with their proof (`make check-scan-inputs`), scan with
+buffered ports, repeaters and lockup latches at both levels, clock trees
+with repeated long wires at the top, SRAM clocks with their own repeaters
+in the partition, root gate enables, partition clock offsets and port
+registers balanced against the clock's mean in the flow and again in the
+change stage, routing and GDS of both levels, the top's supply pins and
+bump grid, the partition signed off in the specification's outline, its
+hand-off views, and the project's own checks.
 
-Open: each row of `signoff/pending`: the partition's static drop at the
-leaf that drives line buffer 0's clock, the top's port skew, one clock pin's
-slew and its static drop at the root gates, the row buffer's SRAM clock
-lead, and the top's checks not yet run on bev-route-10; and with them `make signoff` from a clean checkout ending in pass at
-both levels, then the release.
+Open: each row of `signoff/pending`, that is the top's static drop on VSS,
+the row buffer's SRAM clock lead, and flat timing of the whole block (setup
+-14.8 ps at SS on one endpoint, hold -14.2 ps at FF across the partitions'
+pins, from `make flat-timing FLAT_SOURCE=flow`, not yet traced); `make signoff` as one command from a
+clean checkout ending in pass at both levels; and the release.
