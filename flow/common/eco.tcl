@@ -138,21 +138,7 @@ proc langur_capture_earlier {inst} {
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
         return 0
     }
-    set net [$clock_iterm getNet]
-    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-        lassign [langur_driver $net] kind driver
-        if {$kind ne "iterm"} {
-            return 0
-        }
-        set buffer [$driver getInst]
-        set master [[$buffer getMaster] getName]
-        if {[regexp {^BUF} $master]} {
-            set input [$buffer findITerm A]
-        } elseif {[regexp {^ICG} $master]} {
-            set input [$buffer findITerm CLK]
-        } else {
-            return 0
-        }
+    foreach buffer [lrange [langur_clock_cells $clock_iterm] 0 2] {
         if {![dict exists $::langur_sped_up [$buffer getName]]} {
             set faster [langur_vt_master $buffer -1]
             if {$faster ne "NULL"} {
@@ -162,7 +148,6 @@ proc langur_capture_earlier {inst} {
                 return 1
             }
         }
-        set net [$input getNet]
     }
     return 0
 }
@@ -262,9 +247,9 @@ proc langur_port_offsets {groups} {
 # The walk passes the clock gates: on run bev-route-12 a weight store
 # register 48.8 ps after the mean at SS, against 47.15, had taken both
 # buffers below its gate, and the gate and the repeaters above it had none.
-proc langur_clock_path {inst} {
+proc langur_clock_cells {clock_iterm} {
     set path {}
-    set net [[$inst findITerm CLK] getNet]
+    set net [$clock_iterm getNet]
     while {$net ne "NULL"} {
         lassign [langur_driver $net] kind driver
         if {$kind ne "iterm"} {
@@ -283,6 +268,9 @@ proc langur_clock_path {inst} {
         set net [$input getNet]
     }
     return $path
+}
+proc langur_clock_path {inst} {
+    return [langur_clock_cells [$inst findITerm CLK]]
 }
 
 # Rounds: each port register still more than LANGUR_ECO_PORT_LATE_PS from
