@@ -94,7 +94,10 @@ clock):
        paths were not traced in this round.
      - no negative slack
    * - ``make ir-static``
-     - @@IRSTATIC@@
+     - fail on VSS: at full load the partition drops 0.512% (VDD) and
+       0.571% (VSS), the top 1.547% and 1.986% from the bumps, the two
+       added 2.573% and 3.196% at 1.25 times the power; at partial load
+       2.574% and 3.193%
      - 3% a rail
 
 The flow's extraction (``FLAT_SOURCE=flow``) is the extraction that the

@@ -126,7 +126,7 @@ threshold-voltage swaps of the change stage.
 | Routing, DRC, LVS | clean | partition clean; top 0 router violations, drc and lvs pass | stripe-route-13, bev-route-14f |
 | Static drop, partition | 0.6% | 0.512% VDD, 0.571% VSS | stripe-route-13 |
 | Static drop, top | 1.8% | 1.55% VDD, 2.054% VSS from the bumps | bev-route-14f |
-| Total static drop at 1.25 x full load | 3% a rail | @@IRTOTAL@@ | @@IRRUN@@ |
+| Total static drop at 1.25 x full load | 3% a rail | 2.573% VDD, 3.196% VSS (fails on VSS; partial load 2.574% and 3.193%) | `make ir-static` on stripe-route-13 and bev-route-14 |
 | Partition power, full load (TT) | | 53.95 mW (sign-off) | stripe-route-13 |
 | Block standard-cell power, full load (TT) | | 91.39 mW (186.88 mW with the SRAMs' Liberty power) | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-14 |
 | Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
@@ -165,7 +165,9 @@ change stage, routing and GDS of both levels, the top's supply pins and
 bump grid, the partition signed off in the specification's outline, its
 hand-off views, and the project's own checks.
 
-Open: each row of `signoff/pending`, that is the top's static drop on VSS,
+Open: each row of `signoff/pending`, that is the top's static drop on VSS
+and with it the total drop over both levels (3.196% on VSS at 1.25 times
+full load against 3%),
 the row buffer's SRAM clock lead, and flat timing of the whole block (setup
 -14.8 ps at SS on one endpoint, hold -14.2 ps at FF across the partitions'
 pins, from `make flat-timing FLAT_SOURCE=flow`, not yet traced); `make signoff` as one command from a
