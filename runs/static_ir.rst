@@ -275,3 +275,35 @@ and bump feed points without VSS (``ir_sources_no_vss.toml``). Run
 ``make ir-static`` without ``-j``, since each session uses two threads. It
 takes about 15 minutes and needs the activity that ``make power-ratios``
 writes.
+
+Layouts of the eighth round
+---------------------------
+
+``make ir-static FLAT_SOURCE=flow`` on stripe-route-13 and bev-route-14,
+with the activity of ``make power-ratios FLAT_SOURCE=flow`` on the same
+netlists (the routed extraction, which equals sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Partition VDD / VSS
+     - Top from the bumps VDD / VSS
+     - Added, at 1.25 times the power
+     - Limit
+   * - full
+     - 0.512% / 0.571%
+     - 1.547% / 1.986%
+     - 2.573% / 3.196%
+     - 3% a rail
+   * - partial
+     - 0.512% / 0.571%
+     - 1.547% / 1.983%
+     - 2.574% / 3.193%
+     - 3% a rail
+
+The check fails on VSS. The top's own VSS drop is the one that sign-off
+reads at 2.054% on bev-route-14f (``clock_wires_and_port_rounds.rst``), at
+a rail where two of the root's delay-chain buffers and two repair buffers
+stand together between VSS bumps. The drop maps were not committed in this
+round.
