@@ -102,11 +102,16 @@ the partition, 442.908 x 389.34 um for the top).
   slew 31.5 ps at TT and static drop 0.571% against 0.6%.
 - The top is not signed off. Run bev-route-14f, built from synthesis on
   stripe-route-13's hand-off views, `signoff run signoff/langur_bev.toml -D
-  variant=s14f -j 10 --record`: `SIGNOFF OPEN langur_bev (not signed off): 28 passed; open: ir`, so every check passes but the static drop, which is on `signoff/pending`. Slack passes at three corners in both modes (setup 0 ps, hold +2.1 ps), and so do clocks (port skew 28.0 ps, clock slew 44.1 ps at TT), electrical, drc, lvs, routing, equiv, rtl, gatesim, mutants, power and levels (the top timed on the partition's signed-off views). Its one failing figure is the
-  static drop on VSS, 2.054% against 1.8%, at one rail where two of the
-  root's delay-chain buffers and two repair buffers stand together between
-  VSS bumps; VDD drops 1.55%. The earlier trial bev-route-12, on the
-  previous partition's views, read 1.529% on VSS with a different tree.
+  variant=s14f -j 10 --record`: `SIGNOFF OPEN langur_bev (not signed off):
+  28 passed; open: ir`. Slack passes at three corners in both modes (setup
+  0 ps, hold +2.1 ps), and so do clocks (port skew 28.0 ps, clock slew
+  44.1 ps at TT), electrical, drc, lvs, routing, equiv, rtl, gatesim,
+  mutants, power and levels (the top timed on the partition's signed-off
+  views). The one failing figure is the static drop on VSS, 2.054% against
+  1.8%, at one rail where two of the root's delay-chain buffers and two
+  repair buffers stand together between VSS bumps; VDD drops 1.55%. It is
+  on `signoff/pending`. The earlier trial bev-route-12, on the previous
+  partition's views, read 1.529% on VSS with a different tree.
 
 Every miss is listed with its figure and cause in `signoff/pending`, and the
 targets that `signoff` does not measure are judged by the project's own
