@@ -32,10 +32,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # its straps stand at 2.7 um, which gives twice the M6 to M7 vias over the
 # partitions: 1.64% on VSS and 1.35% on VDD on that layout. M7 carried 0.12%
 # of the top's signal wire at global route.
+#
+# On run bev-route-14 the worst VSS drop (2.05% against 1.8%) lay on rails
+# that took too few vias from M5:
+# - The first row above each weight store SRAM had no via on VSS over the
+#   SRAM's width, because the SRAM grid's halo of 2 um reached 5 nm into
+#   that row's rail. The halo is now 1 um; rows stay 2 um from the SRAMs.
+# - In the 8 um channel between two SRAMs at the spine centre, each rail
+#   took one via stack a net, and the root's clock buffers at the channel's
+#   edge drew their current 3.5 um along the 18 nm rail: half of the 13.5 mV
+#   read there lay in the rail. M5 straps now stand at 2.7 um.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0 \
     -starts_with POWER -extend_to_boundary
@@ -65,5 +75,5 @@ add_pdn_connect -grid stripes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM supply pins
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
-    -halo {2.0 2.0 2.0 2.0}
+    -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid srams -layers {M4 M5}
