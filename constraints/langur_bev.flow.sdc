@@ -48,10 +48,10 @@ set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_
 # On run bev-route-4 the flow's hold repair met the paths into the partitions
 # with 8 ps to spare at FF, and sign-off on the routed top missed three of
 # them by up to 6.4 ps, from the command bus into u_stripe1. The flow repairs
-# hold into the partitions' pins against 10 ps more uncertainty; sign-off
-# keeps the 8 ps of the func constraints.
+# hold into the partitions' pins against 10 ps more uncertainty than the
+# 24 ps of the func constraints.
 if {[llength [get_cells -quiet u_stripe*]] > 0} {
-    set_clock_uncertainty -hold 18 [get_pins u_stripe*/clk]
+    set_clock_uncertainty -hold 34 [get_pins u_stripe*/clk]
 }
 
 # Fanout for repair

@@ -5,6 +5,24 @@ set block [ord::get_db_block]
 
 source $::env(LANGUR_ROOT)/flow/common/tree_nets.tcl
 
+# Whether an SRAM's clock pin may hang behind a repeater of its own
+# LANGUR_SRAM_CLOCK_REPEAT is 1 for every SRAM, or a list of instance
+# patterns.
+proc langur_sram_repeats {inst_name} {
+    if {![info exists ::env(LANGUR_SRAM_CLOCK_REPEAT)]} {
+        return 0
+    }
+    if {$::env(LANGUR_SRAM_CLOCK_REPEAT) eq "1"} {
+        return 1
+    }
+    foreach pattern $::env(LANGUR_SRAM_CLOCK_REPEAT) {
+        if {[string match $pattern $inst_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Pick the tree net for one SRAM: the earliest input register, the chosen
 # net with its arrival and distance, and the earliest net of its branch
 proc langur_sram_pick {block inst_name net_name lead_ps} {
@@ -63,7 +81,7 @@ proc langur_sram_pick {block inst_name net_name lead_ps} {
         # LANGUR_SRAM_CLOCK_REACH_UM bounds the clock wire: on run bev-route-4
         # two SRAM clock pins 31 and 75 um from their net's buffer slowed it,
         # and a clock gate on the same net read 77 ps of slew at TT
-        if {[info exists ::env(LANGUR_SRAM_CLOCK_REACH_UM)] && ![info exists ::env(LANGUR_SRAM_CLOCK_REPEAT)]
+        if {[info exists ::env(LANGUR_SRAM_CLOCK_REACH_UM)] && ![langur_sram_repeats $inst_name]
             && [ord::dbu_to_microns $distance] > $::env(LANGUR_SRAM_CLOCK_REACH_UM)} {
             continue
         }
@@ -131,7 +149,7 @@ proc langur_gate_earlier {block net_name shift_ps} {
 }
 
 # Hang an SRAM's clock pin on a tree net
-# With LANGUR_SRAM_CLOCK_REPEAT set, a pin further than
+# Where LANGUR_SRAM_CLOCK_REPEAT takes the SRAM, a pin further than
 # LANGUR_SRAM_CLOCK_REACH_UM from the net's driver hangs behind a repeater of
 # its own halfway, and the pick is not bounded by the reach. On run
 # stripe-route-9 line buffer 0's clock pin hung on a leaf whose BUFx24 stood
@@ -155,7 +173,7 @@ proc langur_sram_hang {block inst net} {
         }
     }
     lassign [langur_driver $net] kind driver
-    if {![info exists ::env(LANGUR_SRAM_CLOCK_REPEAT)] || $kind ne "iterm"} {
+    if {![langur_sram_repeats [$inst getName]] || $kind ne "iterm"} {
         $clk_iterm connect $net
         return 0
     }

@@ -31,9 +31,29 @@ proc langur_sram_delay_branch {block inst lead} {
     if {$rounds >= $::env(LANGUR_SRAM_DELAY_BRANCH)} {
         return 0
     }
+    # A round that gained no lead shows that the register that sets the lead
+    # is not on this branch: on run bev-route-14 the row buffer's SRAMs
+    # trailed the feature input's registers, and four rounds more delayed
+    # the row buffer's registers for nothing.
+    if {[info exists ::langur_sram_delay_last([$tap getName])]
+        && $lead < $::langur_sram_delay_last([$tap getName]) + 1.0} {
+        puts [format "SRAM %s: the last delay round on %s gained no lead" [$inst getName] [$tap getName]]
+        return 0
+    }
+    set ::langur_sram_delay_last([$tap getName]) $lead
     set ::langur_sram_delay_rounds([$tap getName]) [expr {$rounds + 1}]
     lassign [langur_driver $tap] kind tap_driver
     if {$kind ne "iterm"} {
+        return 0
+    }
+    # An SRAM behind a repeater of its own has no other load to delay
+    set others 0
+    foreach iterm [$tap getITerms] {
+        if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            incr others
+        }
+    }
+    if {$others == 0} {
         return 0
     }
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LANGUR_SRAM_DELAY_CELL)] \

@@ -119,6 +119,15 @@ export SKIP_GATE_CLONING = 1
 # after, ahead of their input registers (flow/common/sram_clocks.tcl).
 export PRE_CTS_TCL            = $(LANGUR_ROOT)/flow/common/pre_cts.tcl
 export LANGUR_SRAM_CLOCK_REACH_UM = 40
+# The row buffer's SRAM clock pins stand 74 and 88 um from the buffer of
+# their gate's first net. On run bev-route-14 that wire put the pins 102 ps
+# after the buffer at FF, and the SRAMs trailed the feature input's
+# registers, which drive their inputs, by 45.4 and 41.2 ps against a lead of
+# 25 ps. Their pins beyond the reach now hang behind a repeater of their own,
+# as in the partition. The weight store's SRAMs stand side by side, with no
+# free point for a repeater between a far net and their pins, and keep the
+# reach.
+export LANGUR_SRAM_CLOCK_REPEAT = u_row_buffer/*
 # The row buffer's SRAMs share a shallow gated tree with their input
 # registers (flow/common/sram_leads.tcl). Three delay rounds of about 13 ps
 # each left them 30.1 and 22.0 ps behind their registers in the flow's
