@@ -475,8 +475,14 @@ spine.
 
 Partitions route on M1 to M6 and the top on M1 to M7. The partition grid
 uses M1 rails, M2 followpins, M5 straps over the rows and SRAMs, and M6
-straps that are its supply pins. The top adds M7 straps over the whole die,
-which join the partitions' M6, and wide M8 and M9 straps. The supply comes
+straps that are its supply pins. The top's own rows take M5 straps at twice
+the partition's density (a pair every 2.7 um), because its root clock
+buffers stand in the 8 um channels between the weight store's SRAMs, and
+its SRAM grid's halo stops 1 um from the SRAMs so that the first row above
+them keeps its vias. The top adds M7 straps over the whole die,
+which join the partitions' M6, and wide M8 and M9 straps. ``make
+check-grid-vias`` holds every rail and strap crossing of both levels to a
+full via stack. The supply comes
 from bumps over the whole die, each rail on its own 50 um grid, with VSS
 offset from VDD by 25 um in both directions. Drop analysis feeds the M9
 straps under each bump's pad (about 16 um square) and nowhere else.

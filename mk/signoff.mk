@@ -26,13 +26,16 @@ signoff-bev:
 # Final netlists for the gate-level simulations
 OWN_GSIM = GSIM_TOP_ODB=$(BEV_RESULTS)/6_final.odb GSIM_STRIPE_ODB=$(STRIPE_RESULTS)/6_final.odb
 
-OWN_CHECKS = own-targets own-sram-clocks own-scan-inputs own-gatesim own-flat-timing own-power-ratios \
-             own-sram-enables own-ir-static own-drop-total
+OWN_CHECKS = own-targets own-grid-vias own-sram-clocks own-scan-inputs own-gatesim own-flat-timing \
+             own-power-ratios own-sram-enables own-ir-static own-drop-total
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
 own-targets:
 	$(MAKE) --no-print-directory check-targets
+
+own-grid-vias:
+	$(MAKE) --no-print-directory check-grid-vias
 
 own-sram-clocks:
 	$(MAKE) --no-print-directory check-sram-clocks

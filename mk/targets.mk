@@ -92,3 +92,32 @@ check-sram-clocks-selftest:
 	  tail -20 $(BUILD)/ci/sram_clocks_selftest.log; \
 	  echo "check_sram_clocks failed, but not on the lead"; exit 1; \
 	fi
+
+# Via stacks between the cell rails and the M5 straps of each level
+# The newest database of each level is checked, and the target fails at the
+# end if any level did.
+.PHONY: check-grid-vias check-grid-vias-selftest
+check-grid-vias:
+	@mkdir -p $(BUILD)/checks
+	@status=0; \
+	for entry in $(foreach level,$(TARGETS_LEVELS),$(level):$(TARGETS_ODB_$(level))); do \
+	  level=$${entry%%:*}; \
+	  database=$${entry#*:}; \
+	  if [ -z "$$database" ]; then \
+	    echo "FAIL: no $$level database for FLOW_VARIANT=$(FLOW_VARIANT)"; status=1; continue; \
+	  fi; \
+	  echo "check-grid-vias: $$database"; \
+	  CHECK_ODB=$$database $(OPENROAD) -no_init -no_splash -exit scripts/check_grid_vias.tcl \
+	    > $(BUILD)/checks/grid_vias_$$level.log 2>&1 || status=1; \
+	  grep -E '^(VDD|VSS|  no via|FAIL|GRID)' $(BUILD)/checks/grid_vias_$$level.log | head -30; \
+	  grep -q '^GRID VIA CHECK PASSED' $(BUILD)/checks/grid_vias_$$level.log || status=1; \
+	done; exit $$status
+
+# The grid via check must fail on a database with two stacks a net cut short
+check-grid-vias-selftest:
+	@mkdir -p $(SELFTEST_OUT)
+	@echo "Checking the placed stripe with the top cut of two via stacks a net removed, which must fail"
+	@$(call fails_with,$(SELFTEST_OUT)/grid_vias_selftest.log, \
+	  env CHECK_ODB=$(STRIPE_RESULTS)/$(STRIPE_PLACED) GRID_DROP_VIAS=2 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_grid_vias.tcl, \
+	  'FAIL: grid_vias: VDD lacks 2 via stacks' 'FAIL: grid_vias: VSS lacks 2 via stacks')

@@ -158,10 +158,60 @@ puts "constraints $sdc read in [expr {[clock seconds] - $start}] s"
 proc figure {name value} {
     puts [format "FIGURE %s %.1f" $name $value]
 }
-figure setup_wns_ps [worst_slack -max]
-figure setup_tns_ps [total_negative_slack -max]
-figure hold_wns_ps [worst_slack -min]
-figure hold_tns_ps [total_negative_slack -min]
+# Report the port paths, then leave them to sign-off
+# The port budgets count from the mean clock arrival of the layout's
+# registers. Flat, that mean takes in the partitions' 34,560 registers and
+# lies about 32 ps later at SS than the mean that sign-off measures at the
+# top over the partitions' views (runs stripe-route-13 and bev-route-14:
+# 892 against 860 ps), so every input budget reads 32 ps tighter here and
+# every output budget looser. Sign-off's port checks judge these paths; this
+# session reports them and judges the paths between registers, the SRAMs
+# and latches among them. (False paths from the ports, and a path search
+# from the input ports before any other, made the session crash once
+# parasitics were read.)
+set port_inputs [all_inputs -no_clocks]
+set port_outputs [all_outputs]
+worst_slack -max
+foreach {delay name} {max setup min hold} {
+    set worst {}
+    foreach {key objects} [list -to $port_outputs -through $port_inputs] {
+        if {![llength $objects]} {
+            continue
+        }
+        set ends [find_timing_paths $key $objects -path_delay $delay -sort_by_slack -group_path_count 1]
+        foreach end $ends {
+            set slack [get_property $end slack]
+            if {$worst eq {} || $slack < $worst} {
+                set worst $slack
+                set worst_end $end
+            }
+        }
+    }
+    if {$worst eq {}} {
+        fail "no $name path found at the ports"
+    }
+    puts [format "Port paths, reported and judged by sign-off: worst %s slack %.1f ps, %s -> %s" $name $worst \
+        [get_full_name [get_property $worst_end startpoint]] [get_full_name [get_property $worst_end endpoint]]]
+    figure port_${name}_wns_ps $worst
+}
+set registers [all_registers]
+foreach {delay name} {max setup min hold} {
+    set ends [find_timing_paths -from $registers -to $registers -path_delay $delay -sort_by_slack -group_path_count 1]
+    if {![llength $ends]} {
+        fail "no $name path found between registers"
+    }
+    set worst [get_property [lindex $ends 0] slack]
+    foreach end [lrange $ends 1 end] {
+        set worst [expr {min($worst, [get_property $end slack])}]
+    }
+    set total 0.0
+    foreach end [find_timing_paths -from $registers -to $registers -path_delay $delay -slack_max 0 \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        set total [expr {$total + [get_property $end slack]}]
+    }
+    figure ${name}_wns_ps $worst
+    figure ${name}_tns_ps $total
+}
 
 # Report the scan enable tree in the shift mode
 # scan_en is free in this mode, so its path from the port to every SE pin
@@ -233,6 +283,23 @@ puts "[llength $inputs] partition input pins and [llength $outputs] output pins"
 sta::set_report_path_format full_clock_expanded
 sta::set_report_path_digits 1
 sta::set_report_path_fields 0 1 0 1 1 1 0 0
+
+# Report the worst paths of the whole design, crossing or not
+foreach {delay name} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $delay -sort_by_slack \
+                  -group_path_count $path_count -endpoint_path_count 1]
+    if {![llength $ends]} {
+        fail "no $name path found"
+    }
+    puts "Worst $name paths of the design"
+    foreach end $ends {
+        set from [get_full_name [get_property $end startpoint]]
+        set to [get_full_name [get_property $end endpoint]]
+        puts [format "  %8.1f ps  %-9s %s -> %-9s %s" [get_property $end slack] [level_of $from] $from [level_of $to] $to]
+    }
+    sta::report_path_ends [lrange $ends 0 0]
+}
+
 foreach {delay name} {max setup min hold} {
     foreach {pins direction} [list $inputs into $outputs out_of] {
         set ends [find_timing_paths -through $pins -path_delay $delay -sort_by_slack \

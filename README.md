@@ -31,7 +31,7 @@ registries and checks the rest.
 It runs the model's own tests, holds the committed vectors to the model, runs
 `signoff run signoff/langur_bev.toml --only lock,design,bench,mutants,coverage`
 and the partition's coverage, places the partition through global placement
-with its placement and floorplan checks and the floorplan check's self-test,
+with its placement, floorplan and grid via checks and their self-tests,
 and runs `signoff run --early` on both levels. It ends with a line
 `ci: N passed, M failed`.
 
@@ -54,10 +54,12 @@ and runs `signoff run --early` on both levels. It ends with a line
 | `make check-targets` | SLVT share, hold-buffer share, gated flops, plain flops only in synchronizers, and the partition's final utilization against 56% |
 | `make check-sram-clocks` | each SRAM's clock lead over its input registers at FF, read at its clock pin |
 | `make check-targets-selftest`, `make check-sram-clocks-selftest` | each of these two checks failing on a bad input |
+| `make check-grid-vias` | every crossing of a cell rail and an M5 strap of one supply net, at both levels, has its full via stack |
+| `make check-grid-vias-selftest` | the grid via check failing on the placed partition with two via stacks a net cut short |
 | `make check-scan-inputs` | the partition's scan inputs, and the outputs of the top's lockup latches, reach only scan multiplexers that `scan_en` selects, or a partition's scan input |
 | `make gatesim` | scan shift, four-state reset and memory BIST on the netlists, with the top's reset synchronizer outputs and root clock gate enables watched during shift |
 | `make gatesim-selftest` | each gate-level check failing on a bad netlist, cell library or run |
-| `make flat-timing` | flat timing of the top over its four partitions, both modes, slow and fast corners |
+| `make flat-timing` | flat timing of the top over its four partitions, both modes, slow and fast corners; it judges the paths between registers and reports the port paths, whose budgets sign-off judges |
 | `make power-ratios` | idle and parking power against full load, by level and group, and no SRAM enabled while idle or in a stopped stripe |
 | `make sram-enables` | every SRAM's enables in the workload and parking runs against the accesses that the schedule needs |
 | `make power-selftest` | the SRAM enable check and the power script's activity check failing on bad inputs |
