@@ -49,17 +49,21 @@ proc langur_in_macro {x y macro_boxes} {
 }
 
 # A point on the wire from (x0, y0) to (x1, y1), near its middle and outside
-# the macros
+# the macros, that leaves at most three quarters of the wire to the load. On
+# run bev-route-15 an L route's corner beside the driver took a root gate's
+# enable register 1 um nearer a round, behind 13 repeaters in a row.
 proc langur_repeater_point {x0 y0 x1 y1 macro_boxes} {
+    set whole [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
         set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
         set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
-        if {![langur_in_macro $x $y $macro_boxes]} {
-            return [list $x $y]
-        }
-        # The corner of an L-shaped route
-        foreach corner [list [list $x $y0] [list $x0 $y] [list $x $y1] [list $x1 $y]] {
-            if {![langur_in_macro {*}$corner $macro_boxes]} {
+        # The point itself, then the corners of an L-shaped route
+        foreach corner [list [list $x $y] [list $x $y0] [list $x0 $y] [list $x $y1] [list $x1 $y]] {
+            lassign $corner cx cy
+            if {abs($x1 - $cx) + abs($y1 - $cy) > 0.75 * $whole} {
+                continue
+            }
+            if {![langur_in_macro $cx $cy $macro_boxes]} {
                 return $corner
             }
         }

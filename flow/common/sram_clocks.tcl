@@ -44,6 +44,7 @@ proc langur_sram_pick {block inst_name net_name lead_ps} {
         set arrival [langur_arrival [get_full_name $clock_pin]]
         if {$earliest eq {} || $arrival < $earliest} {
             set earliest $arrival
+            set ::langur_sram_first_register [get_full_name $cell]
         }
     }
     if {$earliest eq {}} {
@@ -184,19 +185,48 @@ proc langur_sram_hang {block inst net} {
         $clk_iterm connect $net
         return 0
     }
-    # Halfway, or the nearest point along the wire outside every macro
+    # Halfway, or another point along the wire outside every macro, or
+    # else 2 um out from the SRAM's edge at its pin: the top's weight store
+    # SRAMs stand side by side, and a straight wire from a far net crosses
+    # them end to end.
+    set macro_boxes {}
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} {
+            set box [$other getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    # LANGUR_SRAM_REPEATER_AT lists the fractions of the way to the pin to
+    # try. Near the pin, the long wire carries only the repeater's input and
+    # the SRAM's 25 fF clock pin hangs on a short one: on run bev-route-15
+    # the wire from a repeater halfway to the row buffer's SRAM took 38 ps
+    # at FF.
+    set fractions {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8}
+    if {[info exists ::env(LANGUR_SRAM_REPEATER_AT)]} {
+        set fractions $::env(LANGUR_SRAM_REPEATER_AT)
+    }
+    set candidates {}
+    foreach fraction $fractions {
+        lappend candidates [list [expr {round($dx + $fraction * ($sx - $dx))}] [expr {round($dy + $fraction * ($sy - $dy))}]]
+    }
+    set box [$inst getBBox]
+    set out [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set edges [list [expr {abs($sx - [$box xMin])}] [list [expr {[$box xMin] - $out}] $sy] \
+                    [expr {abs($sx - [$box xMax])}] [list [expr {[$box xMax] + $out}] $sy] \
+                    [expr {abs($sy - [$box yMin])}] [list $sx [expr {[$box yMin] - $out}]] \
+                    [expr {abs($sy - [$box yMax])}] [list $sx [expr {[$box yMax] + $out}]]]
+    foreach {gap edge_point} [lsort -stride 2 -index 0 -integer $edges] {
+        lappend candidates $edge_point
+    }
     set point {}
-    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
-        set x [expr {round($dx + $fraction * ($sx - $dx))}]
-        set y [expr {round($dy + $fraction * ($sy - $dy))}]
+    foreach candidate $candidates {
+        lassign $candidate x y
         set inside 0
-        foreach other [$block getInsts] {
-            if {[[$other getMaster] isBlock]} {
-                set box [$other getBBox]
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                    set inside 1
-                    break
-                }
+        foreach macro $macro_boxes {
+            lassign $macro x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set inside 1
+                break
             }
         }
         if {!$inside} {
@@ -216,8 +246,9 @@ proc langur_sram_hang {block inst net} {
     $repeater setLocation {*}$point
     $repeater setPlacementStatus PLACED
     global_connect
-    puts [format "SRAM clock %s: repeater %s halfway along %.1f um to %s" \
-        [$inst getName] $name $distance [$net getName]]
+    puts [format "SRAM clock %s: repeater %s at (%.1f, %.1f) on the %.1f um to %s" \
+        [$inst getName] $name [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]] \
+        $distance [$net getName]]
     return 1
 }
 

@@ -123,11 +123,15 @@ export LANGUR_SRAM_CLOCK_REACH_UM = 40
 # their gate's first net. On run bev-route-14 that wire put the pins 102 ps
 # after the buffer at FF, and the SRAMs trailed the feature input's
 # registers, which drive their inputs, by 45.4 and 41.2 ps against a lead of
-# 25 ps. Their pins beyond the reach now hang behind a repeater of their own,
-# as in the partition. The weight store's SRAMs stand side by side, with no
-# free point for a repeater between a far net and their pins, and keep the
-# reach.
-export LANGUR_SRAM_CLOCK_REPEAT = u_row_buffer/*
+# 25 ps. A pin beyond the reach now hangs behind a repeater of its own, as
+# in the partition. Behind repeaters the row buffer's SRAMs still trailed
+# those registers by 34.5 and 24.8 ps at the flow's estimate (run
+# bev-route-15, first tree), because the feature input's gate is clocked
+# 65 ps early for its port registers; the output registers then move behind
+# delay cells of their own (flow/common/sram_leads.tcl).
+export LANGUR_SRAM_CLOCK_REPEAT = 1
+export LANGUR_SRAM_REPEATER_AT  = 0.9 0.85 0.8 0.75 0.7 0.65 0.6 0.55 0.5 0.45 0.4
+export LANGUR_SRAM_DELAY_INPUTS = u_feature_input/out_*
 # The row buffer's SRAMs share a shallow gated tree with their input
 # registers (flow/common/sram_leads.tcl). Three delay rounds of about 13 ps
 # each left them 30.1 and 22.0 ps behind their registers in the flow's
