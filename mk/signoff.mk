@@ -3,7 +3,9 @@
 .PHONY: signoff signoff-stripe signoff-bev own-checks
 
 # Build the partition to GDS and sign it off, write its hand-off views, build
-# the top on them and sign it off, then run the project's own checks.
+# the top on them and sign it off, then run the project's own checks, four
+# at a time (the power ratios take about 50 minutes, and the static drop
+# waits for them).
 # Every step runs even when an earlier one fails, and the target fails at
 # the end if any did.
 signoff:
@@ -13,7 +15,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff-stripe || status=1; \
 	$(MAKE) --no-print-directory layout-bev || status=1; \
 	$(MAKE) --no-print-directory signoff-bev || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j4 own-checks FLOW_CORES=2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some steps failed"; fi; \
 	exit $$status
 
