@@ -33,6 +33,14 @@ OWN_CHECKS = own-targets own-grid-vias own-sram-clocks own-scan-inputs own-gates
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
+# The gate-level cell models serve the gate simulations and the power runs:
+# they are written once, ahead of both
+.PHONY: own-cells
+own-cells:
+	$(MAKE) --no-print-directory gatesim-cells
+
+own-gatesim own-power-ratios own-sram-enables: own-cells
+
 own-targets:
 	$(MAKE) --no-print-directory check-targets
 

@@ -158,42 +158,17 @@ puts "constraints $sdc read in [expr {[clock seconds] - $start}] s"
 proc figure {name value} {
     puts [format "FIGURE %s %.1f" $name $value]
 }
-# Report the port paths, then leave them to sign-off
+# Judge the paths between registers and leave the port paths to sign-off
 # The port budgets count from the mean clock arrival of the layout's
 # registers. Flat, that mean takes in the partitions' 34,560 registers and
 # lies about 32 ps later at SS than the mean that sign-off measures at the
 # top over the partitions' views (runs stripe-route-13 and bev-route-14:
 # 892 against 860 ps), so every input budget reads 32 ps tighter here and
 # every output budget looser. Sign-off's port checks judge these paths; this
-# session reports them and judges the paths between registers, the SRAMs
-# and latches among them. (False paths from the ports, and a path search
-# from the input ports before any other, made the session crash once
-# parasitics were read.)
-set port_inputs [all_inputs -no_clocks]
-set port_outputs [all_outputs]
-worst_slack -max
-foreach {delay name} {max setup min hold} {
-    set worst {}
-    foreach {key objects} [list -to $port_outputs -through $port_inputs] {
-        if {![llength $objects]} {
-            continue
-        }
-        set ends [find_timing_paths $key $objects -path_delay $delay -sort_by_slack -group_path_count 1]
-        foreach end $ends {
-            set slack [get_property $end slack]
-            if {$worst eq {} || $slack < $worst} {
-                set worst $slack
-                set worst_end $end
-            }
-        }
-    }
-    if {$worst eq {}} {
-        fail "no $name path found at the ports"
-    }
-    puts [format "Port paths, reported and judged by sign-off: worst %s slack %.1f ps, %s -> %s" $name $worst \
-        [get_full_name [get_property $worst_end startpoint]] [get_full_name [get_property $worst_end endpoint]]]
-    figure port_${name}_wns_ps $worst
-}
+# session judges the paths between registers, the SRAMs and latches among
+# them, and lists the port paths among the worst paths of the design below.
+# (Path searches from or through the input ports, and false paths from
+# them, made the session crash once parasitics were read.)
 set registers [all_registers]
 foreach {delay name} {max setup min hold} {
     set ends [find_timing_paths -from $registers -to $registers -path_delay $delay -sort_by_slack -group_path_count 1]
@@ -292,10 +267,21 @@ foreach {delay name} {max setup min hold} {
         fail "no $name path found"
     }
     puts "Worst $name paths of the design"
+    set port_worst {}
     foreach end $ends {
         set from [get_full_name [get_property $end startpoint]]
         set to [get_full_name [get_property $end endpoint]]
-        puts [format "  %8.1f ps  %-9s %s -> %-9s %s" [get_property $end slack] [level_of $from] $from [level_of $to] $to]
+        set port [expr {[llength [get_ports -quiet $from]] || [llength [get_ports -quiet $to]]}]
+        puts [format "  %8.1f ps  %-9s %s -> %-9s %s%s" [get_property $end slack] [level_of $from] $from [level_of $to] $to \
+            [expr {$port ? "  (port path, judged by sign-off)" : ""}]]
+        if {$port && $port_worst eq {}} {
+            set port_worst [get_property $end slack]
+        }
+    }
+    if {$port_worst ne {}} {
+        figure port_${name}_wns_ps $port_worst
+    } else {
+        puts "No port path among the $path_count worst $name paths"
     }
     sta::report_path_ends [lrange $ends 0 0]
 }

@@ -108,12 +108,23 @@ proc langur_path_cells {path} {
 # swap leaves the paths already found invalid
 # A hold miss is a path under LANGUR_ECO_HOLD_TARGET_PS: the top's sign-off
 # read one path at -0.007 ps that this extraction had met (run bev-route-3).
+# A setup miss is one under LANGUR_ECO_SETUP_TARGET_PS (0 unless set): the
+# top's sign-off read three input port paths up to 0.69 ps short that this
+# extraction had met (run bev-route-16).
 proc langur_misses {side} {
-    set target [expr {$side eq "min" ? $::env(LANGUR_ECO_HOLD_TARGET_PS) : 0}]
+    set setup_target [expr {[info exists ::env(LANGUR_ECO_SETUP_TARGET_PS)] ? $::env(LANGUR_ECO_SETUP_TARGET_PS) : 0}]
+    set target [expr {$side eq "min" ? $::env(LANGUR_ECO_HOLD_TARGET_PS) : $setup_target}]
     set misses {}
     foreach path [find_timing_paths -path_delay $side -group_path_count 200 -slack_max $target] {
-        if {[get_property $path slack] < $target} {
-            set end [get_cells -quiet -of_objects [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        set end [get_cells -quiet -of_objects [get_property $path endpoint]]
+        # A latch that borrows time reads a setup slack of exactly 0, which
+        # no swap changes: only a negative slack is a miss there
+        if {$side eq "max" && $slack >= 0 && $end ne {}
+            && [string match DLL* [get_property $end ref_name]]} {
+            continue
+        }
+        if {$slack < $target} {
             lappend misses [list [langur_path_cells $path] [expr {$end eq {} ? {} : [sta::sta_to_db_inst $end]}]]
         }
     }

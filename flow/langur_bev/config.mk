@@ -194,6 +194,9 @@ export LANGUR_PORT_GATE_REACH_UM = 80
 # The change repairs hold in each sign-off mode in turn.
 export LANGUR_ECO_SDC = $(LANGUR_ROOT)/constraints/langur_bev.func.sdc \
                         $(LANGUR_ROOT)/constraints/langur_bev.shift.sdc
+# Setup paths under 2 ps count as misses: sign-off read three input port
+# paths of run bev-route-16 up to 0.69 ps short that the change had met.
+export LANGUR_ECO_SETUP_TARGET_PS = 2
 
 # Final report
 # The flow's own drop analysis stops on a 24 nm VDD shape at the corner of a
