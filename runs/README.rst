@@ -400,6 +400,46 @@ only from the stage where they are measured.
      - resolved
      - 0 router violations; drc and lvs pass
      - 4,188 um2; drop 1.55% VDD, 2.054% VSS from the bumps
+   * - stripe-clean-13
+     - ``langur_stripe``
+     - 891d1a6, in a clean clone with an empty ``build/``
+     - synthesis to GDS in 87 min (``make layout-stripe FLOW_CORES=8``, beside two top runs), then ``signoff run`` in 26 min: ``SIGNOFF PASS``
+     - +8.5 (sign-off, SS)
+     - 0
+     - +3.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc passes
+     - every database from synthesis to ``6_final.odb`` byte for byte that of stripe-route-13
+   * - bev-route-15
+     - ``langur_bev``
+     - 891d1a6 (grid), then 6c95b28 from synthesis, on stripe-route-13's hand-off views (a trial)
+     - synthesis to detailed routing, stopped there
+     - -150.7 (global route; a root gate's enable register behind 13 clock repeaters)
+     - -7,174
+     - 1,426 hold buffers at global route
+     - 0 on every layer (M5 7.53%)
+     - not finished
+     - 0 of 42,562 rail and strap crossings without a via stack
+   * - bev-route-16
+     - ``langur_bev``
+     - 5d3bd6d, from bev-route-15's placement
+     - clock tree to GDS; sign-off stopped after 19 checks
+     - -0.69 (sign-off, SS, three input port paths)
+     - -1.3
+     - passes (sign-off)
+     - 0 on every layer (global route WNS -19.7 ps)
+     - 0 router violations; lvs and routing pass
+     - 4,208 um2; drop 1.53% VDD, 1.45% VSS from the bumps
+   * - bev-route-16f
+     - ``langur_bev``
+     - bev-route-16's routed database, change stage of 4cbe179
+     - change stage and GDS; signed off, ``SIGNOFF PASS``
+     - 0 (sign-off, SS; a lockup latch)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - 4,208 um2; drop 1.53% VDD, 1.45% VSS from the bumps
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -454,11 +494,15 @@ Records:
 - ``clock_wires_and_port_rounds.rst``: the top's long clock wires, the port
   registers balanced in the change stage, the partition's SRAM clock
   repeaters, and the top's trial bev-route-12.
+- ``grid_vias_and_partition_clocks.rst``: the top's missing rail vias and
+  channel straps, the partitions' clock variation in the top's constraints
+  and in flat timing, the row buffer's SRAM clocks, and the clean rebuild
+  of the partition.
 
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in
 blue; ``langur_bev_small.png`` is the README's copy), from stripe-route-13
-and bev-route-14 by ``make layout-images``, the top with the partition's
+and bev-route-16f by ``make layout-images``, the top with the partition's
 routed layout in each of its four places. The placed ones are in
 ``langur_stripe_place.png`` and ``langur_bev_place.png``, whose top shows
 the spine only.
