@@ -93,7 +93,8 @@ Supplies
 
 The block is fed from bumps on its M9 straps. The VDD bumps lie on a 50 um
 grid centred on the die and the VSS bumps 25 um from them in both directions,
-each over a 1.6 um strap of its own net. The static drop budget assumes a
+each over three 2 um straps of its own net, 6 um apart, on M8 and on M9.
+The static drop budget assumes a
 16 um pad at every bump of both grids, so you must connect all of them. VDD
 and VSS each have one pin in the abstract, on M9 under the bump nearest the
 die centre, and the block has no supply pins at its edges.
@@ -304,10 +305,10 @@ Keep these limits in mind when you use the views:
 Power figures
 ~~~~~~~~~~~~~
 
-The block's full-load figure is 91.39 mW of standard cells at the typical
+The block's full-load figure is 91.42 mW of standard cells at the typical
 corner, and the SRAMs' Liberty adds 95.49 mW, an estimate (``make
-power-ratios`` on runs stripe-route-13 and bev-route-14, with their routed
-extraction). In parking the standard cells draw 47.62 mW (52.11%) and in
+power-ratios`` on runs stripe-route-13 and bev-route-16f, with their routed
+extraction). In parking the standard cells draw 47.67 mW (52.15%) and in
 idle 3.01% of the full-load figure. This is the full-load power that the
 idle and parking ratios take: the standard-cell power that ``make
 power-ratios`` measures on the final netlists of both levels, with each of

@@ -12,6 +12,20 @@ TARGETS_ODB_langur_stripe = $(STRIPE_TARGETS_ODB)
 TARGETS_ODB_langur_bev    = $(BEV_TARGETS_ODB)
 SELFTEST_OUT ?= $(BUILD)/ci
 
+# Run COMMANDS once for each level, with $$level and $$database set, and fail
+# at the end if any level has no database or COMMANDS set status=1:
+# $(call each_level_database,COMMANDS)
+each_level_database = status=0; \
+	for entry in $(foreach level,$(TARGETS_LEVELS),$(level):$(TARGETS_ODB_$(level))); do \
+	  level=$${entry%%:*}; \
+	  database=$${entry\#*:}; \
+	  if [ -z "$$database" ]; then \
+	    echo "FAIL: no $$level database for FLOW_VARIANT=$(FLOW_VARIANT)"; status=1; continue; \
+	  fi; \
+	  $(1) \
+	done; \
+	exit $$status
+
 # Run a check that must fail with every given line: $(call fails_with,LOG,COMMAND,PATTERNS)
 # PATTERNS are quoted grep patterns, separated by spaces.
 fails_with = \
@@ -31,17 +45,9 @@ fails_with = \
 # Measure each level against the targets that signoff does not judge
 # Every level is checked, and the target fails at the end if any level did.
 check-targets:
-	@status=0; \
-	for entry in $(foreach level,$(TARGETS_LEVELS),$(level):$(TARGETS_ODB_$(level))); do \
-	  level=$${entry%%:*}; \
-	  database=$${entry#*:}; \
-	  if [ -z "$$database" ]; then \
-	    echo "FAIL: no $$level database for FLOW_VARIANT=$(FLOW_VARIANT)"; status=1; continue; \
-	  fi; \
+	@$(call each_level_database, \
 	  TARGETS_ODB=$$database TARGETS_LEVEL=$$level \
-	    $(OPENROAD) -no_splash -exit $(CURDIR)/scripts/check_targets.tcl || status=1; \
-	done; \
-	exit $$status
+	    $(OPENROAD) -no_splash -exit $(CURDIR)/scripts/check_targets.tcl || status=1;)
 
 # The target check must fail on a limit that no database can meet, on a core
 # at 60% and on a plain flop outside the synchronizers, and say why
@@ -99,19 +105,12 @@ check-sram-clocks-selftest:
 .PHONY: check-grid-vias check-grid-vias-selftest
 check-grid-vias:
 	@mkdir -p $(BUILD)/checks
-	@status=0; \
-	for entry in $(foreach level,$(TARGETS_LEVELS),$(level):$(TARGETS_ODB_$(level))); do \
-	  level=$${entry%%:*}; \
-	  database=$${entry#*:}; \
-	  if [ -z "$$database" ]; then \
-	    echo "FAIL: no $$level database for FLOW_VARIANT=$(FLOW_VARIANT)"; status=1; continue; \
-	  fi; \
+	@$(call each_level_database, \
 	  echo "check-grid-vias: $$database"; \
 	  CHECK_ODB=$$database $(OPENROAD) -no_init -no_splash -exit scripts/check_grid_vias.tcl \
 	    > $(BUILD)/checks/grid_vias_$$level.log 2>&1 || status=1; \
 	  grep -E '^(VDD|VSS|  no via|FAIL|GRID)' $(BUILD)/checks/grid_vias_$$level.log | head -30; \
-	  grep -q '^GRID VIA CHECK PASSED' $(BUILD)/checks/grid_vias_$$level.log || status=1; \
-	done; exit $$status
+	  grep -q '^GRID VIA CHECK PASSED' $(BUILD)/checks/grid_vias_$$level.log || status=1;)
 
 # The grid via check must fail on a database with two stacks a net cut short
 check-grid-vias-selftest:

@@ -440,6 +440,16 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 router violations; drc and lvs pass
      - 4,208 um2; drop 1.53% VDD, 1.45% VSS from the bumps
+   * - bev-clean-16
+     - ``langur_bev``
+     - 4cbe179, in the clean clone of stripe-clean-13, on its hand-off views
+     - synthesis to GDS in 103 min (``make layout-bev``, eight threads, beside other runs), then ``make signoff-bev`` in 40 min: 28 checks pass, ``record`` fails
+     - 0 (sign-off, SS)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - ``6_final.odb`` byte for byte that of bev-route-16f
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views

@@ -183,3 +183,14 @@ flow repeats exactly at eight threads. The clock tree stage run again on
 stripe-route-13's placement with the shared scripts of commit 5d3bd6d gave
 the same ``4_cts.odb`` byte for byte: this round's changes to the shared
 SRAM clock scripts leave the partition as it was.
+
+The same clone then ran the rest of ``make signoff``'s steps on commit
+4cbe179 (run bev-clean-16): ``make handoff-stripe`` (2 minutes; the Liberty
+and LEF views equal those that bev-route-16 was built on), ``make
+layout-bev`` (103 minutes at eight threads on a machine shared with other
+runs) and ``make signoff-bev`` (40 minutes). Its ``6_final.odb`` equals
+bev-route-16f's byte for byte, although bev-route-16 had built its tree at
+four threads and routed at seven. Sign-off passed 28 checks and failed
+``record``: excepted endpoints 14,918 against the 14,917 recorded from
+bev-route-14f, since commit 4cbe179 still held that record. Commit 921f740
+holds bev-route-16f's record. ``make signoff`` as one command was not run.

@@ -1,6 +1,107 @@
 Sign-off runs and the project's checks
 ======================================
 
+Layouts of the ninth round
+--------------------------
+
+The partition stays stripe-route-13 (eighth round, ``SIGNOFF PASS``). Its
+rebuild in a clean clone of commit 891d1a6 (run stripe-clean-13, ``make
+layout-stripe FLOW_CORES=8`` then ``signoff run signoff/langur_stripe.toml
+-j 7``) gave the same databases byte for byte and ended ``SIGNOFF PASS
+langur_stripe: 28 passed``.
+
+The top's run bev-route-16f (bev-route-16's routed database with the change
+stage of commit 4cbe179, ``grid_vias_and_partition_clocks.rst``), built on
+stripe-route-13's hand-off views, was signed off with the files of commit
+4cbe179 by ``signoff run signoff/langur_bev.toml -D variant=s16f -j 9
+--record``, in 3,407 s, on a machine shared with a second top run:
+
+::
+
+    PASS  slack        36 of 36 items passed, 107 s
+    PASS  clocks       16 of 16 items passed, 553 s
+    PASS  power        4 of 4 items passed, 858 s
+    PASS  ir           2 of 2 items passed, 1122 s
+    PASS  mutants      2 of 2 items passed, 2315 s
+    PASS  drc          3 of 3 items passed, 3407 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS langur_bev: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup 0 ps at SS and TT (``u_stripe1/scan_out[0]`` into the
+lockup latch ``scan_lockup0_2``, which borrows time) and hold +2.2 ps at FF
+(``u_feature_input/out_data[47]`` into the row buffer's SRAM 0), port skew
+26.9 ps at SS over 465 registers, clock slew 48.1 ps at TT, data slew
+306.9 ps at SS, drop 1.527% on VDD at ``u_stripe2`` and 1.449% on VSS at
+``u_stripe1``, 0 router and drc violations (351 of 1,755 windows), power
+269.6 mW by sign-off's setting, 4,208 um2 of cells. The run bev-route-16
+before its change stage was rerun failed setup by 0.69 ps on three input
+port paths and was stopped after 19 checks.
+
+The project's checks on stripe-route-13 and bev-route-16f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - ``make check-targets``
+     - pass: partition SLVT 0.22%, hold buffers 7.16%, gated flops 90.19%,
+       utilization 56.20%; top SLVT 1.24%, hold buffers 5.80%, gated flops
+       91.22%, 42 plain synchronizer flops
+     - 25%, 8%, 90%, 56% within half a point
+   * - ``make check-grid-vias``
+     - pass: every crossing of a rail and an M5 strap has its via stack
+       (partition 7,274 and 7,245, top 21,363 and 21,199)
+     -
+   * - ``make check-sram-clocks``
+     - fail: partition 6 of 6 (44.7 to 80.5 ps); top 6 of 8 (weight store
+       61.9 to 103.0 ps, row buffer 18.9 and 22.1 ps, after
+       ``u_sequencer/warp_row[5]``)
+     - 25 ps at FF
+   * - ``make check-scan-inputs``
+     - pass
+     -
+   * - ``make gatesim`` on the final netlists
+     - pass: scan shift through 8 partition chains (1,074 to 1,080 flops)
+       and 9 top chains (486 to 4,834 flops) with 15 synchronizer outputs
+       and root gate enables held, reset known in 84 cycles, memory BIST
+       finds exactly the planted faults
+     -
+   * - ``make flat-timing FLAT_SOURCE=flow``
+     - pass: setup 0.0 ps (the latch) and hold +9.9 ps at SS, setup +14.2
+       ps and hold +2.2 ps at FF, hold across the partitions' pins +12.7 ps
+       at FF; port paths reported, setup -7.0 ps at SS from
+       ``feat_tdata[104]`` against the flat mean (sign-off reads them at
+       the top's mean and passes them); clk at the partitions' registers up
+       to 44.2 ps off the top's mean; 0 registers unclocked
+     - no negative slack between registers
+   * - ``make flat-timing FLAT_SOURCE=signoff``
+     - pass: the same figures as from the flow's extraction (setup 0.0 ps
+       and hold +9.9 ps at SS, setup +14.2 ps and hold +2.2 ps at FF, hold
+       across the partitions' pins +12.7 ps at FF, shift mode setup +191.7
+       and +565.4 ps)
+     - no negative slack between registers
+   * - ``make sram-enables``
+     - pass: each of the 32 SRAMs enabled exactly on the accesses that the
+       schedule needs, in the workload and parking runs
+     -
+   * - ``make drop-total``
+     - pass: sign-off's drops added, 2.038% on VDD and 2.020% on VSS,
+       2.548% and 2.525% at 1.25 times full load
+     - 3% a rail
+   * - ``make power-ratios FLAT_SOURCE=flow``
+     - pass: 91.42 mW of standard cells at full load (SRAMs' Liberty 95.49
+       mW), parking 47.67 mW (52.15%), idle 2.76 mW (3.01%), no SRAM
+       enabled where the runs forbid it
+     - 65% and 15%
+   * - ``make ir-static``
+     - pass: at full load the partition drops 0.512% (VDD) and 0.571%
+       (VSS), the top 1.038% and 0.966% from the bumps, the two added
+       1.937% and 1.922% at 1.25 times the power; at partial load 1.886%
+       and 1.869%
+     - 3% a rail
+
 Layouts of the eighth round
 ---------------------------
 

@@ -307,3 +307,37 @@ reads at 2.054% on bev-route-14f (``clock_wires_and_port_rounds.rst``), at
 a rail where two of the root's delay-chain buffers and two repair buffers
 stand together between VSS bumps. The drop maps were not committed in this
 round.
+
+Layouts of the ninth round
+--------------------------
+
+``make ir-static FLAT_SOURCE=flow`` on stripe-route-13 and bev-route-16f,
+with the activity of ``make power-ratios FLAT_SOURCE=flow`` on the same
+netlists. The top's grid now has every rail via in place and M5 straps at
+2.7 um (``grid_vias_and_partition_clocks.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Partition VDD / VSS
+     - Top from the bumps VDD / VSS
+     - Added, at 1.25 times the power
+     - Limit
+   * - full
+     - 0.512% / 0.571%
+     - 1.038% / 0.966%
+     - 1.937% / 1.922%
+     - 3% a rail
+   * - partial
+     - 0.512% / 0.571%
+     - 0.997% / 0.924%
+     - 1.886% / 1.869%
+     - 3% a rail
+
+The check passes on both rails. Sign-off's own analysis of bev-route-16f
+reads more at the top (1.527% on VDD and 1.449% on VSS, worst at the
+partitions' centres), since it counts each partition with its own run's
+53.95 mW and adds the limits' SRAM power; ``make drop-total`` adds the two
+levels' sign-off drops: 2.548% on VDD and 2.525% on VSS at 1.25 times full
+load. The drop maps were not committed in this round.

@@ -88,11 +88,11 @@ placed partition's views from `make stripe-views` instead.
 ## Status
 
 The figures below come from the layouts stripe-route-13 (the flow of
-commit 7914fe2) and bev-route-14f (the flow of commit 7914fe2 with the
-change stage of commit 03653a0), and were recorded at the commit that
+commit 7914fe2) and bev-route-16f (the flow of commit 5d3bd6d with the
+change stage of commit 4cbe179), and were recorded at the commit that
 carries this text. The runs are named in [runs/README.rst](runs/README.rst),
 and this round's record is
-[runs/clock_wires_and_port_rounds.rst](runs/clock_wires_and_port_rounds.rst).
+[runs/grid_vias_and_partition_clocks.rst](runs/grid_vias_and_partition_clocks.rst).
 
 The RTL is frozen at commit f86f910 (see the specification's RTL freeze).
 Both levels stand in the specification's outline (218.70 x 146.61 um for
@@ -101,81 +101,85 @@ the partition, 442.908 x 389.34 um for the top).
 - The partition is signed off. Run stripe-route-13, `signoff run
   signoff/langur_stripe.toml -j 7 --record`: `SIGNOFF PASS langur_stripe:
   28 passed`, with setup +8.5 ps, hold +3.6 ps, port skew 29.4 ps, clock
-  slew 31.5 ps at TT and static drop 0.571% against 0.6%.
-- The top is not signed off. Run bev-route-14f, built from synthesis on
-  stripe-route-13's hand-off views, `signoff run signoff/langur_bev.toml -D
-  variant=s14f -j 10 --record`: `SIGNOFF OPEN langur_bev (not signed off):
-  28 passed; open: ir`. Slack passes at three corners in both modes (setup
-  0 ps, hold +2.1 ps), and so do clocks (port skew 28.0 ps, clock slew
-  44.1 ps at TT), electrical, drc, lvs, routing, equiv, rtl, gatesim,
-  mutants, power and levels (the top timed on the partition's signed-off
-  views). The one failing figure is the static drop on VSS, 2.054% against
-  1.8%, at one rail where two of the root's delay-chain buffers and two
-  repair buffers stand together between VSS bumps; VDD drops 1.55%. It is
-  on `signoff/pending`. The earlier trial bev-route-12, on the previous
-  partition's views, read 1.529% on VSS with a different tree.
+  slew 31.5 ps at TT and static drop 0.571% against 0.6%. A rebuild from
+  synthesis in a clean clone of commit 891d1a6 (run stripe-clean-13) gave
+  the same databases byte for byte and `SIGNOFF PASS` again.
+- The top is signed off. Run bev-route-16f, built on stripe-route-13's
+  hand-off views, `signoff run signoff/langur_bev.toml -D variant=s16f -j 9
+  --record`: `SIGNOFF PASS langur_bev: 29 passed`, with setup 0 ps (a
+  lockup latch's borrowed time) and hold +2.2 ps at three corners in both
+  modes, port skew 26.9 ps at SS (0 of 465 over), clock slew 48.1 ps at TT,
+  data slew 306.9 ps at SS, static drop 1.527% on VDD and 1.449% on VSS
+  against 1.8%, 0 router and drc violations, and the levels check on the
+  partition's signed-off views.
 
-Every miss is listed with its figure and cause in `signoff/pending`, and the
-targets that `signoff` does not measure are judged by the project's own
-scripts ([runs/signoff.rst](runs/signoff.rst)). The project's own checks
-ran on bev-route-14's netlist, which differs from bev-route-14f's by four
-threshold-voltage swaps of the change stage.
+Each of the project's own checks that misses is listed with its figure and
+cause in `signoff/pending`, and the targets that `signoff` does not measure
+are judged by the project's own scripts
+([runs/signoff.rst](runs/signoff.rst)), here on stripe-route-13 and
+bev-route-16f.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | stripe-route-13 |
 | Partition setup and hold (3 corners, both modes) | no negative slack | setup +8.5 ps, hold +3.6 ps | stripe-route-13 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, ir open (static drop on VSS, on `signoff/pending`) | bev-route-14f |
-| Top setup and hold (sign-off) | no negative slack | setup 0 ps, hold +2.1 ps | bev-route-14f |
-| Port clock skew | 47.15 ps | partition 29.4 ps; top 28.0 ps at SS (0 of 465 over) | stripe-route-13, bev-route-14f |
-| Clock slew (TT) | 60 ps | partition 31.5 ps; top 44.1 ps | stripe-route-13, bev-route-14f |
-| Data slew | 320 ps | partition 241.5 ps at SS; top 294.9 ps at SS | stripe-route-13, bev-route-14f |
-| Routing, DRC, LVS | clean | partition clean; top 0 router violations, drc and lvs pass | stripe-route-13, bev-route-14f |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | bev-route-16f |
+| Top setup and hold (sign-off) | no negative slack | setup 0 ps, hold +2.2 ps | bev-route-16f |
+| Port clock skew | 47.15 ps | partition 29.4 ps; top 26.9 ps at SS (0 of 465 over) | stripe-route-13, bev-route-16f |
+| Clock slew (TT) | 60 ps | partition 31.5 ps; top 48.1 ps | stripe-route-13, bev-route-16f |
+| Data slew | 320 ps | partition 241.5 ps at SS; top 306.9 ps at SS | stripe-route-13, bev-route-16f |
+| Routing, DRC, LVS | clean | partition clean; top 0 router violations, drc and lvs pass | stripe-route-13, bev-route-16f |
 | Static drop, partition | 0.6% | 0.512% VDD, 0.571% VSS | stripe-route-13 |
-| Static drop, top | 1.8% | 1.55% VDD, 2.054% VSS from the bumps | bev-route-14f |
-| Total static drop at 1.25 x full load | 3% a rail | 2.573% VDD, 3.196% VSS (fails on VSS; partial load 2.574% and 3.193%) | `make ir-static` on stripe-route-13 and bev-route-14 |
+| Static drop, top | 1.8% | 1.527% VDD, 1.449% VSS from the bumps | bev-route-16f |
+| Total static drop at 1.25 x full load | 3% a rail | 1.937% VDD, 1.922% VSS (partial load 1.886% and 1.869%); sign-off's drops added, 2.548% and 2.525% | `make ir-static` and `make drop-total` on stripe-route-13 and bev-route-16f |
 | Partition power, full load (TT) | | 53.95 mW (sign-off) | stripe-route-13 |
-| Block standard-cell power, full load (TT) | | 91.39 mW (186.88 mW with the SRAMs' Liberty power) | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-14 |
+| Block standard-cell power, full load (TT) | | 91.42 mW (186.91 mW with the SRAMs' Liberty power) | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-16f |
 | Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
 | Frame time | at most 5.6 ms | 3.64 ms | from the same run |
-| Idle and parking power | 15% and 65% of full load | idle 3.01%, parking 52.11% of 91.39 mW | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-14 |
-| No SRAM enabled without an access | none | each of the 32 SRAMs enabled exactly on its needed accesses in the workload and parking runs | `make sram-enables` |
-| SLVT share | at most 25% | partition 0.22%, top 1.29% | `make check-targets` on stripe-route-13 and bev-route-14 |
-| Hold-buffer share | under 8% | partition 7.16%, top 5.27% | `make check-targets` |
+| Idle and parking power | 15% and 65% of full load | idle 3.01%, parking 52.15% of 91.42 mW | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-16f |
+| No SRAM enabled without an access | none | each of the 32 SRAMs enabled exactly on its needed accesses in the workload and parking runs | `make sram-enables` on stripe-route-13 and bev-route-16f |
+| SLVT share | at most 25% | partition 0.22%, top 1.24% | `make check-targets` on stripe-route-13 and bev-route-16f |
+| Hold-buffer share | under 8% | partition 7.16%, top 5.80% | `make check-targets` |
 | Flops behind clock gates | at least 90% | partition 90.19%, top 91.22% (42 plain synchronizer flops counted) | `make check-targets` |
 | Partition utilization | 56% within half a point | 56.20% final | `make check-targets` |
-| SRAM clock lead at FF | at least 25 ps | partition 6 of 6 (44.7 to 80.5 ps); top 6 of 8 (row buffer -45.4 and -41.2 ps) | `make check-sram-clocks` on stripe-route-13 and bev-route-14 |
-| Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition and 9 top chains, 15 reset synchronizer outputs and root gate enables held during shift, every control output known 84 cycles after reset, BIST reports exactly the faulted bits | `make gatesim` on stripe-route-13 and bev-route-14 |
-| Scan inputs reach only scan multiplexers (func false path) | every bit | pass | `make check-scan-inputs` on stripe-route-13 and bev-route-14 |
-| Flat timing of the block | no negative slack | setup -14.8 ps at SS (one endpoint), hold -14.2 ps at FF across the partitions' pins | `make flat-timing FLAT_SOURCE=flow` on stripe-route-13 and bev-route-14 |
-| Mutants | 85% all, 70% control | partition 28 of 30 and 17 of 20 | stripe-route-13 |
-| Coverage (lines, branches) | 90% | partition 100% and 100% | stripe-route-13 |
+| Cell rails with their via stacks to the M5 straps | every crossing | partition 7,274 VDD and 7,245 VSS, top 21,363 and 21,199 crossings, none without | `make check-grid-vias` on stripe-route-13 and bev-route-16f |
+| SRAM clock lead at FF | at least 25 ps | partition 6 of 6 (44.7 to 80.5 ps); top 6 of 8 (weight store 61.9 to 103.0 ps, row buffer 18.9 and 22.1 ps) | `make check-sram-clocks` on stripe-route-13 and bev-route-16f |
+| Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition and 9 top chains, 15 reset synchronizer outputs and root gate enables held during shift, every control output known 84 cycles after reset, BIST reports exactly the faulted bits | `make gatesim` on stripe-route-13 and bev-route-16f |
+| Scan inputs reach only scan multiplexers (func false path) | every bit | pass | `make check-scan-inputs` on stripe-route-13 and bev-route-16f |
+| Flat timing of the block (paths between registers) | no negative slack | setup 0.0 ps at SS (a lockup latch), hold +2.2 ps at FF, +12.7 ps across the partitions' pins; port paths reported (setup -7.0 ps at SS against the flat mean, passed by sign-off at the top's mean) | `make flat-timing FLAT_SOURCE=signoff` on stripe-route-13 and bev-route-16f |
+| Mutants | 85% all, 70% control | partition 28 of 30 and 17 of 20; top 26 of 30 and 15 of 20 (its five survivors, which sign-off lists, have no better test yet) | stripe-route-13, bev-route-16f |
+| Coverage (lines, branches) | 90% | partition 100% and 100%; top 100% and 99.39% | stripe-route-13, bev-route-16f |
 | Partition outline and size | 31,700 to 32,400 um2 | 218.70 x 146.61 um (32,064 um2), 55,790 cells from synthesis, 8,732 um2 of cells | stripe-route-13 |
-| Top outline | at most 174,500 um2 | 442.908 x 389.34 um (172,442 um2), 4,188 um2 of cells | bev-route-14 |
+| Top outline | at most 174,500 um2 | 442.908 x 389.34 um (172,442 um2), 4,208 um2 of cells | bev-route-16f |
 
 `make signoff` ran once as one command from a clean checkout (commit
 baa2639, run signoff-clean-1, [runs/clean_signoff.rst](runs/clean_signoff.rst)).
-It has not run as one command on the current flow: a start at commit
-565d58b was stopped after the partition's clock tree, when its SRAM clocks
-fell back on the root's delay chain (fixed in commit a825bcf), and the
-levels were then built and signed off step by step.
+It has not run as one command on the current flow. Its steps were run one
+by one in a clean clone instead: the partition at commit 891d1a6 (run
+stripe-clean-13: the same databases as stripe-route-13 and `SIGNOFF PASS`),
+then, on commit 4cbe179, the partition's hand-off views, the top from
+synthesis and its sign-off (run bev-clean-16: the same `6_final.odb` as
+bev-route-16f, 28 sign-off checks passed, and the record check failed on
+one figure recorded from the layout before, which the next commit's
+record holds). The changes between the two commits leave the partition as
+it was (its clock tree stage gives the same database on them).
 
 Closed: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants and coverage in CI,
 constraints for both modes with the top's `func` false paths from its
 lockup latches, with their proof (`make check-scan-inputs`), scan with
 buffered ports, repeaters and lockup latches at both levels, clock trees
-with repeated long wires at the top, SRAM clocks with their own repeaters
-in the partition, root gate enables, partition clock offsets and port
-registers balanced against the clock's mean in the flow and again in the
-change stage, routing and GDS of both levels, the top's supply pins and
-bump grid, the partition signed off in the specification's outline, its
-hand-off views, and the project's own checks.
+with repeated long wires at the top, SRAM clocks with their own repeaters,
+root gate enables, partition clock offsets and port registers balanced
+against the clock's mean in the flow and again in the change stage,
+routing and GDS of both levels, the power grids with every rail via in
+place, the top's supply pins and bump grid, both levels signed off in the
+specification's outline, the partition's hand-off views, and the project's
+own checks.
 
-Open: each row of `signoff/pending`, that is the top's static drop on VSS
-and with it the total drop over both levels (3.196% on VSS at 1.25 times
-full load against 3%),
-the row buffer's SRAM clock lead, and flat timing of the whole block (setup
--14.8 ps at SS on one endpoint, hold -14.2 ps at FF across the partitions'
-pins, from `make flat-timing FLAT_SOURCE=flow`, not yet traced); `make signoff` as one command from a
-clean checkout ending in pass at both levels; and the release.
+Open: each row of `signoff/pending`, that is the row buffer's SRAM clock
+lead at the top (18.9 and 22.1 ps against 25 ps, limited by the
+sequencer's registers that drive the SRAMs' inputs); better tests for the
+top's five surviving mutants; `make signoff` as one command from a clean
+checkout on the current flow; and the release.
+
