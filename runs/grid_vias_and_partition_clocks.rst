@@ -193,4 +193,7 @@ bev-route-16f's byte for byte, although bev-route-16 had built its tree at
 four threads and routed at seven. Sign-off passed 28 checks and failed
 ``record``: excepted endpoints 14,918 against the 14,917 recorded from
 bev-route-14f, since commit 4cbe179 still held that record. Commit 921f740
-holds bev-route-16f's record. ``make signoff`` as one command was not run.
+holds bev-route-16f's record. The clone's own checks were started and then
+stopped to free the machine, since its databases equal bev-route-16f's,
+whose own checks are in ``signoff.rst``. ``make signoff`` as one command was
+not run.
