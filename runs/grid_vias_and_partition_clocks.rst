@@ -197,3 +197,25 @@ holds bev-route-16f's record. The clone's own checks were started and then
 stopped to free the machine, since its databases equal bev-route-16f's,
 whose own checks are in ``signoff.rst``. ``make signoff`` as one command was
 not run.
+
+Hand-off views
+--------------
+
+``make handoff`` on stripe-route-13 and bev-route-16f (8 minutes) wrote
+both levels' views and ended with ``handoff-check: FAIL``. Six of its
+eight checks passed: each LEF against its GDS, the partition inside the
+top's GDS, the partition's parasitics from its sign-off run, the manifest
+and the top reading the partition's hand-off views. Two failed:
+
+- The top's three view sessions read no parasitics for 23 objects, the pins
+  and nets of two clock gates that placement's repair cloned
+  (``clone_1_u_clock_control/g_root[1].u_root_gate/u_icg`` and
+  ``clone_1_u_weight_store/g_copy[1].u_data_gate/u_icg``). Their flat names
+  hold a '/', which the session's SPEF reader takes for hierarchy. The
+  flow stops gate cloning in timing repair after the tree, but not in
+  placement. Not fixed in this round.
+- The top's sign-off run was made with ``-D variant=s16f``, so it read
+  ``.../s16f/6_final.gds`` and ``.odb`` by those names, while the hand-off
+  takes the layout by the name ``base``, which links to s16f. A sign-off run
+  of variant ``base``, as ``make signoff`` makes, reads the names that the
+  check expects. Not rerun in this round.

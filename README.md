@@ -180,6 +180,9 @@ own checks.
 Open: each row of `signoff/pending`, that is the row buffer's SRAM clock
 lead at the top (18.9 and 22.1 ps against 25 ps, limited by the
 sequencer's registers that drive the SRAMs' inputs); better tests for the
-top's five surviving mutants; `make signoff` as one command from a clean
-checkout on the current flow; and the release.
+top's five surviving mutants; the top's hand-off views (`make
+handoff-check` fails: the view sessions read no parasitics for two clock
+gates that placement cloned, whose flat names hold a '/', see the round's
+record); `make signoff` as one command from a clean checkout on the
+current flow; and the release.
 
