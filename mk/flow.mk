@@ -231,7 +231,7 @@ stripe-eco: $(STRIPE_RESULTS)/5_4_eco.odb
 bev-eco: $(BEV_RESULTS)/5_4_eco.odb
 
 # The change's settings are in the levels' flow settings
-ECO_INPUTS = $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/eco_apply.tcl \
+ECO_INPUTS = $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/eco_apply.tcl $(CURDIR)/flow/common/flat_names.tcl \
              $(CURDIR)/flow/common/tree_nets.tcl $(CURDIR)/flow/common/asap7.mk
 
 $(STRIPE_RESULTS)/5_4_eco.odb: $(STRIPE_RESULTS)/5_3_fillcell.odb $(ECO_INPUTS) $(CURDIR)/flow/langur_stripe/config.mk

@@ -13,6 +13,12 @@ load_design 5_route.odb 5_4_eco_empty.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Flat names that SPEF would read as a hierarchy are renamed first, so that
+# the extraction below and every later view name them as the database does
+# (flow/common/flat_names.tcl). The apply session renames them the same way.
+source $::env(LANGUR_ROOT)/flow/common/flat_names.tcl
+langur_fix_flat_names $block
+
 # Extract the wires and give the parasitics to every corner
 # extract_parasitics fills only the first corner, and the fast corner's hold
 # then reads 70 ps too pessimistic, so the SPEF is read once a corner.

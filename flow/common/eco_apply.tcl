@@ -5,6 +5,10 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The same renames as the change session, whose swap list uses the new names
+source $::env(LANGUR_ROOT)/flow/common/flat_names.tcl
+langur_fix_flat_names $block
+
 # Swap each listed cell to its new master
 set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl]
 set count 0
