@@ -75,7 +75,7 @@
       "+test=gating",
       "+test=regs",
       "+test=stalls +seed=1",
-      "+test=mbist +sram_fault=u_line0.u_ram +mbist_fail_mask=41041000"
+      "+test=mbist +sram_fault=u_ram +mbist_fail_mask=ffffffff"
     ]
   },
   "spec": "doc/plan.rst",

@@ -392,18 +392,50 @@ results will say so.
 Known weaknesses
 ----------------
 
-The last mutation run caught 26 of 30 mutants over all modules and 15 of 20
-in control logic, which passes the bars. These survivors are left, because no
-output of the block can show them:
+The ``mbist`` run places the models' read fault in every SRAM
+(``+sram_fault=u_ram``) and expects all 32 ``MBIST_FAIL`` bits, so a BIST
+engine that never reads its SRAM, or never compares, fails the run. On a
+mismatch the run names the SRAM behind each wrong bit. The BIST runs with good
+models in ``workload`` and ``regs`` still show that no bit is set without a
+fault. This placement catches two survivors of the last mutation run, the
+``second_op`` register of a line buffer engine inverted and that of a window
+bank engine stuck at 1.
 
-- A clock-gate or SRAM enable held open (``frame_want`` stuck at 1, the
-  ``~rst_n`` terms of the MAC lane and interpolator gates). The registers
-  behind them keep their own enables, so only power changes.
+The last mutation runs of both levels left twelve more survivors. They
+change nothing at the block's ports in any run, and the testbench must not
+look inside the design, so they are left:
+
+- Clock gate enables held open, which are ``frame_want`` stuck at 1 and the
+  ``~rst_n`` terms of a MAC lane's operand gate, the interpolator's column
+  gate and the line buffer's first hold gate. The lane and interpolator
+  stages behind them are read only on their own valid bits, and the command
+  bus that the hold registers follow stays unchanged for four cycles after
+  each command, so only power changes. The units behind the frame gate stay
+  idle while their clock runs, except that a frame starts one cycle sooner
+  after a ``START`` that finds the block idle. The interface leaves that
+  latency free.
+- A lane's operand valid bit stuck at 1, and a lane from 16 up kept busy in
+  pass C. Both add products that no result uses, because each segment starts
+  its accumulator afresh and the gate unit reads pass C from lanes 0 to 15
+  only.
+- The clock of one lane's sum gate inverted. The sum register then loads on
+  the falling edge, half a cycle early, and the gate unit reads it many cycles
+  later. Only the half-cycle path that it makes in timing analysis can show
+  it.
+- The reset term of a window bank's SRAM enable. The SRAM can then be enabled
+  in the first cycle of a reset, but its contents are undefined after
+  ``rst_n`` until the next frame loads them again.
 - The reset value of the row buffer's ready register. Its first ``prepare``
   pulse masks it in the cycle in which it could be used.
-- The direction and address bits of a BIST engine, and one engine's start.
-  March C- with solid backgrounds finds the models' single fault in either
-  order.
+- A window bank engine whose done bit rises early, and the line buffers' done
+  bits left out of a partition's BIST done. The four window engines run in
+  lockstep and take four times as long as the line buffer engines, so the
+  partition's done bit rises in the same cycle.
+- Bit 3 of a window bank engine's start address stuck at 1, so that its
+  ascending elements skip addresses 0 to 7. Its descending elements still read
+  address 5, where the models' only fault sits. Only a fault that the
+  ascending elements alone detect would show it, and the models have no such
+  fault.
 
 Other weaknesses:
 
@@ -423,8 +455,8 @@ Other weaknesses:
   change of ``scan_en`` between shift and capture. The ``shift`` mode
   leaves ``scan_en`` free and times it against its port budget on both
   clocks.
-- The BIST simulation faults two of the 32 SRAMs, with the models' single
-  read fault.
+- ``make gatesim-mbist`` faults two of the 32 SRAMs, and the ``mbist`` run
+  faults all 32. Both use the models' single read fault.
 - The power ratios count the activity of a window that an RTL run of the
   same testbench gives, because the activity file cannot be stopped at the
   window's end. The gate-level run stops there, so its own verdict is not

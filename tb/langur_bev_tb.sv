@@ -1080,9 +1080,33 @@ module langur_bev_tb;
         register_read(ADDR_MBIST_FAIL, fail_bits);
         if (fail_bits !== expected_fail) begin
             fail($sformatf("MBIST_FAIL reads %h, expected %h", fail_bits, expected_fail));
+            for (int index = 0; index < 32; index++) begin
+                if (fail_bits[index] !== expected_fail[index]) begin
+                    $display("  MBIST_FAIL bit %0d, %s: reads %b, expected %b", index, sram_name(index), fail_bits[index],
+                             expected_fail[index]);
+                end
+            end
         end
         $display("  BIST done after %0d polls, MBIST_FAIL %h", polls, fail_bits);
     endtask
+
+    // Name the SRAM behind an MBIST_FAIL bit
+    function automatic string sram_name(int index);
+        int stripe;
+        int memory;
+        if (index < 6) begin
+            return $sformatf("weight store bank %s SRAM %0d", (index < 3) ? "A" : "B", index % 3);
+        end
+        if (index < 8) begin
+            return $sformatf("row buffer %0d", index - 6);
+        end
+        stripe = (index - 8) / 6;
+        memory = (index - 8) % 6;
+        if (memory < 4) begin
+            return $sformatf("stripe %0d window bank %0d", stripe, memory);
+        end
+        return $sformatf("stripe %0d line buffer %0d", stripe, memory - 4);
+    endfunction
 
     // Tests
 
