@@ -160,8 +160,8 @@ next cycle, and that no SRAM is enabled while its logic is in reset.
        middle of a row.
      - stream protocol
    * - ``+test=mbist +sram_fault=...``
-     - A fault placed in line buffer 0 of every stripe sets exactly their
-       four ``MBIST_FAIL`` bits (mask 0x4104_1000).
+     - A fault placed in every SRAM sets every ``MBIST_FAIL`` bit (mask
+       0xFFFF_FFFF), and a wrong bit is named by its SRAM.
        The result is kept after ``reg_rst_n`` alone and cleared by
        ``rst_n`` alone, and a second BIST run with weight writes queued
        behind it sets it again.

@@ -14,10 +14,12 @@ SIM_CELLS ?= tb/cells/ICGx2_ASAP7_75t_R.v
 # Runs, with their extra plusargs
 SIM_RUNS        = workload parking idle closed_loop park_to_full pose border resets gating regs stalls mbist
 
-# Fault in window bank 1 of stripe 3, MBIST_FAIL bit 8 + 6p + k
-SIM_FAULT      ?= u_stripe3.u_state_window.u_bank1.u_ram
-SIM_FAULT_BIT  ?= 27
-SIM_ARGS_mbist  = '+sram_fault=$(SIM_FAULT)' +mbist_fail_bit=$(SIM_FAULT_BIT)
+# Fault in every SRAM, as sign-off's run places it
+# One SRAM alone, e.g. window bank 1 of stripe 3 (MBIST_FAIL bit 8 + 6p + k):
+# make sim TEST=mbist SIM_FAULT=u_stripe3.u_state_window.u_bank1.u_ram SIM_FAIL_MASK=08000000
+SIM_FAULT      ?= u_ram
+SIM_FAIL_MASK  ?= ffffffff
+SIM_ARGS_mbist  = '+sram_fault=$(SIM_FAULT)' +mbist_fail_mask=$(SIM_FAIL_MASK)
 
 # Random register contents at the start, as gate-level sign-off uses
 ifdef SIM_RANDOM

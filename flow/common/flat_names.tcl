@@ -1,11 +1,4 @@
-# Names that read as a hierarchy that is not there
-# Clock tree synthesis clones clock gates and their nets into the top module
-# under names such as clone_1_u_weight_store/g_copy\[1\].u_data_gate/u_icg.
-# The '/' in such a flat name is SPEF's divider, so a reader looks for an
-# instance clone_1_u_weight_store that does not exist and leaves the object's
-# parasitics out: the top's view sessions read no SPEF for 23 objects of
-# run bev-route-16f. Each such '/' becomes '_'. An escaped '\/', as in the
-# tree's clknet_0_u_register_port\/fail_clk, is part of a flat name and stays.
+# Flat names with a hierarchy divider
 
 # The name's parts between unescaped '/'
 proc langur_name_parts {name} {
@@ -47,6 +40,13 @@ proc langur_flat_name {block name} {
 }
 
 # Rename the block's instances and nets whose names break the hierarchy
+# Clock tree synthesis clones clock gates and their nets into the top module
+# under names such as clone_1_u_weight_store/g_copy\[1\].u_data_gate/u_icg.
+# The '/' in such a flat name is SPEF's divider, so a reader looks for an
+# instance clone_1_u_weight_store that does not exist and leaves the object's
+# parasitics out: the top's view sessions read no SPEF for 23 objects of
+# run bev-route-16f. Each such '/' becomes '_'. An escaped '\/', as in the
+# tree's clknet_0_u_register_port\/fail_clk, is part of a flat name and stays.
 proc langur_fix_flat_names {block} {
     set count 0
     foreach object [concat [$block getInsts] [$block getNets]] {
