@@ -128,10 +128,14 @@ export LANGUR_SRAM_CLOCK_REACH_UM = 40
 # those registers by 34.5 and 24.8 ps at the flow's estimate (run
 # bev-route-15, first tree), because the feature input's gate is clocked
 # 65 ps early for its port registers; the output registers then move behind
-# delay cells of their own (flow/common/sram_leads.tcl).
+# delay cells of their own (flow/common/sram_leads.tcl). With those, the
+# SRAMs led the feature input by enough but trailed the sequencer's
+# warp_row[5], which drives their addresses from the frame gate's tree, by
+# 18.9 and 22.1 ps at sign-off (run bev-route-16f), so the sequencer's
+# registers may move behind delay cells too.
 export LANGUR_SRAM_CLOCK_REPEAT = 1
 export LANGUR_SRAM_REPEATER_AT  = 0.9 0.85 0.8 0.75 0.7 0.65 0.6 0.55 0.5 0.45 0.4
-export LANGUR_SRAM_DELAY_INPUTS = u_feature_input/out_*
+export LANGUR_SRAM_DELAY_INPUTS = u_feature_input/out_* u_sequencer/*
 # The row buffer's SRAMs share a shallow gated tree with their input
 # registers (flow/common/sram_leads.tcl). Three delay rounds of about 13 ps
 # each left them 30.1 and 22.0 ps behind their registers in the flow's
