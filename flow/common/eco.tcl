@@ -445,7 +445,11 @@ foreach sdc $::env(LANGUR_ECO_SDC) {
     }
 
     # Setup misses
-    for {set round 0} {$round < 6} {incr round} {
+    # A round speeds one cell a path. On run bev-route-17 a path from a
+    # sequencer register behind two SRAM input delay cells took a swap in
+    # each of six rounds and still missed by 10.4 ps at sign-off, so setup
+    # has more rounds than hold.
+    for {set round 0} {$round < 16} {incr round} {
         set misses [langur_misses max]
         puts "[file tail $sdc], setup round $round: [llength $misses] misses"
         set changed 0
