@@ -450,6 +450,36 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 router violations; drc and lvs pass
      - ``6_final.odb`` byte for byte that of bev-route-16f
+   * - stripe-clean-14
+     - ``langur_stripe``
+     - e4858d7, ``make signoff`` from a clean clone
+     - synthesis to GDS and sign-off in 114 min (eight threads, beside other runs): ``SIGNOFF PASS``, 28 checks
+     - +8.5 ps (sign-off, SS)
+     - 0
+     - +3.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - ``6_final.odb`` byte for byte that of stripe-route-13
+   * - bev-route-17
+     - ``langur_bev``
+     - 77ac20e, from bev-route-15's placement on stripe-route-13's views
+     - clock tree to GDS; sign-off failed slack (-10.4 ps) and lvs (a GDS without its wires)
+     - -3.2 (global route); -10.4 ps (sign-off, SS)
+     - -4.2 (global route)
+     - +2.5 ps (change stage, FF)
+     - 0 on every layer
+     - 0 router violations
+     - row buffer SRAM leads 35.4 and 38.8 ps at FF
+   * - bev-route-17e
+     - ``langur_bev``
+     - bev-route-17's routed database, change stage of 9588928
+     - change stage and GDS; signed off, ``SIGNOFF PASS``
+     - 0 (sign-off, SS; a lockup latch)
+     - 0
+     - +2.5 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - 4,212.5 um2 of cells; SLVT 1.37%, hold buffers 5.93%
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -504,6 +534,10 @@ Records:
 - ``clock_wires_and_port_rounds.rst``: the top's long clock wires, the port
   registers balanced in the change stage, the partition's SRAM clock
   repeaters, and the top's trial bev-route-12.
+- ``sequencer_delays_and_one_command.rst``: the row buffer's SRAM clocks
+  behind the sequencer's delayed registers, the renamed clone gates, the
+  change stage's setup rounds, the testbench's mutants and ``make
+  signoff`` as one command.
 - ``grid_vias_and_partition_clocks.rst``: the top's missing rail vias and
   channel straps, the partitions' clock variation in the top's constraints
   and in flat timing, the row buffer's SRAM clocks, and the clean rebuild
@@ -512,7 +546,7 @@ Records:
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in
 blue; ``langur_bev_small.png`` is the README's copy), from stripe-route-13
-and bev-route-16f by ``make layout-images``, the top with the partition's
+and bev-route-17e by ``make layout-images``, the top with the partition's
 routed layout in each of its four places. The placed ones are in
 ``langur_stripe_place.png`` and ``langur_bev_place.png``, whose top shows
 the spine only.

@@ -88,11 +88,12 @@ placed partition's views from `make stripe-views` instead.
 ## Status
 
 The figures below come from the layouts stripe-route-13 (the flow of
-commit 7914fe2) and bev-route-16f (the flow of commit 5d3bd6d with the
-change stage of commit 4cbe179), and were recorded at the commit that
+commit 7914fe2, rebuilt byte for byte by `make signoff` at commit e4858d7
+as run stripe-clean-14) and bev-route-17e (the flow of commit 77ac20e with
+the change stage of commit 9588928), and were recorded at the commit that
 carries this text. The runs are named in [runs/README.rst](runs/README.rst),
 and this round's record is
-[runs/grid_vias_and_partition_clocks.rst](runs/grid_vias_and_partition_clocks.rst).
+[runs/sequencer_delays_and_one_command.rst](runs/sequencer_delays_and_one_command.rst).
 
 The RTL is frozen at commit f86f910 (see the specification's RTL freeze).
 Both levels stand in the specification's outline (218.70 x 146.61 um for
@@ -101,36 +102,37 @@ the partition, 442.908 x 389.34 um for the top).
 - The partition is signed off. Run stripe-route-13, `signoff run
   signoff/langur_stripe.toml -j 7 --record`: `SIGNOFF PASS langur_stripe:
   28 passed`, with setup +8.5 ps, hold +3.6 ps, port skew 29.4 ps, clock
-  slew 31.5 ps at TT and static drop 0.571% against 0.6%. A rebuild from
-  synthesis in a clean clone of commit 891d1a6 (run stripe-clean-13) gave
-  the same databases byte for byte and `SIGNOFF PASS` again.
-- The top is signed off. Run bev-route-16f, built on stripe-route-13's
-  hand-off views, `signoff run signoff/langur_bev.toml -D variant=s16f -j 9
-  --record`: `SIGNOFF PASS langur_bev: 29 passed`, with setup 0 ps (a
-  lockup latch's borrowed time) and hold +2.2 ps at three corners in both
-  modes, port skew 26.9 ps at SS (0 of 465 over), clock slew 48.1 ps at TT,
-  data slew 306.9 ps at SS, static drop 1.527% on VDD and 1.449% on VSS
-  against 1.8%, 0 router and drc violations, and the levels check on the
-  partition's signed-off views.
+  slew 31.5 ps at TT and static drop 0.571% against 0.6%. `make signoff`
+  from a clean clone of commit e4858d7 rebuilt it byte for byte and signed
+  it off again (run stripe-clean-14).
+- The top is signed off. Run bev-route-17e, built on stripe-route-13's
+  hand-off views, `signoff run signoff/langur_bev.toml -D variant=s18e -j
+  6`: `SIGNOFF PASS langur_bev: 30 passed`, with setup 0 ps (a lockup
+  latch's borrowed time) and hold +2.5 ps at three corners in both modes,
+  port skew 28.5 ps at SS and 32.3 ps at FF (0 of 465 over), clock slew
+  44.6 ps at TT, data slew 300.9 ps at SS, static drop 1.527% on VDD and
+  1.449% on VSS against 1.8%, 0 router and drc violations, and the levels
+  check on the partition's signed-off views.
 
-Each of the project's own checks that misses is listed with its figure and
-cause in `signoff/pending`, and the targets that `signoff` does not measure
-are judged by the project's own scripts
-([runs/signoff.rst](runs/signoff.rst)), here on stripe-route-13 and
-bev-route-16f.
+`signoff/pending` is empty: no own check misses on these two layouts. The
+targets that `signoff` does not measure are judged by the project's own
+scripts ([runs/signoff.rst](runs/signoff.rst)). Where a row names
+bev-route-16f, that check was not run again on bev-route-17e, which has
+the same logic, grid and partitions and differs in the row buffer's clock
+tree and 25 more swaps.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | stripe-route-13 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | stripe-route-13, stripe-clean-14 |
 | Partition setup and hold (3 corners, both modes) | no negative slack | setup +8.5 ps, hold +3.6 ps | stripe-route-13 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | bev-route-16f |
-| Top setup and hold (sign-off) | no negative slack | setup 0 ps, hold +2.2 ps | bev-route-16f |
-| Port clock skew | 47.15 ps | partition 29.4 ps; top 26.9 ps at SS (0 of 465 over) | stripe-route-13, bev-route-16f |
-| Clock slew (TT) | 60 ps | partition 31.5 ps; top 48.1 ps | stripe-route-13, bev-route-16f |
-| Data slew | 320 ps | partition 241.5 ps at SS; top 306.9 ps at SS | stripe-route-13, bev-route-16f |
-| Routing, DRC, LVS | clean | partition clean; top 0 router violations, drc and lvs pass | stripe-route-13, bev-route-16f |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | bev-route-17e |
+| Top setup and hold (sign-off) | no negative slack | setup 0 ps, hold +2.5 ps | bev-route-17e |
+| Port clock skew | 47.15 ps | partition 29.4 ps; top 32.3 ps at FF (0 of 465 over) | stripe-route-13, bev-route-17e |
+| Clock slew (TT) | 60 ps | partition 31.5 ps; top 44.6 ps | stripe-route-13, bev-route-17e |
+| Data slew | 320 ps | partition 241.5 ps at SS; top 300.9 ps at SS | stripe-route-13, bev-route-17e |
+| Routing, DRC, LVS | clean | partition clean; top 0 router violations, drc and lvs pass | stripe-route-13, bev-route-17e |
 | Static drop, partition | 0.6% | 0.512% VDD, 0.571% VSS | stripe-route-13 |
-| Static drop, top | 1.8% | 1.527% VDD, 1.449% VSS from the bumps | bev-route-16f |
+| Static drop, top | 1.8% | 1.527% VDD, 1.449% VSS from the bumps | bev-route-17e |
 | Total static drop at 1.25 x full load | 3% a rail | 1.937% VDD, 1.922% VSS (partial load 1.886% and 1.869%); sign-off's drops added, 2.548% and 2.525% | `make ir-static` and `make drop-total` on stripe-route-13 and bev-route-16f |
 | Partition power, full load (TT) | | 53.95 mW (sign-off) | stripe-route-13 |
 | Block standard-cell power, full load (TT) | | 91.42 mW (186.91 mW with the SRAMs' Liberty power) | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-16f |
@@ -138,51 +140,43 @@ bev-route-16f.
 | Frame time | at most 5.6 ms | 3.64 ms | from the same run |
 | Idle and parking power | 15% and 65% of full load | idle 3.01%, parking 52.15% of 91.42 mW | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-16f |
 | No SRAM enabled without an access | none | each of the 32 SRAMs enabled exactly on its needed accesses in the workload and parking runs | `make sram-enables` on stripe-route-13 and bev-route-16f |
-| SLVT share | at most 25% | partition 0.22%, top 1.24% | `make check-targets` on stripe-route-13 and bev-route-16f |
-| Hold-buffer share | under 8% | partition 7.16%, top 5.80% | `make check-targets` |
+| SLVT share | at most 25% | partition 0.22%, top 1.37% | `make check-targets` on stripe-route-13 and bev-route-17e |
+| Hold-buffer share | under 8% | partition 7.16%, top 5.93% | `make check-targets` |
 | Flops behind clock gates | at least 90% | partition 90.19%, top 91.22% (42 plain synchronizer flops counted) | `make check-targets` |
 | Partition utilization | 56% within half a point | 56.20% final | `make check-targets` |
-| Cell rails with their via stacks to the M5 straps | every crossing | partition 7,274 VDD and 7,245 VSS, top 21,363 and 21,199 crossings, none without | `make check-grid-vias` on stripe-route-13 and bev-route-16f |
-| SRAM clock lead at FF | at least 25 ps | partition 6 of 6 (44.7 to 80.5 ps); top 6 of 8 (weight store 61.9 to 103.0 ps, row buffer 18.9 and 22.1 ps) | `make check-sram-clocks` on stripe-route-13 and bev-route-16f |
-| Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition and 9 top chains, 15 reset synchronizer outputs and root gate enables held during shift, every control output known 84 cycles after reset, BIST reports exactly the faulted bits | `make gatesim` on stripe-route-13 and bev-route-16f |
-| Scan inputs reach only scan multiplexers (func false path) | every bit | pass | `make check-scan-inputs` on stripe-route-13 and bev-route-16f |
-| Flat timing of the block (paths between registers) | no negative slack | setup 0.0 ps at SS (a lockup latch), hold +2.2 ps at FF, +12.7 ps across the partitions' pins; port paths reported (setup -7.0 ps at SS against the flat mean, passed by sign-off at the top's mean) | `make flat-timing FLAT_SOURCE=signoff` on stripe-route-13 and bev-route-16f |
-| Mutants | 85% all, 70% control | partition 28 of 30 and 17 of 20; top 26 of 30 and 15 of 20 (its five survivors, which sign-off lists, have no better test yet) | stripe-route-13, bev-route-16f |
-| Coverage (lines, branches) | 90% | partition 100% and 100%; top 100% and 99.39% | stripe-route-13, bev-route-16f |
+| Cell rails with their via stacks to the M5 straps | every crossing | partition 7,274 VDD and 7,245 VSS, top 21,363 and 21,199 crossings, none without | `make check-grid-vias` on stripe-route-13 and bev-route-17e |
+| SRAM clock lead at FF | at least 25 ps | partition 6 of 6 (44.7 to 80.5 ps); top 8 of 8 (row buffer 35.4 and 38.8 ps, weight store 60.8 to 103.0 ps) | `make check-sram-clocks` on stripe-route-13 and bev-route-17e |
+| Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition chains (1,074 to 1,080 flops) and 9 top chains (longest 4,834 flops, 19,417 shift cycles), 15 reset synchronizer outputs and root gate enables held during shift, every control output known 84 cycles after reset, BIST done 2,587 cycles after its command and reporting exactly the faulted bits | `make gatesim` on stripe-route-13 and bev-route-17e |
+| Scan inputs reach only scan multiplexers (func false path) | every bit | pass | `make check-scan-inputs` on stripe-route-13 and bev-route-17e |
+| Flat timing of the block (paths between registers) | no negative slack | setup 0.0 ps at SS (a lockup latch) and +13.7 ps at FF, hold +6.3 ps at SS and +2.5 ps at FF, +11.7 ps across the partitions' pins | `make flat-timing FLAT_SOURCE=signoff` on stripe-route-13 and bev-route-17e |
+| Mutants | 85% all, 70% control | partition 29 of 30 and 17 of 20; top 26 of 30 and 16 of 20; the 12 survivors of both levels change no port in any run (see the verification plan's known weaknesses) | `signoff run signoff/langur_stripe.toml --only mutants` at commit 9588928, bev-route-17e |
+| Coverage (lines, branches) | 90% | partition 100% and 100%; top 100% and 99.39% | stripe-route-13, bev-route-17e |
 | Partition outline and size | 31,700 to 32,400 um2 | 218.70 x 146.61 um (32,064 um2), 55,790 cells from synthesis, 8,732 um2 of cells | stripe-route-13 |
-| Top outline | at most 174,500 um2 | 442.908 x 389.34 um (172,442 um2), 4,208 um2 of cells | bev-route-16f |
+| Top outline | at most 174,500 um2 | 442.908 x 389.34 um (172,442 um2), 4,212.5 um2 of cells | bev-route-17e |
 
-`make signoff` ran once as one command from a clean checkout (commit
-baa2639, run signoff-clean-1, [runs/clean_signoff.rst](runs/clean_signoff.rst)).
-It has not run as one command on the current flow. Its steps were run one
-by one in a clean clone instead: the partition at commit 891d1a6 (run
-stripe-clean-13: the same databases as stripe-route-13 and `SIGNOFF PASS`),
-then, on commit 4cbe179, the partition's hand-off views, the top from
-synthesis and its sign-off (run bev-clean-16: the same `6_final.odb` as
-bev-route-16f, 28 sign-off checks passed, and the record check failed on
-one figure recorded from the layout before, which the next commit's
-record holds). The changes between the two commits leave the partition as
-it was (its clock tree stage gives the same database on them).
+`make signoff` ran once as one command from a clean clone of commit
+e4858d7 with an empty build folder (runs stripe-clean-14 and bev-clean-17,
+[runs/sequencer_delays_and_one_command.rst](runs/sequencer_delays_and_one_command.rst)).
+It rebuilt stripe-route-13 byte for byte, and bev-route-16f with the
+renamed clock gate clones, and ended `SIGNOFF PASS` at both levels. Of the
+own checks, the row buffer's SRAM clock lead failed on that layout, as
+expected from the flow of that commit. The flow that closes it
+(bev-route-17e) came after, and has not run as one command.
 
 Closed: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants and coverage in CI,
 constraints for both modes with the top's `func` false paths from its
 lockup latches, with their proof (`make check-scan-inputs`), scan with
 buffered ports, repeaters and lockup latches at both levels, clock trees
-with repeated long wires at the top, SRAM clocks with their own repeaters,
-root gate enables, partition clock offsets and port registers balanced
-against the clock's mean in the flow and again in the change stage,
-routing and GDS of both levels, the power grids with every rail via in
-place, the top's supply pins and bump grid, both levels signed off in the
-specification's outline, the partition's hand-off views, and the project's
-own checks.
+with repeated long wires at the top, SRAM clocks with their own repeaters
+and the registers that drive them behind delay cells where they clock too
+early, root gate enables, partition clock offsets and port registers
+balanced against the clock's mean in the flow and again in the change
+stage, routing and GDS of both levels, the power grids with every rail via
+in place, the top's supply pins and bump grid, both levels signed off in
+the specification's outline with every own check met, and the partition's
+hand-off views.
 
-Open: each row of `signoff/pending`, that is the row buffer's SRAM clock
-lead at the top (18.9 and 22.1 ps against 25 ps, limited by the
-sequencer's registers that drive the SRAMs' inputs); better tests for the
-top's five surviving mutants; the top's hand-off views (`make
-handoff-check` fails: the view sessions read no parasitics for two clock
-gates that placement cloned, whose flat names hold a '/', see the round's
-record); `make signoff` as one command from a clean checkout on the
-current flow; and the release.
-
+Open: `make signoff` as one command on the flow that built bev-route-17e,
+`make handoff` on its result with the renamed clock gate clones, and the
+release.
