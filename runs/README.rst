@@ -460,6 +460,26 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 router violations; drc and lvs pass
      - ``6_final.odb`` byte for byte that of stripe-route-13
+   * - bev-route-16g
+     - ``langur_bev``
+     - bev-route-16's routed database, change stage of e4858d7
+     - change stage and GDS (names only: 7 clock gate clones renamed, the same 112 swaps as bev-route-16f)
+     - not signed off on its own (see bev-clean-17)
+     - 0
+     - +2.2 ps (change stage, FF)
+     - 0 on every layer
+     - 0 router violations
+     - row buffer SRAM leads 18.9 and 22.1 ps at FF
+   * - bev-clean-17
+     - ``langur_bev``
+     - e4858d7, ``make signoff`` from a clean clone, on stripe-clean-14's views
+     - synthesis to GDS in 104 min with the hand-off views, then sign-off in 31 min: ``SIGNOFF PASS``, 29 checks
+     - 0 (sign-off, SS; a lockup latch)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - ``6_final.odb`` byte for byte that of bev-route-16g; ``make handoff`` passes
    * - bev-route-17
      - ``langur_bev``
      - 77ac20e, from bev-route-15's placement on stripe-route-13's views

@@ -162,6 +162,52 @@ partitions' pins. The power ratios, the SRAM enable counts and the static
 drop sums were not run on bev-route-17e. They ran on bev-route-16f, whose logic and grid are the
 same, and they will run again in the next ``make signoff``.
 
+make signoff as one command
+---------------------------
+
+``make signoff`` ran as one command from a clean clone of commit e4858d7
+(the renamed clones, before the sequencer's delays), with an empty build
+folder, at eight threads, starting at 00:38, beside the runs above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Took
+     - Result
+   * - ``make layout-stripe`` (run stripe-clean-14)
+     - 88 min
+     - ``6_final.odb`` byte for byte that of stripe-route-13
+   * - ``make signoff-stripe``
+     - 20 min
+     - ``SIGNOFF PASS langur_stripe: 28 passed``
+   * - ``make handoff-stripe``, ``make layout-bev`` (run bev-clean-17)
+     - 104 min
+     - ``6_final.odb`` byte for byte that of bev-route-16g, which is
+       bev-route-16's routed database through the change stage of e4858d7
+       (bev-route-16f with the seven renames)
+   * - ``make signoff-bev``
+     - 31 min
+     - ``SIGNOFF PASS langur_bev: 29 passed``; setup 0 ps, hold +2.2 ps,
+       record 23 of 23
+   * - own checks, four at a time
+     - OWN_TIME
+     - OWN_RESULT
+
+::
+
+    SIGNOFF PASS langur_stripe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS langur_bev: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clone has no specification folder beside it, so the lock check had
+nothing to compare and stood not applicable there. It passes in the
+project's own checkout. ``make handoff`` then ran in the same clone on
+those two layouts and ended ``handoff-check: PASS``, with 0 parasitic
+objects not found in every view session of both levels, the partition's
+GDS merged four times into the top's, and the parasitics traced to the
+sign-off runs of the base layouts. On bev-route-16f two of its eight checks
+had failed.
+
 The testbench's surviving mutants
 ---------------------------------
 

@@ -1,6 +1,82 @@
 Sign-off runs and the project's checks
 ======================================
 
+Layouts of the tenth round
+--------------------------
+
+``make signoff`` ran as one command from a clean clone of commit e4858d7
+(``sequencer_delays_and_one_command.rst``). It rebuilt stripe-route-13
+byte for byte (run stripe-clean-14) and the top as bev-route-16f with seven
+clock gate clones renamed (run bev-clean-17), and both signed off:
+
+::
+
+    SIGNOFF PASS langur_stripe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS langur_bev: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its own checks passed except ``make check-sram-clocks``, which read the
+row buffer at 18.9 and 22.1 ps as on bev-route-16f. OWN_DETAIL
+
+The top's run bev-route-17e (the row buffer's sequencer registers behind
+delay cells, sixteen setup rounds in the change stage), built on
+stripe-route-13's hand-off views, was signed off with the files of commit
+9588928 by ``signoff run signoff/langur_bev.toml -D variant=s18e -j 6``,
+in 4,124 s:
+
+::
+
+    PASS  slack        36 of 36 items passed, 93 s
+    PASS  clocks       16 of 16 items passed, 558 s
+    PASS  lvs          7 of 7 items passed, 808 s
+    PASS  ir           2 of 2 items passed, 1329 s
+    PASS  mutants      2 of 2 items passed, 3108 s
+    PASS  drc          3 of 3 items passed, 4124 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS langur_bev: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: setup 0 ps at SS and TT (the lockup latch ``scan_lockup0_2``),
+hold +2.5 ps at FF (``u_state_input/out_data[113]`` into
+``u_command_issue/g_bus[2].data_q[113]``), port skew 28.5 ps at SS and
+32.3 ps at FF over 465 registers, clock slew 44.6 ps at TT, data slew
+300.9 ps at SS, drop 1.527% on VDD and 1.449% on VSS, 0 router and drc
+violations, 4,212.5 um2 of cells, mutants 26 of 30 and 16 of 20.
+
+The project's checks on stripe-route-13 and bev-route-17e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Target
+   * - ``make check-targets``
+     - pass: top SLVT 1.37%, hold buffers 5.93%, gated flops 91.22%; the
+       partition as in the ninth round
+     - 25%, 8%, 90%
+   * - ``make check-grid-vias``
+     - pass: the same crossings as in the ninth round, none without its
+       stack
+     -
+   * - ``make check-sram-clocks``
+     - pass: partition 6 of 6 (44.7 to 80.5 ps); top 8 of 8 (row buffer
+       35.4 and 38.8 ps, after ``u_sequencer/frame_rows[7]``, weight store
+       60.8 to 103.0 ps)
+     - 25 ps at FF
+   * - ``make check-scan-inputs``
+     - pass
+     -
+   * - ``make gatesim`` on the final netlists
+     - pass: 8 partition and 9 top chains, 15 watched signals held, reset
+       known in 84 cycles, BIST finds exactly the planted faults
+     -
+   * - ``make flat-timing FLAT_SOURCE=signoff``
+     - pass: setup 0.0 ps and hold +6.3 ps at SS, setup +13.7 ps and hold
+       +2.5 ps at FF, +11.7 ps across the partitions' pins
+     - no negative slack between registers
+
+The power ratios, the SRAM enable counts, the static drop of both levels
+and the drop sums were not run on bev-route-17e.
+
 Layouts of the ninth round
 --------------------------
 

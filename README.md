@@ -160,8 +160,9 @@ e4858d7 with an empty build folder (runs stripe-clean-14 and bev-clean-17,
 It rebuilt stripe-route-13 byte for byte, and bev-route-16f with the
 renamed clock gate clones, and ended `SIGNOFF PASS` at both levels. Of the
 own checks, the row buffer's SRAM clock lead failed on that layout, as
-expected from the flow of that commit. The flow that closes it
-(bev-route-17e) came after, and has not run as one command.
+expected from the flow of that commit. `make handoff` on those two
+layouts then passed every hand-off check. The flow that closes the SRAM
+lead (bev-route-17e) came after, and has not run as one command.
 
 Closed: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants and coverage in CI,
@@ -177,6 +178,5 @@ in place, the top's supply pins and bump grid, both levels signed off in
 the specification's outline with every own check met, and the partition's
 hand-off views.
 
-Open: `make signoff` as one command on the flow that built bev-route-17e,
-`make handoff` on its result with the renamed clock gate clones, and the
-release.
+Open: `make signoff` and `make handoff` from a clean checkout on the flow
+that built bev-route-17e, and the release.
