@@ -158,9 +158,12 @@ flat-timing FLAT_SOURCE=signoff`` pass on stripe-route-13 and
 bev-route-17e, so the row buffer's lead leaves ``signoff/pending``, which
 is now empty. Flat timing reads setup 0.0 ps at SS (the latch) and +13.7 ps
 at FF, hold +6.3 ps at SS and +2.5 ps at FF, and +11.7 ps across the
-partitions' pins. The power ratios, the SRAM enable counts and the static
-drop sums were not run on bev-route-17e. They ran on bev-route-16f, whose logic and grid are the
-same, and they will run again in the next ``make signoff``.
+partitions' pins. ``make drop-total`` on its sign-off adds the same drops as
+on bev-route-16f. The SRAM enable counts run on the RTL, and passed in
+the one-command run below. ``make power-ratios`` on its sign-off netlist and extraction reads
+91.43 mW of standard cells at full load, parking 52.15% and idle 3.01%,
+as on bev-route-16f. The static drop of both levels (``make ir-static``)
+was not run on bev-route-17e.
 
 make signoff as one command
 ---------------------------
@@ -191,13 +194,24 @@ folder, at eight threads, starting at 00:38, beside the runs above:
      - ``SIGNOFF PASS langur_bev: 29 passed``; setup 0 ps, hold +2.2 ps,
        record 23 of 23
    * - own checks, four at a time
-     - OWN_TIME
-     - OWN_RESULT
+     - 54 min
+     - 9 of 10 pass; ``make check-sram-clocks`` fails (row buffer 18.9
+       and 22.1 ps)
 
 ::
 
     SIGNOFF PASS langur_stripe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS langur_bev: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    make signoff: some steps failed
+    wall 17207.28 s
+
+The one failing step is the SRAM clock check on the flow of e4858d7. The
+other own checks gave the ninth round's figures again: hold buffers 7.16%
+and 5.80%, flat timing setup 0.0 ps and hold +2.2 ps at FF, drops summed
+to 2.548% and 2.525% at 1.25 times full load, 91.42 mW of standard cells
+at full load with parking at 52.15% and idle at 3.01%, every SRAM enabled
+exactly on its accesses, and the static drop of both levels 1.937% and
+1.922% at 1.25 times the power.
 
 The clone has no specification folder beside it, so the lock check had
 nothing to compare and stood not applicable there. It passes in the

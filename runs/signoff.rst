@@ -15,7 +15,9 @@ clock gate clones renamed (run bev-clean-17), and both signed off:
     SIGNOFF PASS langur_bev: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Its own checks passed except ``make check-sram-clocks``, which read the
-row buffer at 18.9 and 22.1 ps as on bev-route-16f. OWN_DETAIL
+row buffer at 18.9 and 22.1 ps as on bev-route-16f. The whole command
+took 17,207 s (287 min) and ended ``make signoff: some steps failed``, for
+that check alone.
 
 The top's run bev-route-17e (the row buffer's sequencer registers behind
 delay cells, sixteen setup rounds in the change stage), built on
@@ -74,8 +76,13 @@ The project's checks on stripe-route-13 and bev-route-17e:
        +2.5 ps at FF, +11.7 ps across the partitions' pins
      - no negative slack between registers
 
-The power ratios, the SRAM enable counts, the static drop of both levels
-and the drop sums were not run on bev-route-17e.
+``make drop-total`` on bev-route-17e's sign-off adds the same 2.038% and
+2.020% as on bev-route-16f (2.548% and 2.525% at 1.25 times full load).
+The SRAM enable counts run on the RTL and passed in bev-clean-17's own
+checks. ``make power-ratios`` on its sign-off netlist and extraction reads
+91.43 mW of standard cells at full load (91.42 mW on bev-route-16f),
+parking 52.15% and idle 3.01%. The static drop of both levels (``make
+ir-static``) was not run on bev-route-17e.
 
 Layouts of the ninth round
 --------------------------

@@ -119,7 +119,8 @@ targets that `signoff` does not measure are judged by the project's own
 scripts ([runs/signoff.rst](runs/signoff.rst)). Where a row names
 bev-route-16f, that check was not run again on bev-route-17e, which has
 the same logic, grid and partitions and differs in the row buffer's clock
-tree and 25 more swaps.
+tree and 25 more swaps. That is the static drop of both levels at 1.25
+times full load (`make ir-static`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -133,13 +134,13 @@ tree and 25 more swaps.
 | Routing, DRC, LVS | clean | partition clean; top 0 router violations, drc and lvs pass | stripe-route-13, bev-route-17e |
 | Static drop, partition | 0.6% | 0.512% VDD, 0.571% VSS | stripe-route-13 |
 | Static drop, top | 1.8% | 1.527% VDD, 1.449% VSS from the bumps | bev-route-17e |
-| Total static drop at 1.25 x full load | 3% a rail | 1.937% VDD, 1.922% VSS (partial load 1.886% and 1.869%); sign-off's drops added, 2.548% and 2.525% | `make ir-static` and `make drop-total` on stripe-route-13 and bev-route-16f |
+| Total static drop at 1.25 x full load | 3% a rail | 1.937% VDD, 1.922% VSS (partial load 1.886% and 1.869%) on stripe-route-13 and bev-route-16f; sign-off's drops added, 2.548% and 2.525% on stripe-route-13 and bev-route-17e | `make ir-static`, `make drop-total` |
 | Partition power, full load (TT) | | 53.95 mW (sign-off) | stripe-route-13 |
-| Block standard-cell power, full load (TT) | | 91.42 mW (186.91 mW with the SRAMs' Liberty power) | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-16f |
+| Block standard-cell power, full load (TT) | | 91.43 mW (186.93 mW with the SRAMs' Liberty power) | `make power-ratios` on stripe-route-13 and bev-route-17e |
 | Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
 | Frame time | at most 5.6 ms | 3.64 ms | from the same run |
-| Idle and parking power | 15% and 65% of full load | idle 3.01%, parking 52.15% of 91.42 mW | `make power-ratios FLAT_SOURCE=flow` on stripe-route-13 and bev-route-16f |
-| No SRAM enabled without an access | none | each of the 32 SRAMs enabled exactly on its needed accesses in the workload and parking runs | `make sram-enables` on stripe-route-13 and bev-route-16f |
+| Idle and parking power | 15% and 65% of full load | idle 3.01%, parking 52.15% of 91.43 mW | `make power-ratios` on stripe-route-13 and bev-route-17e |
+| No SRAM enabled without an access | none | each of the 32 SRAMs enabled exactly on its needed accesses in the workload and parking runs | `make sram-enables` on the RTL, in bev-clean-17's own checks |
 | SLVT share | at most 25% | partition 0.22%, top 1.37% | `make check-targets` on stripe-route-13 and bev-route-17e |
 | Hold-buffer share | under 8% | partition 7.16%, top 5.93% | `make check-targets` |
 | Flops behind clock gates | at least 90% | partition 90.19%, top 91.22% (42 plain synchronizer flops counted) | `make check-targets` |
@@ -158,11 +159,13 @@ tree and 25 more swaps.
 e4858d7 with an empty build folder (runs stripe-clean-14 and bev-clean-17,
 [runs/sequencer_delays_and_one_command.rst](runs/sequencer_delays_and_one_command.rst)).
 It rebuilt stripe-route-13 byte for byte, and bev-route-16f with the
-renamed clock gate clones, and ended `SIGNOFF PASS` at both levels. Of the
-own checks, the row buffer's SRAM clock lead failed on that layout, as
-expected from the flow of that commit. `make handoff` on those two
-layouts then passed every hand-off check. The flow that closes the SRAM
-lead (bev-route-17e) came after, and has not run as one command.
+renamed clock gate clones, and both levels ended `SIGNOFF PASS`. Nine of
+the ten own checks passed. The row buffer's SRAM clock lead failed on that
+layout (18.9 and 22.1 ps), as expected from the flow of that commit, so
+the command ended `make signoff: some steps failed` after 287 minutes.
+`make handoff` on those two layouts then passed every hand-off check. The
+flow that closes the SRAM lead (bev-route-17e) came after, and has not run
+as one command.
 
 Closed: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants and coverage in CI,
