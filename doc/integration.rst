@@ -95,7 +95,17 @@ The block is fed from bumps on its M9 straps. The VDD bumps lie on a 50 um
 grid centred on the die and the VSS bumps 25 um from them in both directions,
 each over three 2 um straps of its own net, 6 um apart, on M8 and on M9.
 The static drop budget assumes a
-16 um pad at every bump of both grids, so you must connect all of them. VDD
+16 um pad at every bump of both grids, so you must connect all of them.
+
+The specification gives each rail 0.6% of static drop inside a partition
+and 1.8% at the top, from the bumps to the partitions' supply points, at
+full load. Scaled to 1.25 times full load, the two add up to the limit of
+3% a rail. In release 1.0 the project's own
+analysis (``make ir-static``, with each SRAM at its specified power) reads
+1.937% on VDD and 1.922% on VSS at full load and 1.886% and 1.869% at
+partial load, against this bump pattern. Sign-off's analyses, added, read
+2.548% and 2.525% at 1.25 times full load. These rest on the SRAMs'
+specified power, so they are estimates. VDD
 and VSS each have one pin in the abstract, on M9 under the bump nearest the
 die centre, and the block has no supply pins at its edges.
 
@@ -305,11 +315,11 @@ Keep these limits in mind when you use the views:
 Power figures
 ~~~~~~~~~~~~~
 
-The block's full-load figure is 91.42 mW of standard cells at the typical
+The block's full-load figure is 91.43 mW of standard cells at the typical
 corner, and the SRAMs' Liberty adds 95.49 mW, an estimate (``make
-power-ratios`` on runs stripe-route-13 and bev-route-16f, with their routed
-extraction). In parking the standard cells draw 47.67 mW (52.15%) and in
-idle 3.01% of the full-load figure. This is the full-load power that the
+power-ratios`` in release 1.0, on the layouts of runs stripe-route-13 and
+bev-route-17e with their sign-off extraction). In parking the standard
+cells draw 47.68 mW (52.15%) and in idle 3.01% of the full-load figure. This is the full-load power that the
 idle and parking ratios take: the standard-cell power that ``make
 power-ratios`` measures on the final netlists of both levels, with each of
 the four partition copies on its own activity. The ``power`` check of sign-off reads the same window but gives

@@ -500,6 +500,26 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 router violations; drc and lvs pass
      - 4,212.5 um2 of cells; SLVT 1.37%, hold buffers 5.93%
+   * - stripe-clean-15
+     - ``langur_stripe``
+     - a76e8c0, ``make signoff`` from a clean clone (release 1.0)
+     - synthesis to GDS in 82 min, sign-off in 13 min: ``SIGNOFF PASS``, 29 checks; again with the release bars
+     - +8.5 ps (sign-off, SS)
+     - 0
+     - +3.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - ``6_final.odb`` byte for byte that of stripe-route-13
+   * - bev-clean-18
+     - ``langur_bev``
+     - a76e8c0, ``make signoff`` from a clean clone, on stripe-clean-15's views (release 1.0)
+     - synthesis to GDS in 85 min, sign-off in 31 min: ``SIGNOFF PASS``, 30 checks; again with the release bars; all own checks and ``make handoff`` pass
+     - 0 (sign-off, SS; a lockup latch)
+     - 0
+     - +2.5 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - ``6_final.odb`` byte for byte that of bev-route-17e
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -558,6 +578,9 @@ Records:
   behind the sequencer's delayed registers, the renamed clone gates, the
   change stage's setup rounds, the testbench's mutants and ``make
   signoff`` as one command.
+- ``release_1_0.rst``: release 1.0, ``make signoff``, ``make handoff``
+  and both release sign-offs from one clean clone of a76e8c0, with the
+  hand-off files and their sizes.
 - ``grid_vias_and_partition_clocks.rst``: the top's missing rail vias and
   channel straps, the partitions' clock variation in the top's constraints
   and in flat timing, the row buffer's SRAM clocks, and the clean rebuild
@@ -566,7 +589,8 @@ Records:
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in
 blue; ``langur_bev_small.png`` is the README's copy), from stripe-route-13
-and bev-route-17e by ``make layout-images``, the top with the partition's
-routed layout in each of its four places. The placed ones are in
+and bev-route-17e by ``make layout-images`` (release 1.0's build drew the
+same bytes), the top with the partition's routed layout in each of its
+four places. The placed ones are in
 ``langur_stripe_place.png`` and ``langur_bev_place.png``, whose top shows
 the spine only.

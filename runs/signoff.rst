@@ -1,6 +1,26 @@
 Sign-off runs and the project's checks
 ======================================
 
+Release 1.0
+-----------
+
+``make signoff``, ``make handoff`` and ``signoff run --release`` at both
+levels ran on one clean clone of commit a76e8c0 (``release_1_0.rst``). The
+build rebuilt stripe-route-13 and bev-route-17e byte for byte (runs
+stripe-clean-15 and bev-clean-18):
+
+::
+
+    SIGNOFF PASS langur_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS langur_bev: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both lines stand for the runs in ``make signoff`` and for the runs with
+the release bars alike. The clone stood beside the specification, so the
+lock check passed in each. All ten own checks passed, with the figures of
+the tenth round below. ``make ir-static`` ran on bev-route-17e's layout
+this time: 1.937% on VDD and 1.922% on VSS at 1.25 times full load
+(``static_ir.rst``, with the drop maps).
+
 Layouts of the tenth round
 --------------------------
 

@@ -341,3 +341,55 @@ partitions' centres), since it counts each partition with its own run's
 53.95 mW and adds the limits' SRAM power; ``make drop-total`` adds the two
 levels' sign-off drops: 2.548% on VDD and 2.525% on VSS at 1.25 times full
 load. The drop maps were not committed in this round.
+
+Release 1.0
+-----------
+
+``make ir-static`` in the release's ``make signoff`` (runs stripe-clean-15
+and bev-clean-18, the layouts of stripe-route-13 and bev-route-17e), on
+the sign-off netlists and extraction with the activity of ``make
+power-ratios`` on the same netlists (``release_1_0.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Partition VDD / VSS
+     - Top from the bumps VDD / VSS
+     - Added, at 1.25 times the power
+     - Limit
+   * - full
+     - 0.512% / 0.571%
+     - 1.038% / 0.966%
+     - 1.937% / 1.922%
+     - 3% a rail
+   * - partial
+     - 0.512% / 0.571%
+     - 0.997% / 0.924%
+     - 1.886% / 1.869%
+     - 3% a rail
+
+The worst partition cells are ``clkbuf_leaf_48_clk_regs`` on VDD (3.58 mV,
+on u_stripe2's activity) and ``clkbuf_leaf_42_clk_regs`` on VSS (4.00 mV).
+At the top the worst points at full load are u_stripe2's VDD supply point
+(7.26 mV) and u_stripe3's VSS supply point (6.76 mV), and the worst of the
+top's own cells ``delaybuf_53_clk`` (4.40 mV on VDD) and
+``clkbuf_1_1_0_frame_clk_regs`` (5.04 mV on VSS), by the root gates at the
+spine's centre. The figures equal those of stripe-route-13 with
+bev-route-16f above, as the two tops share their grid, partitions and
+activity.
+
+The drop maps at full load, as ``make ir-static`` writes them to
+``build/ir``, are committed beside this record: the partition's M1 rails
+on u_stripe2's activity (``ir_langur_stripe_full_vdd.png``,
+``ir_langur_stripe_full_vss.png``) and the top's M7 straps
+(``ir_langur_bev_full_vdd.png``, ``ir_langur_bev_full_vss.png``). Each
+map's scale runs from 0 to its worst drop in mV. On the top's maps the
+drop peaks along one column of M7 straps inside each partition's
+outline.
+
+.. image:: ir_langur_stripe_full_vdd.png
+   :width: 480
+
+.. image:: ir_langur_bev_full_vdd.png
+   :width: 480

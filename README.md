@@ -87,85 +87,76 @@ placed partition's views from `make stripe-views` instead.
 
 ## Status
 
-The figures below come from the layouts stripe-route-13 (the flow of
-commit 7914fe2, rebuilt byte for byte by `make signoff` at commit e4858d7
-as run stripe-clean-14) and bev-route-17e (the flow of commit 77ac20e with
-the change stage of commit 9588928), and were recorded at the commit that
-carries this text. The runs are named in [runs/README.rst](runs/README.rst),
-and this round's record is
-[runs/sequencer_delays_and_one_command.rst](runs/sequencer_delays_and_one_command.rst).
+Release 1.0. The figures below come from one `make signoff`, then `make
+handoff`, then `signoff run signoff/<level>.toml --release` at both
+levels, all on a clean clone of commit a76e8c0 with an empty build folder
+(runs stripe-clean-15 and bev-clean-18). The commit that carries this text
+changes only records and notes. The release record, with the wall time of
+each step, the verdict lines and the hand-off files with their sizes, is
+[runs/release_1_0.rst](runs/release_1_0.rst), and the runs are named in
+[runs/README.rst](runs/README.rst).
 
 The RTL is frozen at commit f86f910 (see the specification's RTL freeze).
 Both levels stand in the specification's outline (218.70 x 146.61 um for
-the partition, 442.908 x 389.34 um for the top).
+the partition, 442.908 x 389.34 um for the top). The build rebuilt the
+layouts stripe-route-13 and bev-route-17e byte for byte.
 
-- The partition is signed off. Run stripe-route-13, `signoff run
-  signoff/langur_stripe.toml -j 7 --record`: `SIGNOFF PASS langur_stripe:
-  28 passed`, with setup +8.5 ps, hold +3.6 ps, port skew 29.4 ps, clock
-  slew 31.5 ps at TT and static drop 0.571% against 0.6%. `make signoff`
-  from a clean clone of commit e4858d7 rebuilt it byte for byte and signed
-  it off again (run stripe-clean-14).
-- The top is signed off. Run bev-route-17e, built on stripe-route-13's
-  hand-off views, `signoff run signoff/langur_bev.toml -D variant=s18e -j
-  6`: `SIGNOFF PASS langur_bev: 30 passed`, with setup 0 ps (a lockup
-  latch's borrowed time) and hold +2.5 ps at three corners in both modes,
-  port skew 28.5 ps at SS and 32.3 ps at FF (0 of 465 over), clock slew
-  44.6 ps at TT, data slew 300.9 ps at SS, static drop 1.527% on VDD and
-  1.449% on VSS against 1.8%, 0 router and drc violations, and the levels
-  check on the partition's signed-off views.
+- The partition is signed off with the release bars: `SIGNOFF PASS
+  langur_stripe: 29 passed`, with setup +8.5 ps, hold +3.6 ps, port skew
+  29.4 ps, clock slew 31.5 ps at TT and static drop 0.571% against 0.6%.
+- The top is signed off with the release bars, on the partition's
+  hand-off views: `SIGNOFF PASS langur_bev: 30 passed`, with setup 0 ps (a
+  lockup latch's borrowed time) and hold +2.5 ps at three corners in both
+  modes, port skew 28.5 ps at SS and 32.3 ps at FF (0 of 465 over), clock
+  slew 44.6 ps at TT, data slew 300.9 ps at SS, static drop 1.527% on VDD
+  and 1.449% on VSS against 1.8%, 0 router and drc violations, and the
+  levels check on the partition's signed-off views.
+- All ten of the project's own checks pass in `make signoff`, which took
+  256 minutes and ended with status 0, and `make handoff` ends
+  `handoff-check: PASS`.
 
-`signoff/pending` is empty: no own check misses on these two layouts. The
-targets that `signoff` does not measure are judged by the project's own
-scripts ([runs/signoff.rst](runs/signoff.rst)). Where a row names
-bev-route-16f, that check was not run again on bev-route-17e, which has
-the same logic, grid and partitions and differs in the row buffer's clock
-tree and 25 more swaps. That is the static drop of both levels at 1.25
-times full load (`make ir-static`).
+`signoff/pending` is empty. The targets that `signoff` does not measure are
+judged by the project's own scripts ([runs/signoff.rst](runs/signoff.rst)).
+Figures that rest on the SRAMs' abstract, typical-only views (SRAM power,
+arcs through an SRAM, and the hand-off timing views) are estimates, as the
+integration notes say.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured in release 1.0 | Source |
 | --- | --- | --- | --- |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | stripe-route-13, stripe-clean-14 |
-| Partition setup and hold (3 corners, both modes) | no negative slack | setup +8.5 ps, hold +3.6 ps | stripe-route-13 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | bev-route-17e |
-| Top setup and hold (sign-off) | no negative slack | setup 0 ps, hold +2.5 ps | bev-route-17e |
-| Port clock skew | 47.15 ps | partition 29.4 ps; top 32.3 ps at FF (0 of 465 over) | stripe-route-13, bev-route-17e |
-| Clock slew (TT) | 60 ps | partition 31.5 ps; top 44.6 ps | stripe-route-13, bev-route-17e |
-| Data slew | 320 ps | partition 241.5 ps at SS; top 300.9 ps at SS | stripe-route-13, bev-route-17e |
-| Routing, DRC, LVS | clean | partition clean; top 0 router violations, drc and lvs pass | stripe-route-13, bev-route-17e |
-| Static drop, partition | 0.6% | 0.512% VDD, 0.571% VSS | stripe-route-13 |
-| Static drop, top | 1.8% | 1.527% VDD, 1.449% VSS from the bumps | bev-route-17e |
-| Total static drop at 1.25 x full load | 3% a rail | 1.937% VDD, 1.922% VSS (partial load 1.886% and 1.869%) on stripe-route-13 and bev-route-16f; sign-off's drops added, 2.548% and 2.525% on stripe-route-13 and bev-route-17e | `make ir-static`, `make drop-total` |
-| Partition power, full load (TT) | | 53.95 mW (sign-off) | stripe-route-13 |
-| Block standard-cell power, full load (TT) | | 91.43 mW (186.93 mW with the SRAMs' Liberty power) | `make power-ratios` on stripe-route-13 and bev-route-17e |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | `signoff run signoff/langur_stripe.toml --release` |
+| Partition setup and hold (3 corners, both modes) | no negative slack | setup +8.5 ps, hold +3.6 ps | partition sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | `signoff run signoff/langur_bev.toml --release` |
+| Top setup and hold (sign-off) | no negative slack | setup 0 ps, hold +2.5 ps | top sign-off |
+| Port clock skew | 47.15 ps | partition 29.4 ps; top 32.3 ps at FF (0 of 465 over) | both sign-offs |
+| Clock slew (TT) | 60 ps | partition 31.5 ps; top 44.6 ps | both sign-offs |
+| Data slew | 320 ps | partition 241.5 ps at SS; top 300.9 ps at SS | both sign-offs |
+| Routing, DRC, LVS | clean | 0 router violations, drc and lvs pass at both levels | both sign-offs |
+| Static drop, partition | 0.6% | 0.512% VDD, 0.571% VSS | partition sign-off |
+| Static drop, top | 1.8% | 1.527% VDD, 1.449% VSS from the bumps | top sign-off |
+| Total static drop at 1.25 x full load | 3% a rail | 1.937% VDD, 1.922% VSS (partial load 1.886% and 1.869%); sign-off's drops added, 2.548% and 2.525% | `make ir-static`, `make drop-total` |
+| Partition power, full load (TT) | | 53.95 mW (sign-off) | partition sign-off |
+| Block standard-cell power, full load (TT) | | 91.43 mW (186.93 mW with the SRAMs' Liberty power, an estimate) | `make power-ratios` |
 | Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
 | Frame time | at most 5.6 ms | 3.64 ms | from the same run |
-| Idle and parking power | 15% and 65% of full load | idle 3.01%, parking 52.15% of 91.43 mW | `make power-ratios` on stripe-route-13 and bev-route-17e |
-| No SRAM enabled without an access | none | each of the 32 SRAMs enabled exactly on its needed accesses in the workload and parking runs | `make sram-enables` on the RTL, in bev-clean-17's own checks |
-| SLVT share | at most 25% | partition 0.22%, top 1.37% | `make check-targets` on stripe-route-13 and bev-route-17e |
+| Idle and parking power | 15% and 65% of full load | idle 3.01%, parking 52.15% of 91.43 mW | `make power-ratios` |
+| No SRAM enabled without an access | none | each of the 32 SRAMs enabled exactly on its needed accesses in the workload and parking runs | `make sram-enables` |
+| SLVT share | at most 25% | partition 0.22%, top 1.37% | `make check-targets` |
 | Hold-buffer share | under 8% | partition 7.16%, top 5.93% | `make check-targets` |
 | Flops behind clock gates | at least 90% | partition 90.19%, top 91.22% (42 plain synchronizer flops counted) | `make check-targets` |
 | Partition utilization | 56% within half a point | 56.20% final | `make check-targets` |
-| Cell rails with their via stacks to the M5 straps | every crossing | partition 7,274 VDD and 7,245 VSS, top 21,363 and 21,199 crossings, none without | `make check-grid-vias` on stripe-route-13 and bev-route-17e |
-| SRAM clock lead at FF | at least 25 ps | partition 6 of 6 (44.7 to 80.5 ps); top 8 of 8 (row buffer 35.4 and 38.8 ps, weight store 60.8 to 103.0 ps) | `make check-sram-clocks` on stripe-route-13 and bev-route-17e |
-| Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition chains (1,074 to 1,080 flops) and 9 top chains (longest 4,834 flops, 19,417 shift cycles), 15 reset synchronizer outputs and root gate enables held during shift, every control output known 84 cycles after reset, BIST done 2,587 cycles after its command and reporting exactly the faulted bits | `make gatesim` on stripe-route-13 and bev-route-17e |
-| Scan inputs reach only scan multiplexers (func false path) | every bit | pass | `make check-scan-inputs` on stripe-route-13 and bev-route-17e |
-| Flat timing of the block (paths between registers) | no negative slack | setup 0.0 ps at SS (a lockup latch) and +13.7 ps at FF, hold +6.3 ps at SS and +2.5 ps at FF, +11.7 ps across the partitions' pins | `make flat-timing FLAT_SOURCE=signoff` on stripe-route-13 and bev-route-17e |
-| Mutants | 85% all, 70% control | partition 29 of 30 and 17 of 20; top 26 of 30 and 16 of 20; the 12 survivors of both levels change no port in any run (see the verification plan's known weaknesses) | `signoff run signoff/langur_stripe.toml --only mutants` at commit 9588928, bev-route-17e |
-| Coverage (lines, branches) | 90% | partition 100% and 100%; top 100% and 99.39% | stripe-route-13, bev-route-17e |
-| Partition outline and size | 31,700 to 32,400 um2 | 218.70 x 146.61 um (32,064 um2), 55,790 cells from synthesis, 8,732 um2 of cells | stripe-route-13 |
-| Top outline | at most 174,500 um2 | 442.908 x 389.34 um (172,442 um2), 4,212.5 um2 of cells | bev-route-17e |
+| Cell rails with their via stacks to the M5 straps | every crossing | partition 7,274 VDD and 7,245 VSS, top 21,363 and 21,199 crossings, none without | `make check-grid-vias` |
+| SRAM clock lead at FF | at least 25 ps | partition 6 of 6 (44.7 to 80.5 ps); top 8 of 8 (row buffer 35.4 and 38.8 ps, weight store 60.8 to 103.0 ps) | `make check-sram-clocks` |
+| Scan shift, reset, memory BIST on the final netlists | pass | pass: 8 partition chains (1,074 to 1,080 flops) and 9 top chains (longest 4,834 flops), 15 reset synchronizer outputs and root gate enables held during shift, every control output known 84 cycles after reset, BIST reporting exactly the faulted bits | `make gatesim` |
+| Scan inputs reach only scan multiplexers (func false path) | every bit | pass | `make check-scan-inputs` |
+| Flat timing of the block (paths between registers) | no negative slack | setup 0.0 ps at SS (a lockup latch) and +13.7 ps at FF, hold +6.3 ps at SS and +2.5 ps at FF, +11.7 ps across the partitions' pins | `make flat-timing FLAT_SOURCE=signoff` |
+| Mutants | 85% all, 70% control | partition 29 of 30 and 17 of 20; top 26 of 30 and 16 of 20; the 12 survivors of both levels change no port in any run (see the verification plan's known weaknesses) | both sign-offs |
+| Coverage (lines, branches) | 90% | partition 100% and 100%; top 100% and 99.39% | both sign-offs |
+| Partition outline and size | 31,700 to 32,400 um2 | 218.70 x 146.61 um (32,064 um2), 55,790 cells from synthesis, 8,732 um2 of cells | partition sign-off |
+| Top outline | at most 174,500 um2 | 442.908 x 389.34 um (172,442 um2), 4,212.5 um2 of cells | top sign-off |
+| Hand-off views | both levels, checked | 22 files: GDS (the top with the partition merged), LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC; `handoff-check: PASS` | `make handoff` |
 
-`make signoff` ran once as one command from a clean clone of commit
-e4858d7 with an empty build folder (runs stripe-clean-14 and bev-clean-17,
-[runs/sequencer_delays_and_one_command.rst](runs/sequencer_delays_and_one_command.rst)).
-It rebuilt stripe-route-13 byte for byte, and bev-route-16f with the
-renamed clock gate clones, and both levels ended `SIGNOFF PASS`. Nine of
-the ten own checks passed. The row buffer's SRAM clock lead failed on that
-layout (18.9 and 22.1 ps), as expected from the flow of that commit, so
-the command ended `make signoff: some steps failed` after 287 minutes.
-`make handoff` on those two layouts then passed every hand-off check. The
-flow that closes the SRAM lead (bev-route-17e) came after, and has not run
-as one command.
+The drop maps of both levels at full load are in
+[runs/static_ir.rst](runs/static_ir.rst).
 
 Closed: the specification, the reference model and vectors, the RTL of both
 levels at full size, the testbench with mutants and coverage in CI,
@@ -178,8 +169,13 @@ early, root gate enables, partition clock offsets and port registers
 balanced against the clock's mean in the flow and again in the change
 stage, routing and GDS of both levels, the power grids with every rail via
 in place, the top's supply pins and bump grid, both levels signed off in
-the specification's outline with every own check met, and the partition's
-hand-off views.
+the specification's outline with every own check met, `make signoff` and
+`make handoff` as one command each from a clean checkout, the hand-off
+views of both levels, and release 1.0.
 
-Open: `make signoff` and `make handoff` from a clean checkout on the flow
-that built bev-route-17e, and the release.
+Open: nothing in `signoff/pending`. Known weaknesses that stay: the 12
+mutant survivors that change no port (the verification plan lists them),
+the SRAM figures that rest on abstract typical-only models, and the change
+session's end-of-round "worst slack max" of about -1,650 ps on output port
+paths against the ideal clock, which sign-off passes and which was not
+traced further.
