@@ -87,7 +87,7 @@ placed partition's views from `make stripe-views` instead.
 
 ## Status
 
-Release 1.0. The figures below come from one `make signoff`, then `make
+Release 1.0 (git tag `v1.0`). The figures below come from one `make signoff`, then `make
 handoff`, then `signoff run signoff/<level>.toml --release` at both
 levels, all on a clean clone of commit a76e8c0 with an empty build folder
 (runs stripe-clean-15 and bev-clean-18). The commit that carries this text
