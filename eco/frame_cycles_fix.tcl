@@ -1,4 +1,13 @@
-# FRAME_CYCLES: timing fix on the routed layout
+# FRAME_CYCLES: choice of the timing fix on the routed layout, in one mode
+#
+# The paths under the margin are read from a text report, and each takes one
+# threshold voltage step faster on up to three cells of its data path, those
+# that keep the most hold slack. Every swap keeps its footprint, so no wire
+# changes, and the session only writes the list of swaps: the apply session
+# (frame_cycles_fix_apply.tcl) makes them in a database that no timing query
+# has touched. In one session, each swapMaster and repair_timing stopped the
+# next timing update with a segmentation fault, and path objects ending on a
+# clock gating check could not be read either (run bev-eco-5).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(LANGUR_ROOT)/eco/frame_cycles_common.tcl
@@ -10,25 +19,10 @@ set mode $::env(LANGUR_ECO_MODE)
 # Time the routed layout in one mode
 langur_eco_extract $::env(RESULTS_DIR)/6_4_eco_fix_$mode.spef
 langur_eco_constraints $::env(LANGUR_ECO_MODE_SDC)
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-}
 report_worst_slack -max
 report_worst_slack -min
 
-# Swap threshold voltages on the paths that miss
-# Each path under the margin takes one step faster on up to three cells of
-# its data path, those that keep the most hold slack, and every swap keeps
-# its footprint, so no wire changes. The swaps are chosen on one timing and
-# made after the last timing query: in this session each swapMaster and
-# repair_timing, with or without the old layout held, stopped the next
-# timing update with a segmentation fault (run bev-eco-5), which came from
-# the clock gating check's path end.
-set new_names [langur_eco_read_cells $::env(RESULTS_DIR)/6_2_eco_cells.tsv]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# The next faster threshold voltage of a cell, or NULL
 proc langur_faster {inst} {
     if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> base vt]} {
         return NULL
@@ -39,6 +33,8 @@ proc langur_faster {inst} {
     set next [expr {$vt eq "R" ? "L" : "SL"}]
     return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
 }
+
+# The worst hold slack at a cell's outputs, or {} if none is timed
 proc langur_hold_slack {inst} {
     set worst {}
     foreach iterm [$inst getITerms] {
@@ -51,22 +47,61 @@ proc langur_hold_slack {inst} {
     }
     return $worst
 }
+
+# Read the data path cells of each path under the margin
+# A path's data path runs from the line after the report's rule to its
+# "data arrival time" line; each cell appears as INSTANCE/PIN (MASTER), and
+# the last is the endpoint. A latch that borrows time reads a setup slack of
+# exactly 0, which no swap changes: only a negative slack is a miss there,
+# as in the base change stage (flow/common/eco.tcl).
 set margin $::env(LANGUR_ECO_SETUP_MARGIN_PS)
-set paths [find_timing_paths -path_delay max -group_path_count 100 -slack_max $margin]
+set report_file $::env(REPORTS_DIR)/6_4_eco_fix_paths_$mode.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin \
+    -format full -digits 2 > $report_file
+set paths {}
+set cells {}
+set in_data 0
+set end_master {}
+set report [open $report_file]
+while {[gets $report line] >= 0} {
+    if {[string match "Startpoint:*" $line]} {
+        set cells {}
+        set in_data 0
+        set end_master {}
+    } elseif {[string match "-----*" [string trim $line]] && !$in_data && $cells eq {}} {
+        set in_data 1
+    } elseif {[string match "*data arrival time*" $line] && $in_data == 1} {
+        set in_data 2
+    } elseif {$in_data == 1 && [regexp {\s(\S+)/([^/\s]+) \((\S+)\)$} $line -> name pin master]} {
+        if {[lsearch -exact $cells $name] < 0} {
+            lappend cells $name
+        }
+        set end_master $master
+    } elseif {$in_data == 2 && [regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+        if {!($slack >= 0 && [string match DLL* $end_master])} {
+            lappend paths $cells
+        }
+        set in_data 3
+    }
+}
+close $report
+puts "$mode: [llength $paths] paths under $margin ps, latches that borrow time left out"
+
+# Choose the swaps
 set swaps [dict create]
 foreach path $paths {
-    # The last point names the endpoint: get_property endpoint aborts on a
-    # clock gating check
     set candidates {}
-    set points [get_property $path points]
-    set end [get_cells -quiet -of_objects [get_property [lindex $points end] pin]]
-    foreach point $points {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq {} || $cell eq $end} {
-            continue
+    foreach name $path {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            # The report prints names without the database's escapes
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
         }
-        set inst [sta::sta_to_db_inst $cell]
-        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+        if {$inst eq "NULL"} {
+            error "no cell $name in the layout"
+        }
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} $master]} {
             continue
         }
         set clock_net 0
@@ -80,64 +115,19 @@ foreach path $paths {
         if {$clock_net || $faster eq "NULL" || $slack eq {} || $slack < $::env(LANGUR_ECO_HOLD_MARGIN_PS)} {
             continue
         }
-        lappend candidates [list $slack $inst $faster]
+        lappend candidates [list $slack [$inst getName] [$faster getName]]
     }
     foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 2] {
-        lassign $candidate slack inst faster
-        dict set swaps [$inst getName] [list $inst $faster]
+        lassign $candidate slack name faster
+        if {![dict exists $swaps $name]} {
+            dict set swaps $name $faster
+        }
     }
 }
-puts "$mode: [llength $paths] paths under $margin ps, [dict size $swaps] cells to swap"
-dict for {name entry} $swaps {
-    lassign $entry inst faster
-    puts "  $name: [[$inst getMaster] getName] to [$faster getName]"
-    $inst swapMaster $faster
+set listing [open $::env(RESULTS_DIR)/6_4_eco_swaps_$mode.tsv w]
+dict for {name faster} $swaps {
+    puts "  $name: [[[$block findInst $name] getMaster] getName] to $faster"
+    puts $listing "$name\t$faster"
 }
-
-# Sort the changes
-set added [dict create]
-set moved {}
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        dict set added $name 1
-        dict set new_names $name 1
-        continue
-    }
-    set before [dict get $masters $name]
-    set after [[$inst getMaster] getName]
-    if {$before eq $after} {
-        continue
-    }
-    if {[regsub {_ASAP7_75t_(SL|L|R)$} $before {}] eq [regsub {_ASAP7_75t_(SL|L|R)$} $after {}]} {
-        puts "  $name: $before to $after"
-        incr swapped
-    } else {
-        lappend moved $inst
-    }
-}
-langur_eco_release $block
-puts "Fix in $mode: [dict size $added] cells added, [llength $moved] new cells resized, $swapped threshold voltage swaps"
-foreach inst $moved {
-    if {![dict exists $new_names [$inst getName]]} {
-        error "the fix resized the old cell [$inst getName]"
-    }
-}
-
-# Write the layout for routing, or as it is when no wire must change
-if {[dict size $added] == 0 && [llength $moved] == 0} {
-    puts "Fix in $mode: no routing needed"
-    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    close [open $::env(RESULTS_DIR)/6_4_eco_fix_$mode.done w]
-    return
-}
-remove_fillers
-langur_eco_legalize $block $new_names
-set cleared [langur_eco_clear_wires [concat [lmap name [dict keys $added] {$block findInst $name}] $moved]]
-puts "Fix in $mode: wires taken off $cleared nets"
-langur_eco_write_cells $block $new_names $::env(RESULTS_DIR)/6_2_eco_cells.tsv
-orfs_write_db $::env(RESULTS_DIR)/6_2_eco_repaired.odb
-set marker [open $::env(RESULTS_DIR)/6_4_eco_fix_$mode.done w]
-puts $marker route
-close $marker
+close $listing
+puts "$mode: [dict size $swaps] cells to swap"

@@ -24,7 +24,12 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set before [llength [$block getInsts]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup
+# The old paths read up to 56 ps short on placement estimates and cannot
+# change, so repair stops at none of them. A margin brings in the new paths
+# that routing makes longer: without it, the count gate's enable missed by
+# 7.9 ps after routing, through an INVx1 and an OR3x1 of the new logic at
+# 160 ps of slew (run bev-eco-5).
+repair_timing -setup -setup_margin $::env(LANGUR_ECO_SETUP_REPAIR_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(LANGUR_ECO_HOLD_MARGIN_PS)
 puts "Repair added [expr {[llength [$block getInsts]] - $before}] buffers"
 report_worst_slack -max

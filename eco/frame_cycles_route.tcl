@@ -46,19 +46,6 @@ proc langur_overlaps {box area} {
     lassign $area ax1 ay1 ax2 ay2
     return [expr {$bx1 <= $ax2 && $bx2 >= $ax1 && $by1 <= $ay2 && $by2 >= $ay1}]
 }
-proc langur_hold_shape {swire shape} {
-    if {![$shape isVia]} {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        return 1
-    }
-    set via [$shape getTechVia]
-    if {$via eq "NULL"} {
-        set via [$shape getVia]
-    }
-    set bounds [$via getBBox]
-    odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$bounds xMin]}] [expr {[$shape yMin] - [$bounds yMin]}] NONE
-    return 1
-}
 proc langur_pin_box {net reach} {
     set box {}
     foreach iterm [$net getITerms] {
@@ -152,43 +139,59 @@ foreach net $held {
 set held $kept
 puts "Released [llength $released] routed nets that cross a keep-out"
 
-# Hold the routed nets as they are
-# Each routed net is marked special, so that neither router takes it up, its
-# old guides go, and its wire is detached and kept, because the detailed
-# router rewrites the wires of every net that it reads and left the special
-# nets with none (a first trial). Its wire is copied as special wiring,
-# which the routers read as fixed shapes of that net. Copied only near the
-# changed nets, the held wires further out were invisible to the nets that
-# were released and routed there, and LVS found 8 shorts (a second trial).
-# Otherwise the detailed router takes up the whole layout again: a first
-# trial ran 9 minutes a pass over the whole die, with 1,581 violations after
-# its first pass. Obstructions in place of the special wiring ended in a
-# crash after the router's last pass.
-set held_wires [dict create]
-set detached [dict create]
-set copied 0
-foreach net $held {
-    set swire [odb::dbSWire_create $net ROUTED]
-    dict set held_wires [$net getName] $swire
-    $path_iterator begin [$net getWire]
-    while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            incr copied [langur_hold_shape $swire [odb::dbWirePathShape_shape_get $path_shape]]
+# Release the nets of the pins on which an earlier attempt stopped
+# (mk/eco.mk, eco-route)
+set listed 0
+if {[file exists $::env(LANGUR_ECO_ROUTE_RELEASE)]} {
+    set listing [open $::env(LANGUR_ECO_ROUTE_RELEASE)]
+    while {[gets $listing pin] >= 0} {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "no cell for the listed pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend released $net
+            lappend changed $net
+            set held [lsearch -all -inline -not -exact $held $net]
+            incr listed
         }
     }
-    set wire [$net getWire]
-    $wire detach
-    dict set detached [$net getName] $wire
-    $net setSpecial
-    $net clearGuides
+    close $listing
 }
-puts "Held [llength $held] routed nets with $copied shapes"
+puts "Released $listed routed nets of listed pins"
+
+# Keep the routed nets as routed wiring
+# The detailed router reads a routed net's wire as its initial routing and,
+# in its first three passes, routes only the nets without one. Its later
+# passes take up any net, old or new, beside a rule violation, and check
+# every rule against every wire. Passes from the 18th take up every net again,
+# so the router stops after 17 passes at most. Earlier trials held the routed
+# nets as special wiring instead: the router then checked neither corner
+# spacing nor end-of-line keep-outs against them, and sign-off found 262
+# violations beside the rerouted nets (run bev-eco-5).
+proc langur_wire_digest {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    # The router writes every wire again, so only the length tells a
+    # net that it took up
+    return [$wire getLength]
+}
+set digests [dict create]
+foreach net $held {
+    dict set digests [$net getName] [langur_wire_digest $net]
+}
+puts "Kept [llength $held] routed nets as routed wiring"
 
 # Clear every pin's stored access points
 # The router writes the access points of the pins that it routes, and the
-# stored ones of the held nets' pins then pointed at freed data: pin access
-# on the held layout stopped with a segmentation fault, and the detailed
-# router with a double free after its last pass.
+# released layout's stored ones then pointed at freed data: pin access
+# stopped with a segmentation fault, and the detailed router with a double
+# free after its last pass (a trial).
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         $iterm clearPrefAccessPoints
@@ -219,18 +222,14 @@ if {$violations > 0} {
     error "the detailed router left $violations violations, listed in $drc_report"
 }
 
-# Give the held nets their wires back
-dict for {name swire} $held_wires {
-    odb::dbSWire_destroy $swire
-}
-dict for {name wire} $detached {
-    set net [$block findNet $name]
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-        error "the router gave the held net $name a wire"
+# Count the routed nets that the router took up
+set rerouted 0
+foreach net $held {
+    if {[langur_wire_digest $net] ne [dict get $digests [$net getName]]} {
+        incr rerouted
     }
-    $wire attach $net
 }
+puts "The router took up $rerouted of the [llength $held] kept nets"
 set unwired 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
@@ -251,7 +250,7 @@ foreach net $changed {
 if {$unrouted > 0} {
     error "$unrouted changed nets have no wire"
 }
-puts "Routed [llength $changed] changed nets, and [dict size $detached] held nets have their wires back"
+puts "Routed [llength $changed] changed and released nets"
 orfs_write_db $::env(RESULTS_DIR)/6_2_eco_route.odb
 
 # Fill the rows again and connect the supplies

@@ -49,12 +49,14 @@ export LANGUR_ECO_INPUT_BUFFER   = BUFx4_ASAP7_75t_L
 export LANGUR_ECO_LOCKUP         = DLLx1_ASAP7_75t_L
 export LANGUR_ECO_GATE_CELL      = ICGx4_ASAP7_75t_R
 
-# The ECO runs as a flow variant of the top, on the released database
+# The ECO runs as a flow variant of the top, on the released database, at a
+# thread count of its own, since the detailed router's result depends on it
 ECO_RESULTS = $(FLOW_WORK)/langur_bev/results/asap7/langur_bev/$(ECO_VARIANT)
+ECO_CORES ?= 12
 eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/langur_bev/config.mk \
 	WORK_HOME=$(FLOW_WORK)/langur_bev FLOW_VARIANT=$(ECO_VARIANT) \
-	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Start from a copy of the released layout
 .PHONY: eco-start eco-insert
@@ -68,16 +70,37 @@ eco-insert: eco-synth
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/frame_cycles_insert.tcl RUN_LOG_NAME_STEM=6_1_eco_insert
 export LANGUR_ECO_FUNC_SDC       = $(CURDIR)/constraints/langur_bev.func.sdc
 export LANGUR_ECO_HOLD_MARGIN_PS = 8
+export LANGUR_ECO_SETUP_REPAIR_MARGIN_PS = 120
 
 # Repair the new nets, then route the changed nets and fill the rows again
 export LANGUR_ECO_ROUTE_MARGIN_UM = 20
-export LANGUR_ECO_ROUTE_PASSES    = 20
+# Passes from the 18th (index 17) take up every net of the die again
+export LANGUR_ECO_ROUTE_PASSES    = 16
 .PHONY: eco-repair eco-route
 eco-repair:
+	rm -f $(ECO_ROUTE_RELEASE)
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/frame_cycles_repair.tcl RUN_LOG_NAME_STEM=6_2_eco_repair
 
+# The detailed router can stop with DRT-1231 on a pin of a routed net that it
+# took up beside a violation, when every access point of the pin lies outside
+# the tile that the pin reaches into (run bev-eco-6). The pin is then listed,
+# its net is routed again with the changed nets, and routing starts over, at
+# most ECO_ROUTE_ATTEMPTS times. The list is cleared by eco-repair.
+ECO_LOGS           = $(FLOW_WORK)/langur_bev/logs/asap7/langur_bev/$(ECO_VARIANT)
+ECO_ROUTE_ATTEMPTS = 5
+export LANGUR_ECO_ROUTE_RELEASE = $(ECO_RESULTS)/6_2_eco_route_release.txt
+ECO_ROUTE_RELEASE = $(LANGUR_ECO_ROUTE_RELEASE)
 eco-route:
-	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/frame_cycles_route.tcl RUN_LOG_NAME_STEM=6_2_eco_route
+	@attempt=1; \
+	while ! $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/frame_cycles_route.tcl RUN_LOG_NAME_STEM=6_2_eco_route; do \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/6_2_eco_route.log | tail -1); \
+	  if [ -z "$$pin" ]; then echo "eco-route: routing failed, see $(ECO_LOGS)/6_2_eco_route.log"; exit 1; fi; \
+	  if [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then echo "eco-route: DRT-1231 on $$pin after $$attempt attempts"; exit 1; fi; \
+	  echo "eco-route: attempt $$attempt stopped with DRT-1231 on $$pin; its net is routed again"; \
+	  cp $(ECO_LOGS)/6_2_eco_route.log $(ECO_LOGS)/6_2_eco_route_attempt$$attempt.log; \
+	  echo "$$pin" >> $(ECO_ROUTE_RELEASE); \
+	  attempt=$$((attempt + 1)); \
+	done
 	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 # Final report, netlist, parasitics and GDS of the changed top
@@ -106,25 +129,34 @@ eco:
 	$(MAKE) --no-print-directory eco-insert
 	$(MAKE) --no-print-directory eco-repair
 	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory eco-fix
 	$(MAKE) --no-print-directory eco-finish
 	$(MAKE) --no-print-directory eco-timing
 
 # Fix the timing on the routed layout in each mode in turn by threshold
-# voltage swaps. Routing and finishing run again only after a fix that added
-# or resized cells. It is not yet part of make eco: its timing session stops
-# with a segmentation fault in OpenSTA's path expansion (run bev-eco-5).
-export LANGUR_ECO_SETUP_MARGIN_PS = 2
+# voltage swaps of cells in place, old or new: one session chooses them, and
+# another, which makes no timing query, applies them (eco/frame_cycles_fix.tcl).
+# Each round takes one step a cell, so rounds repeat while swaps are found,
+# at most ECO_FIX_ROUNDS times: one round left -2.9 ps of -6.1 (run bev-eco-6).
+export LANGUR_ECO_SETUP_MARGIN_PS = 3
+ECO_FIX_ROUNDS = 4
 .PHONY: eco-fix
 eco-fix:
-	for mode in $(ECO_MODES); do \
-	  rm -f $(ECO_RESULTS)/6_4_eco_fix_$$mode.done; \
-	  LANGUR_ECO_MODE=$$mode LANGUR_ECO_MODE_SDC=$(CURDIR)/constraints/langur_bev.$$mode.sdc \
-	    $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/frame_cycles_fix.tcl RUN_LOG_NAME_STEM=6_4_eco_fix_$$mode || exit 1; \
-	  if grep -q route $(ECO_RESULTS)/6_4_eco_fix_$$mode.done; then \
-	    $(MAKE) --no-print-directory eco-route || exit 1; \
-	  fi; \
+	@for round in $$(seq $(ECO_FIX_ROUNDS)); do \
+	  swapped=0; \
+	  for mode in $(ECO_MODES); do \
+	    LANGUR_ECO_MODE=$$mode LANGUR_ECO_MODE_SDC=$(CURDIR)/constraints/langur_bev.$$mode.sdc \
+	      $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/frame_cycles_fix.tcl RUN_LOG_NAME_STEM=6_4_eco_fix_$${mode}_$$round || exit 1; \
+	    count=$$(wc -l < $(ECO_RESULTS)/6_4_eco_swaps_$$mode.tsv); \
+	    echo "eco-fix: round $$round, $$mode: $$count swaps"; \
+	    if [ $$count -gt 0 ]; then \
+	      swapped=1; \
+	      LANGUR_ECO_MODE=$$mode \
+	        $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/frame_cycles_fix_apply.tcl RUN_LOG_NAME_STEM=6_4_eco_fix_apply_$${mode}_$$round || exit 1; \
+	    fi; \
+	  done; \
+	  if [ $$swapped -eq 0 ]; then break; fi; \
 	done
-	$(MAKE) --no-print-directory eco-finish
 
 # Sign-off of the changed top
 .PHONY: signoff-eco

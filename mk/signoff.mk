@@ -79,8 +79,8 @@ own-drop-total:
 # takes the change's flow variant and patched RTL, and make sim's RTL list
 # follows it, while the partition keeps its base results. Only the top's
 # SRAM clocks are checked, because the partition's check would write over
-# its release 1.0 log. The change's lockup latches sit in its unit
-# (u_frame_timer/scan_lockup_N), so their pattern takes any hierarchy.
+# its release 1.0 log. The change's lockup latches stand at the top level
+# (scan_lockup_frame_N), and the pattern takes them with the old ones.
 OWN_ECO = $(TOP_ECO) FLOW_VARIANT=$(ECO_NAME) STRIPE_RESULTS=$(STRIPE_RESULTS) \
           TOP_RTL=$(ECO_SOURCE)/rtl SIM_RTL='$$(POWER_RTL_SOURCES)' SRAM_CHECK_LEVELS=langur_bev \
           CHECKS_DIR=$(BUILD)/checks-$(TOP_ECO_RELEASE) GSIM_DIR=$(BUILD)/gsim-$(TOP_ECO_RELEASE) \
