@@ -78,14 +78,17 @@ export LANGUR_ECO_ROUTE_MARGIN_UM = 20
 export LANGUR_ECO_ROUTE_PASSES    = 16
 .PHONY: eco-repair eco-route
 eco-repair:
-	rm -f $(ECO_ROUTE_RELEASE)
+	cp eco/frame_cycles_route_release.txt $(ECO_ROUTE_RELEASE)
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/frame_cycles_repair.tcl RUN_LOG_NAME_STEM=6_2_eco_repair
 
 # The detailed router can stop with DRT-1231 on a pin of a routed net that it
 # took up beside a violation, when every access point of the pin lies outside
 # the tile that the pin reaches into (run bev-eco-6). The pin is then listed,
 # its net is routed again with the changed nets, and routing starts over, at
-# most ECO_ROUTE_ATTEMPTS times. The list is cleared by eco-repair.
+# most ECO_ROUTE_ATTEMPTS times. eco-repair starts the list from
+# eco/frame_cycles_route_release.txt, the pins on which run bev-eco-6's first
+# two attempts stopped at 12 threads, which saves two attempts of about 20
+# minutes each.
 ECO_LOGS           = $(FLOW_WORK)/langur_bev/logs/asap7/langur_bev/$(ECO_VARIANT)
 ECO_ROUTE_ATTEMPTS = 5
 export LANGUR_ECO_ROUTE_RELEASE = $(ECO_RESULTS)/6_2_eco_route_release.txt
