@@ -281,10 +281,14 @@ The constraints take their port budgets from the sign-off tool's
 
 The hand-off in ``build/handoff`` is release 1.0's. Release 1.1 keeps the
 top's pins, their order and its outline, which its sign-off holds to
-release 1.0's layout. Its views (``make handoff-eco``) have not been
-written yet. An abstract of the changed top (run bev-eco-4), written with
-the hand-off's own command in a scratch folder, is byte for byte release
-1.0's LEF: the pins and the obstructions did not change.
+release 1.0's layout. ``make handoff-eco`` writes its views to
+``build/handoff-1.1``; on run bev-eco-7 it ended ``handoff-check: PASS``.
+An abstract of the changed top (run bev-eco-4), written with the
+hand-off's own command in a scratch folder, is byte for byte release 1.0's
+LEF: the pins and the obstructions did not change. Run bev-eco-7's LEF has
+the same 507 pins and one obstruction over the whole die on each layer; it
+was not compared byte for byte with release 1.0's, whose views that build
+did not write.
 
 Timing models
 ~~~~~~~~~~~~~

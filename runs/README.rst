@@ -550,6 +550,46 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 router violations; sign-off: 262 routing rule violations, lvs passes
      - 490 cells added, 0 moved or removed
+   * - bev-eco-6
+     - ``langur_bev``
+     - 8767dcf's scripts before commit, on bev-eco-5's insertion
+     - held nets kept as routed wiring, repair margin 120 ps, two routing attempts stopped by DRT-1231; sign-off before the fix; one fix round
+     - -5.9 ps (sign-off, SS, old paths); -2.87 ps after one fix round (change's timing)
+     - -17.2 ps
+     - +0.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; routing, drc and lvs pass
+     - 490 cells added, 0 moved or removed
+   * - stripe-clean-16
+     - ``langur_stripe``
+     - 8767dcf, ``make signoff`` from a clean clone
+     - synthesis to GDS in 78 min, sign-off by 17 min later: ``SIGNOFF PASS``, 29 checks
+     - +8.5 ps (sign-off, SS)
+     - 0
+     - +3.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - the figures of stripe-clean-15, wire length 346,855.09 um
+   * - bev-clean-19
+     - ``langur_bev``
+     - 8767dcf, ``make signoff`` from a clean clone, on stripe-clean-16's views
+     - synthesis to GDS in 93 min; release 1.0's top, start of bev-eco-7
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0 on every layer
+     - not signed off
+     - released top rebuilt; the change's start
+   * - bev-eco-7
+     - ``langur_bev``
+     - 1fe9371, on bev-clean-19's ``6_final.odb``; routing and the later steps by hand
+     - FRAME_CYCLES change with four fix rounds (32 swaps); ``SIGNOFF PASS langur_bev_eco``, 30 checks, recorded; own checks
+     - 0 (sign-off, SS; a lockup latch)
+     - 0
+     - +0.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - 490 cells added, 0 moved or removed, 32 resized; 4,280.0 um2
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views

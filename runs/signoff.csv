@@ -20,6 +20,27 @@ langur_bev,setup_slack_ns,0
 langur_bev,synth_cells,22938
 langur_bev,timed_endpoints,28240
 langur_bev,wire_length_um,511431
+langur_bev_eco,bench_cell_cycles,418.86
+langur_bev_eco,bench_idle_end_ns,12593.3
+langur_bev_eco,bench_idle_start_ns,3163.29
+langur_bev_eco,bench_mac_lanes,24
+langur_bev_eco,bench_steady_end_ns,122733
+langur_bev_eco,bench_steady_start_ns,47291
+langur_bev_eco,cell_area_um2,4279.99
+langur_bev_eco,core_area_um2,172442
+langur_bev_eco,die_area_um2,172442
+langur_bev_eco,excepted_endpoints,15275
+langur_bev_eco,exceptions,18
+langur_bev_eco,frame_ms,3.64018
+langur_bev_eco,hold_slack_ns,0.000575
+langur_bev_eco,lane_cycles_per_cell,10052.6
+langur_bev_eco,max_delays_ns,10.943
+langur_bev_eco,period_ns,0.943
+langur_bev_eco,power_mw,269.638
+langur_bev_eco,setup_slack_ns,0
+langur_bev_eco,synth_cells,23394
+langur_bev_eco,timed_endpoints,28661
+langur_bev_eco,wire_length_um,521227
 langur_stripe,bench_cell_cycles,418.86
 langur_stripe,bench_idle_end_ns,12593.3
 langur_stripe,bench_idle_start_ns,3163.29

@@ -106,19 +106,23 @@ Release 1.1 adds the read-only register `FRAME_CYCLES` (0x005) as a
 functional change on release 1.0's routed top, which stays frozen: the RTL,
 bench and model changes are the patch `eco/frame_cycles.patch`, and the
 change is a script on the released database (`mk/eco.mk`, `eco/`), with its
-own sign-off configuration `signoff/langur_bev_eco.toml`. It is open, and
-not yet signed off. The change was judged on release 1.0's build in runs
-bev-eco-1 to bev-eco-5 ([runs/frame_cycles_eco.rst](runs/frame_cycles_eco.rst)).
-On bev-eco-5, `signoff run signoff/langur_bev_eco.toml` passes the frozen
-check (no cell moved or removed, pins, pin order and outline kept),
-equivalence with the patched synthesis, LVS, the crossings with the new
-synchronizer and qualified copy, clocks, slew, the gate-level runs, power
-and static drop, mutants, and the goals of 0 cells moved, 0 removed and
-490 added (at most 545). It fails setup at the new count gate's enable
-(-7.9 ps), 262 routing rule violations and 217 drc errors of one cause
-beside the held wires, and the record, which waits for a signed-off run;
-all four stand in `signoff/pending`. The clean `make signoff` of release 1.1
-has not been run, and the table below is release 1.0's.
+own sign-off configuration `signoff/langur_bev_eco.toml`. The change is
+signed off but not yet released. `make signoff` rebuilt release 1.0 from a
+clean clone of commit 8767dcf (runs stripe-clean-16 and bev-clean-19), and
+run bev-eco-7 made the change on that top with the scripts of commit
+1fe9371 ([runs/frame_cycles_eco.rst](runs/frame_cycles_eco.rst)). Its
+routing was restarted and its later steps, sign-off and own checks ran by
+hand in that clone, so it is a rehearsal, not the clean one-command run
+that release 1.1 needs. `signoff run signoff/langur_bev_eco.toml --record`
+on bev-eco-7 ended `SIGNOFF PASS langur_bev_eco: 30 passed`, with the
+frozen check passing (no cell moved or removed; pins, pin order, outline
+and placement kept), 490 cells added (at most 545), setup 0 ps (a lockup
+latch, as in release 1.0) and hold +0.6 ps, port skew 31.6 ps, clock slew
+58.4 ps at TT (limit 60) at a new count flop, 0 routing violations, drc and
+LVS clean, static drop 1.527% and 1.449%. All ten own checks passed on
+bev-eco-7 and `make handoff-eco` ended `handoff-check: PASS` (figures in
+the run record). The clean `make signoff` of release 1.1 and its release
+sign-offs have not been run, and the table below is release 1.0's.
 
 The RTL is frozen at commit f86f910 (see the specification's RTL freeze).
 Both levels stand in the specification's outline (218.70 x 146.61 um for
@@ -197,13 +201,10 @@ the specification's outline with every own check met, `make signoff` and
 `make handoff` as one command each from a clean checkout, the hand-off
 views of both levels, and release 1.0.
 
-Open: release 1.1. The change on the released top misses setup at its
-new count gate by 7.9 ps and leaves routing rule and drc violations beside
-the held wires, in `signoff/pending`, and its threshold voltage fix stage stops in OpenSTA.
-Eight of the ten own checks passed on the earlier trial bev-eco-4 (scan
-shift through every chain with the new flops, reset, BIST, flat timing,
-targets), and the power ratios and the static drop could not run there;
-`make handoff-eco` and the release run have not been run. Known weaknesses that stay: the 12 mutant
+Open: release 1.1. The change is signed off on the rehearsal bev-eco-7;
+the clean `make signoff` of release 1.1, `make handoff` with the change,
+the comparison of the changed top's LEF with release 1.0's on that build,
+and the release sign-offs are still to run. Known weaknesses that stay: the 12 mutant
 survivors that change no port (the verification plan lists them), the SRAM
 figures that rest on abstract typical-only models, and the release 1.1
 bench's saturation run, which runs by hand only (32 minutes). The change
