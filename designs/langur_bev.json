@@ -21,6 +21,7 @@
     "rtl/top/bev_clock_control.v",
     "rtl/top/bev_command_issue.v",
     "rtl/top/bev_core_registers.v",
+    "rtl/top/bev_frame_timer.v",
     "rtl/top/bev_mbist.v",
     "rtl/top/bev_output_collector.v",
     "rtl/top/bev_pose_clamp.v",

@@ -10,11 +10,6 @@ TOP_RESULTS ?= $(BEV_RESULTS)
 TOP_SIGNOFF ?= $(BUILD)/signoff/langur_bev
 TOP_RTL     ?= rtl
 
-# Release 1.1's top, the FRAME_CYCLES change
-TOP_ECO_RELEASE = 1.1
-TOP_ECO         = TOP_RESULTS=$(ECO_RESULTS) TOP_SIGNOFF=$(BUILD)/signoff/langur_bev_eco \
-                  TOP_CONFIG=signoff/langur_bev_eco.toml
-
 # Flat timing sources
 # FLAT_SOURCE picks the netlists and parasitics: signoff (each level's
 # sign-off run), flow (ORFS 6_final files) or placed (3_place databases, with

@@ -179,16 +179,6 @@ handoff-check:
 	if [ $$status -ne 0 ]; then echo "handoff-check: FAIL"; else echo "handoff-check: PASS"; fi; \
 	exit $$status
 
-# Release 1.1's top
-# The views of the FRAME_CYCLES change go to a folder of their own. They are
-# built on the partition's views in $(HANDOFF_DIR), which stay as they are.
-HANDOFF_ECO_DIR = $(BUILD)/handoff-$(TOP_ECO_RELEASE)
-.PHONY: handoff-eco
-handoff-eco:
-	$(MAKE) --no-print-directory handoff-bev $(TOP_ECO) HANDOFF_OUTPUT=$(HANDOFF_ECO_DIR)
-	cp $(HANDOFF_ECO_DIR)/langur_bev/manifest.tsv $(HANDOFF_ECO_DIR)/manifest.tsv
-	$(MAKE) --no-print-directory handoff-check $(TOP_ECO) HANDOFF_OUTPUT=$(HANDOFF_ECO_DIR) HANDOFF_LEVELS=langur_bev
-
 # Run one check on a bad input: it must fail, and on each planted fault
 # $(call handoff_fails_with,WHAT,LOG,COMMAND,EXPECTED)
 define handoff_fails_with

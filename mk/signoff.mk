@@ -2,12 +2,10 @@
 
 .PHONY: signoff signoff-stripe signoff-bev own-checks
 
-# Build the partition to GDS and sign it off, write its hand-off views and
-# build release 1.0's top on them, then make the FRAME_CYCLES change on that
-# top (mk/eco.mk), sign off the changed top and run the project's own checks
-# on it, four at a time (the power ratios take about 50 minutes, and the
-# static drop waits for them). Release 1.0's top keeps its own target,
-# make signoff-bev.
+# Build the partition to GDS and sign it off, write its hand-off views, build
+# the top on them and sign it off, then run the project's own checks four at
+# a time (the power ratios take about 50 minutes, and the static drop waits
+# for them).
 # Every step runs even when an earlier one fails, and the target fails at
 # the end if any did.
 signoff:
@@ -16,9 +14,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-stripe || status=1; \
 	$(MAKE) --no-print-directory handoff-stripe || status=1; \
 	$(MAKE) --no-print-directory layout-bev || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory -k -j4 own-checks-eco FLOW_CORES=2 || status=1; \
+	$(MAKE) --no-print-directory signoff-bev || status=1; \
+	$(MAKE) --no-print-directory -k -j4 own-checks FLOW_CORES=2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some steps failed"; fi; \
 	exit $$status
 
@@ -73,19 +70,3 @@ own-ir-static: own-power-ratios
 
 own-drop-total:
 	$(MAKE) --no-print-directory drop-total
-
-# Own checks of release 1.1's top
-# Each check writes to a folder of its own beside release 1.0's. The top
-# takes the change's flow variant and patched RTL, and make sim's RTL list
-# follows it, while the partition keeps its base results. Only the top's
-# SRAM clocks are checked, because the partition's check would write over
-# its release 1.0 log. The change's lockup latches stand at the top level
-# (scan_lockup_frame_N), and the pattern takes them with the old ones.
-OWN_ECO = $(TOP_ECO) FLOW_VARIANT=$(ECO_NAME) STRIPE_RESULTS=$(STRIPE_RESULTS) \
-          TOP_RTL=$(ECO_SOURCE)/rtl SIM_RTL='$$(POWER_RTL_SOURCES)' SRAM_CHECK_LEVELS=langur_bev \
-          CHECKS_DIR=$(BUILD)/checks-$(TOP_ECO_RELEASE) GSIM_DIR=$(BUILD)/gsim-$(TOP_ECO_RELEASE) \
-          IR_DIR=$(BUILD)/ir-$(TOP_ECO_RELEASE) SCAN_HOPS_CELLS='*scan_lockup*'
-
-.PHONY: own-checks-eco
-own-checks-eco:
-	$(MAKE) --no-print-directory own-checks $(OWN_ECO)

@@ -30,6 +30,7 @@ REG_CONTROL = 0x001
 REG_COMMAND = 0x002
 REG_STATUS = 0x003
 REG_MBIST_FAIL = 0x004
+REG_FRAME_CYCLES = 0x005
 REG_POSE_COS = 0x008
 REG_POSE_SIN = 0x009
 REG_POSE_TX = 0x00A
@@ -39,6 +40,15 @@ REG_WEIGHT_DATA = 0x011
 
 CONTROL_RESET = 0x0000C00F
 STATUS_OVERRUN_SHIFT = 4
+FRAME_CYCLES_LIMIT = (1 << 26) - 1
+FRAME_CYCLES_OFFSET = 9
+
+
+def frame_cycles(first_ready_edge, last_beat_edge):
+    """FRAME_CYCLES after a frame, from the clk edge of its first feat_tready and of its last hnew beat."""
+    if last_beat_edge < first_ready_edge:
+        raise ValueError("the last hnew beat comes before the first feat_tready")
+    return min(last_beat_edge - first_ready_edge + FRAME_CYCLES_OFFSET, FRAME_CYCLES_LIMIT)
 
 # Beat i of a state row carries this column
 STREAM_ORDER = np.array([STRIPE_COLUMNS * (i % STRIPES) + i // STRIPES for i in range(GRID)])

@@ -343,6 +343,21 @@ def unpack_any(words):
     return matches[0]
 
 
+def test_frame_cycles():
+    # Check the count, its saturation and a bad order
+    assert model.frame_cycles(43536, 106618) == 63091
+    assert model.frame_cycles(0, 0) == model.FRAME_CYCLES_OFFSET
+    assert model.frame_cycles(10, 10 + (1 << 26)) == model.FRAME_CYCLES_LIMIT
+    assert model.frame_cycles(0, model.FRAME_CYCLES_LIMIT - model.FRAME_CYCLES_OFFSET) == model.FRAME_CYCLES_LIMIT
+    assert model.frame_cycles(0, model.FRAME_CYCLES_LIMIT - model.FRAME_CYCLES_OFFSET - 1) == model.FRAME_CYCLES_LIMIT - 1
+    try:
+        model.frame_cycles(5, 4)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a last beat before the first ready was taken")
+
+
 def test_case_files_replay():
     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
     folders = sorted(p for p in cases.iterdir() if (p / "case.hex").exists()) if cases.exists() else []

@@ -75,13 +75,24 @@ reason = "rst_n is synchronized on both edges by two plain flops in each domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_registers.status", "u_register_fifo.read_binary[3]", "u_register_fifo.read_gray", "u_register_fifo.write_binary[3]", "u_register_fifo.write_gray"]
-reason = "STATUS bits and the FIFO's Gray pointers cross through two-flop synchronizers; synthesis merges the top bit of each binary pointer with its Gray bit"
+reason = "STATUS bits and the FIFO's Gray pointers cross through two-flop synchronizers; synthesis merges the top bit of each binary pointer with its Gray bit. STATUS relies on one order between them: the core pops a START or MBIST entry 12 clk cycles after status shows BUSY or MBIST_BUSY, more than two reg_clk periods plus one clk period of crossing delay at the supported clocks, so the reg_clk copy of BUSY or MBIST_BUSY is 1 before the read pointer shows the entry gone (+test=status_order)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.g_row[*].u_march.fail", "u_mbist.g_weight[*].u_march.fail", "u_stripe*.mbist_fail"]
 to = ["u_register_port.mbist_fail"]
 reason = "the BIST results are held once the BIST is done, and the register port takes them after the synchronized MBIST_DONE"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_timer.done_toggle"]
+reason = "the frame timer's end flag toggles once a frame and crosses through two plain flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_timer.held"]
+to = ["u_frame_timer.frame_cycles"]
+reason = "the held count is loaded in the cycle after a frame ends and stays for at least 200 clk cycles, and the copy's gate opens only in the cycle after the synchronized end flag changes"
 
 [[crossing]]
 scheme = "qualified"

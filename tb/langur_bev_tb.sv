@@ -10,6 +10,7 @@ module langur_bev_tb;
     localparam logic [9:0] ADDR_COMMAND     = 10'h002;
     localparam logic [9:0] ADDR_STATUS      = 10'h003;
     localparam logic [9:0] ADDR_MBIST_FAIL  = 10'h004;
+    localparam logic [9:0] ADDR_FRAME_CYCLES = 10'h005;
     localparam logic [9:0] ADDR_POSE_COS    = 10'h008;
     localparam logic [9:0] ADDR_POSE_SIN    = 10'h009;
     localparam logic [9:0] ADDR_POSE_TX     = 10'h00A;
@@ -23,6 +24,7 @@ module langur_bev_tb;
     localparam logic [31:0] COS_RESET     = 32'h0000_4000;
     localparam logic [31:0] COMMAND_START = 32'h0000_0001;
     localparam logic [31:0] COMMAND_MBIST = 32'h0000_0002;
+    localparam logic [31:0] COUNT_LIMIT   = 32'h03FF_FFFF;
 
     // STATUS fields
     localparam int BUSY       = 0;
@@ -41,7 +43,7 @@ module langur_bev_tb;
     localparam int QUEUE_BEATS     = 8192;
     localparam int MAX_SETUP       = 4096;
     localparam int MAX_CASE_FRAMES = 8;
-    localparam int MAX_RUN_FRAMES  = 32;
+    localparam int MAX_RUN_FRAMES  = 128;
     localparam int FEAT            = 0;
     localparam int HPREV           = 1;
     localparam int SINK            = 2;
@@ -57,7 +59,26 @@ module langur_bev_tb;
     localparam int  SWEEP_POSITIONS  = 24;
     localparam int  STEADY_CYCLES    = 50000;
     localparam longint WATCHDOG_CYCLES = 60000;
-    localparam real TIME_LIMIT_NS    = 4.0e6;
+
+    // Count read window
+    localparam int  COUNT_OFFSET     = 9;
+    localparam int  COUNT_OLD_EDGE   = 5;
+    localparam int  COUNT_NEW_EDGE   = 7;
+    localparam int  COUNT_FREE_CYCLES = 8;
+    localparam int  COUNT_CLEAR_EDGES = 5;
+    localparam int  WINDOW_READS     = 10;
+
+    // STATUS order sweep, with read offsets in ns from the end of the running frame or BIST run
+    localparam int  ORDER_STEPS      = 48;
+    localparam int  ORDER_READS      = 6;
+    localparam real ORDER_FIRST_NS   = -16.0;
+    localparam real ORDER_LOW_NS     = 0.0;
+    localparam real ORDER_HIGH_NS    = 64.0;
+    localparam real BIST_FIRST_NS    = -64.0;
+    localparam real BIST_LOW_NS      = -48.0;
+    localparam real BIST_HIGH_NS     = 16.0;
+    localparam logic [3:0]  ORDER_STRIPES = 4'b1111;
+    localparam logic [31:0] STATUS_RUNNING = 32'h0000_000B;
 
     // Ports
     logic         clk = 1'b0;
@@ -131,6 +152,7 @@ module langur_bev_tb;
     longint  beats_checked = 0;
     longint  progress_cycle = 0;
     bit      bench_live = 1'b0;
+    real     time_limit_ns = 4.0e6;
 
     // Clock state
     bit      clocks_running = 1'b0;
@@ -138,6 +160,8 @@ module langur_bev_tb;
     real     clk_high_ns = 0.471;
     realtime clk_posedge_time = 0.0;
     longint  clk_cycle = 0;
+    realtime reg_posedge_time = 0.0;
+    longint  reg_cycle = 0;
 
     // Reset state
     int      clk_edges_in_reset = 0;
@@ -173,6 +197,7 @@ module langur_bev_tb;
     int      sink_pause_length = 0;
     int      sink_pause_left = 0;
     bit      sink_block = 1'b0;
+    int      sink_hold_beat = -1;
     bit      hnew_pending = 1'b0;
     logic [137:0] hnew_held = '0;
     logic [127:0] capture [MAX_FRAME_BEATS];
@@ -186,6 +211,46 @@ module langur_bev_tb;
     int      frame_input_end [MAX_RUN_FRAMES];
     realtime frame_first_time [MAX_RUN_FRAMES];
     realtime frame_last_time [MAX_RUN_FRAMES];
+
+    // Frame cycle counts, with S and E in clk edges and the reg_clk edge at E + 2
+    int      timer_frames [$];
+    longint  frame_start_edge [MAX_RUN_FRAMES];
+    longint  frame_end_edge [MAX_RUN_FRAMES];
+    longint  frame_count_base [MAX_RUN_FRAMES];
+    logic [31:0] frame_cycles [MAX_RUN_FRAMES];
+    bit      frame_count_free [MAX_RUN_FRAMES];
+    bit      frame_count_read [MAX_RUN_FRAMES];
+    int      frames_counted = 0;
+    int      count_reads = 0;
+
+    // Read values of FRAME_CYCLES over reg_clk edges, one entry for each frame end or reset
+    longint  count_event_first [$];
+    longint  count_event_sure [$];
+    logic [31:0] count_event_value [$];
+    bit      count_event_free [$];
+    logic [31:0] count_event_other [$];
+    int      count_event_frame [$];
+    int      count_pending_frame = -1;
+    int      count_end_frame = -1;
+    realtime count_end_time = -1.0e9;
+    bit      count_shown = 1'b0;
+    longint  count_clear_edge = 0;
+    realtime port_reset_fall_time = -1.0e9;
+    realtime port_reset_rise_time = -1.0e9;
+    bit      port_reset_low = 1'b0;
+    longint  count_read_edges [$];
+
+    // STATUS reads, and BUSY since the last reset
+    bit      busy_seen = 1'b0;
+    bit      busy_fell = 1'b0;
+    logic [31:0] status_reads [$];
+    realtime status_read_times [$];
+
+    // STATUS order sweep
+    int      read_data_cycles = 0;
+    real     read_spacing_ns = 0.0;
+    real     end_offsets [$];
+    real     bist_offsets [$];
 
     // Register port master
     logic [42:0] register_queue [$];
@@ -234,6 +299,12 @@ module langur_bev_tb;
     endtask
 
     task automatic finish_run();
+        for (int frame = 0; frame < frame_count; frame++) begin
+            if (frame_end_edge[frame] >= 0 && !frame_count_free[frame] && !frame_count_read[frame]) begin
+                fail($sformatf("FRAME_CYCLES of %s was never read back", frame_title[frame]));
+            end
+        end
+        $display("%s: %0d frames counted, %0d FRAME_CYCLES reads checked", test_name, frames_counted, count_reads);
         $display("%s: %0d hnew beats checked, %0d mismatches, %0d errors", test_name, beats_checked, mismatches, errors);
         if (errors == 0) begin
             $display("BENCH PASS");
@@ -275,6 +346,7 @@ module langur_bev_tb;
             clk_cycle++;
             clk_posedge_time = $realtime;
             count_clk_reset_edges();
+            note_count_base();
             #(clk_high_ns);
             clk = 1'b0;
             drive_streams();
@@ -289,6 +361,8 @@ module langur_bev_tb;
         forever begin
             #(REG_HALF_NS);
             reg_clk = 1'b1;
+            reg_cycle++;
+            reg_posedge_time = $realtime;
             count_reg_reset_edges();
             #(REG_HALF_NS);
             reg_clk = 1'b0;
@@ -310,8 +384,8 @@ module langur_bev_tb;
             fail($sformatf("watchdog: no progress for %0d clk cycles", WATCHDOG_CYCLES));
             finish_run();
         end
-        if ($realtime > TIME_LIMIT_NS) begin
-            fail($sformatf("run still going at %0.0f ns", TIME_LIMIT_NS));
+        if ($realtime > time_limit_ns) begin
+            fail($sformatf("run still going at %0.0f ns", time_limit_ns));
             finish_run();
         end
     endtask
@@ -403,6 +477,7 @@ module langur_bev_tb;
             reg_rst_n = 1'b0;
         end
         reset_start_time = $realtime;
+        note_count_reset(core, port);
     endtask
 
     task automatic release_resets();
@@ -410,10 +485,15 @@ module langur_bev_tb;
         rst_n = 1'b1;
         reg_rst_n = 1'b1;
         reset_release_time = $realtime;
+        if (port_reset_low) begin
+            port_reset_low = 1'b0;
+            port_reset_rise_time = $realtime;
+        end
     endtask
 
     // Pulse a reset at its minimum length with a read held across the release
-    task automatic reset_with_access(bit core, bit port, bit flush);
+    task automatic reset_with_access(bit core, bit port, bit flush, logic [9:0] address = ADDR_ID,
+                                     logic [31:0] expected = ID_VALUE);
         longint done_before;
         logic [31:0] value;
         assert_resets(core, port);
@@ -422,7 +502,7 @@ module langur_bev_tb;
             source_flush[FEAT] = 1'b1;
             source_flush[HPREV] = 1'b1;
         end
-        register_queue.push_back({1'b0, ADDR_ID, 32'h0});
+        register_queue.push_back({1'b0, address, 32'h0});
         release_resets();
         done_before = register_done;
         while (register_done == done_before) begin
@@ -432,8 +512,8 @@ module langur_bev_tb;
             fail($sformatf("first access completed %0.1f ns after the reset ended", register_done_time - reset_release_time));
         end
         register_drain();
-        if (register_data !== ID_VALUE) begin
-            fail($sformatf("ID reads %h right after the reset", register_data));
+        if (register_data !== expected) begin
+            fail($sformatf("address %h reads %h right after the reset, expected %h", address, register_data, expected));
         end
         expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after the reset");
         register_read(ADDR_STATUS, value);
@@ -443,9 +523,9 @@ module langur_bev_tb;
     endtask
 
     // Reset in the middle of a frame, dropping what the frame still had to send
-    task automatic kill_frame(bit core, bit port);
+    task automatic kill_frame(bit core, bit port, logic [9:0] address = ADDR_ID, logic [31:0] expected = ID_VALUE);
         sink_discard = 1'b1;
-        reset_with_access(core, port, 1'b1);
+        reset_with_access(core, port, 1'b1, address, expected);
         wait_clk(8);
         sink_expected = sink_received;
         sink_discard = 1'b0;
@@ -463,6 +543,7 @@ module langur_bev_tb;
         end
         source_transfer[FEAT] = feat_tvalid && (feat_tready === 1'b1);
         source_transfer[HPREV] = hprev_tvalid && (hprev_tready === 1'b1);
+        note_frame_start();
         check_stream_ports_in_reset();
         check_ports_between_frames();
         check_hnew_held();
@@ -536,6 +617,9 @@ module langur_bev_tb;
         end else if (sink_stall_percent > 0 && (next_random(SINK) % 100) < sink_stall_percent) begin
             ready = 1'b0;
         end
+        if (sink_received == sink_hold_beat) begin
+            ready = 1'b0;
+        end
         hnew_tready = ready;
     endfunction
 
@@ -589,6 +673,9 @@ module langur_bev_tb;
             frame_first_time[frame] = $realtime + clk_period_ns - clk_high_ns;
         end
         frame_last_time[frame] = $realtime + clk_period_ns - clk_high_ns;
+        if (beat == frame_beats[frame] - 1) begin
+            note_frame_end(frame);
+        end
         sink_received++;
         beats_checked++;
         if ((beat + 1) % COLUMNS == 0) begin
@@ -627,8 +714,309 @@ module langur_bev_tb;
         frame_input_end[frame] = 0;
         frame_first_time[frame] = 0.0;
         frame_last_time[frame] = 0.0;
+        frame_start_edge[frame] = -1;
+        frame_end_edge[frame] = -1;
+        frame_count_base[frame] = -1;
+        frame_cycles[frame] = '0;
+        frame_count_free[frame] = 1'b0;
+        frame_count_read[frame] = 1'b0;
         return frame;
     endfunction
+
+    // Frame cycle count
+
+    function automatic logic [31:0] saturated_count(longint cycles);
+        return (cycles >= longint'(COUNT_LIMIT)) ? COUNT_LIMIT : 32'(cycles);
+    endfunction
+
+    // Give a free event the other value that it may leave, 0 for a frame that may go unrecorded
+    function automatic void add_count_event(longint first, longint sure, logic [31:0] value, bit free, int frame,
+                                            logic [31:0] other = 32'h0);
+        count_event_first.push_back(first);
+        count_event_sure.push_back(sure);
+        count_event_value.push_back(value);
+        count_event_free.push_back(free);
+        count_event_other.push_back(other);
+        count_event_frame.push_back(frame);
+    endfunction
+
+    // Take S at the first edge of the running frame with feat_tready at 1
+    function automatic void note_frame_start();
+        int frame;
+        if (timer_frames.size() == 0 || feat_tready !== 1'b1) begin
+            return;
+        end
+        frame = timer_frames[0];
+        if (frame_start_edge[frame] < 0) begin
+            frame_start_edge[frame] = clk_cycle + 1;
+        end
+    endfunction
+
+    // Take E at the edge where the frame's last hnew beat transfers
+    function automatic void note_frame_end(int frame);
+        realtime end_time;
+        if (timer_frames.size() == 0 || timer_frames[0] != frame) begin
+            fail($sformatf("%s ended while the bench expected another frame to end first", frame_title[frame]));
+            return;
+        end
+        void'(timer_frames.pop_front());
+        end_time = $realtime + clk_period_ns - clk_high_ns;
+        frame_end_edge[frame] = clk_cycle + 1;
+        if (frame_start_edge[frame] < 0) begin
+            fail($sformatf("%s ended without feat_tready reading 1", frame_title[frame]));
+            frame_start_edge[frame] = frame_end_edge[frame];
+        end
+        frame_cycles[frame] = saturated_count(frame_end_edge[frame] - frame_start_edge[frame] + COUNT_OFFSET);
+
+        // Leave the count free where E falls within 8 reg_clk cycles of a reg_rst_n pulse
+        frame_count_free[frame] = port_reset_low || end_time - port_reset_rise_time <= COUNT_FREE_CYCLES * 2.0 * REG_HALF_NS;
+        count_pending_frame = frame;
+        count_end_frame = frame;
+        count_end_time = end_time;
+        frames_counted++;
+        $display("  %s ends at clk edge %0d, S at %0d, FRAME_CYCLES %0d expected", frame_title[frame], frame_end_edge[frame],
+                 frame_start_edge[frame], frame_cycles[frame]);
+        if (frame_count_free[frame]) begin
+            $display("  %s ends within 8 reg_clk cycles of reg_rst_n, so FRAME_CYCLES may read 0 or its count", frame_title[frame]);
+        end
+    endfunction
+
+    // Count reg_clk edges from clk edge E + 2
+    function automatic void note_count_base();
+        int frame;
+        longint base;
+        bit near;
+        if (count_pending_frame < 0 || clk_cycle != frame_end_edge[count_pending_frame] + 2) begin
+            return;
+        end
+        frame = count_pending_frame;
+        count_pending_frame = -1;
+        base = reg_cycle;
+        near = $realtime - reg_posedge_time < EDGE_GUARD_NS || reg_posedge_time + 2.0 * REG_HALF_NS - $realtime < EDGE_GUARD_NS;
+
+        // Widen the window by one edge each way where a reg_clk edge falls at E + 2, since either order is possible
+        if (near) begin
+            add_count_event(base + COUNT_OLD_EDGE, base + COUNT_NEW_EDGE + 1, frame_cycles[frame], frame_count_free[frame], frame);
+        end else begin
+            frame_count_base[frame] = base;
+            add_count_event(base + COUNT_OLD_EDGE + 1, base + COUNT_NEW_EDGE, frame_cycles[frame], frame_count_free[frame], frame);
+        end
+    endfunction
+
+    // Clear the read value on either reset, and drop the frames that the reset stops
+    function automatic void note_count_reset(bit core, bit port);
+        bit recent;
+        logic [31:0] other;
+        recent = count_pending_frame >= 0 || $realtime - count_end_time <= COUNT_FREE_CYCLES * 2.0 * REG_HALF_NS;
+        other = 32'h0;
+        count_shown = 1'b0;
+        count_clear_edge = reg_cycle + COUNT_CLEAR_EDGES;
+        busy_seen = 1'b0;
+        busy_fell = 1'b0;
+
+        // Let a frame that ended within 8 reg_clk cycles before the reset read 0 or its count after it
+        if (recent) begin
+            other = frame_cycles[count_end_frame];
+            if (!frame_count_free[count_end_frame]) begin
+                frame_count_free[count_end_frame] = 1'b1;
+                $display("  %s ends within 8 reg_clk cycles before a reset, so FRAME_CYCLES may read 0 or its count",
+                         frame_title[count_end_frame]);
+            end
+        end
+        if (core) begin
+            timer_frames.delete();
+            count_pending_frame = -1;
+        end else begin
+            if (count_pending_frame >= 0) begin
+                frame_count_free[count_pending_frame] = 1'b1;
+            end
+            port_reset_low = port;
+            port_reset_fall_time = $realtime;
+
+            // Drop frames whose START was still in the FIFO
+            while (timer_frames.size() != 0 && frame_start_edge[timer_frames[timer_frames.size() - 1]] < 0) begin
+                void'(timer_frames.pop_back());
+            end
+        end
+        add_count_event(reg_cycle + 1, reg_cycle + COUNT_CLEAR_EDGES, 32'h0, recent, -1, other);
+    endfunction
+
+    // Check a read of FRAME_CYCLES against the values that its transfer edge allows. Where the outcome is free,
+    // the read must still be one of the counts involved, whole, or 0.
+    function automatic void check_count_read(longint edge_number, logic [31:0] value);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] free_values [$];
+        bit either;
+        bit free;
+        bit allowed;
+        int frame;
+        string values;
+        old_value = '0;
+        new_value = '0;
+        either = 1'b0;
+        free = 1'b0;
+        frame = -1;
+        for (int i = 0; i < count_event_first.size(); i++) begin
+            if (edge_number >= count_event_sure[i]) begin
+                old_value = count_event_value[i];
+                either = 1'b0;
+                free = count_event_free[i];
+                frame = count_event_frame[i];
+                free_values.delete();
+                if (free) begin
+                    free_values.push_back(count_event_value[i]);
+                    free_values.push_back(count_event_other[i]);
+                end
+            end else if (edge_number >= count_event_first[i]) begin
+                if (either && count_event_value[i] != new_value) begin
+                    free = 1'b1;
+                    free_values.push_back(new_value);
+                end
+                if (count_event_free[i]) begin
+                    free = 1'b1;
+                    free_values.push_back(count_event_value[i]);
+                    free_values.push_back(count_event_other[i]);
+                end
+                either = count_event_value[i] != old_value;
+                new_value = count_event_value[i];
+                frame = -1;
+            end
+        end
+        count_reads++;
+
+        // Check that the value never falls back to 0 without a reset, since every count is at least 9
+        if (value === 32'h0 && count_shown) begin
+            fail($sformatf("FRAME_CYCLES reads 0 at reg_clk edge %0d after it showed a count, with no reset between", edge_number));
+        end
+        if (value !== 32'h0 && edge_number >= count_clear_edge) begin
+            count_shown = 1'b1;
+        end
+
+        if (free) begin
+            free_values.push_front(old_value);
+            if (either) begin
+                free_values.push_back(new_value);
+            end
+            allowed = 1'b0;
+            values = "";
+            free_values = free_values.unique();
+            foreach (free_values[k]) begin
+                allowed = allowed || value === free_values[k];
+                values = {values, $sformatf(" %h", free_values[k])};
+            end
+            if (!allowed) begin
+                fail($sformatf("FRAME_CYCLES reads %h at reg_clk edge %0d, where the outcome is free among%s", value, edge_number, values));
+            end
+            return;
+        end
+        if (!either && value !== old_value) begin
+            fail($sformatf("FRAME_CYCLES reads %h at reg_clk edge %0d, expected %h", value, edge_number, old_value));
+        end else if (either && value !== old_value && value !== new_value) begin
+            fail($sformatf("FRAME_CYCLES reads %h at reg_clk edge %0d, expected %h or %h", value, edge_number, old_value, new_value));
+        end else if (!either && frame >= 0) begin
+            frame_count_read[frame] = 1'b1;
+        end
+    endfunction
+
+    function automatic bit near_clk_fall(realtime time_ns);
+        real phase;
+        phase = (time_ns - clk_posedge_time - clk_high_ns) - clk_period_ns * $floor((time_ns - clk_posedge_time - clk_high_ns) / clk_period_ns);
+        return phase < EDGE_GUARD_NS || phase > clk_period_ns - EDGE_GUARD_NS;
+    endfunction
+
+    // Hold the frame's last hnew beat until the frame is the given number of cycles long
+    task automatic hold_frame_end(int run_frame, longint cycles);
+        int last;
+        longint end_edge;
+        longint block;
+        last = frame_first_beat[run_frame] + frame_beats[run_frame] - 1;
+        sink_hold_beat = last;
+        poll_frame(run_frame, frame_beats[run_frame] - 1);
+        while (!hnew_pending) begin
+            @(posedge clk);
+        end
+        end_edge = frame_start_edge[run_frame] + cycles - COUNT_OFFSET;
+        $display("  %s: last hnew beat held until clk edge %0d", frame_title[run_frame], end_edge);
+
+        // Step over most of the wait in blocks of time, then edge by edge
+        block = WATCHDOG_CYCLES / 2;
+        while (clk_cycle + 2 * block < end_edge) begin
+            #(block * clk_period_ns);
+            note_progress();
+            if (clk_cycle / (64 * block) != (clk_cycle - block) / (64 * block)) begin
+                $display("  %s: clk edge %0d of %0d", frame_title[run_frame], clk_cycle, end_edge);
+                $fflush();
+            end
+        end
+        while (clk_cycle < end_edge - 1) begin
+            @(posedge clk);
+        end
+        sink_hold_beat = -1;
+        wait_clk(2);
+        if (frame_end_edge[run_frame] != end_edge) begin
+            fail($sformatf("%s ended at clk edge %0d instead of %0d", frame_title[run_frame], frame_end_edge[run_frame], end_edge));
+        end
+    endtask
+
+    // Hold the frame's last hnew beat for some cycles, then let it go so that a read of FRAME_CYCLES transfers
+    // at the given reg_clk edge, counted from clk edge E + 2
+    task automatic watch_frame_end(int run_frame, int edge_offset, int hold_cycles = 20);
+        int last;
+        longint period;
+        longint release_edge;
+        bit seen;
+        string offsets;
+        last = frame_first_beat[run_frame] + frame_beats[run_frame] - 1;
+        sink_hold_beat = last;
+        poll_frame(run_frame, frame_beats[run_frame] - 1);
+        while (!hnew_pending) begin
+            @(posedge clk);
+        end
+        wait_clk(hold_cycles);
+
+        // Measure the spacing of back-to-back reads, then pick the release edge
+        count_read_edges.delete();
+        repeat (WINDOW_READS) begin
+            register_queue.push_back({1'b0, ADDR_FRAME_CYCLES, 32'h0});
+        end
+        while (count_read_edges.size() < 2) begin
+            @(posedge reg_clk);
+        end
+        #(EDGE_GUARD_NS);
+        period = count_read_edges[1] - count_read_edges[0];
+        release_edge = count_read_edges[1] - edge_offset;
+        while (release_edge <= reg_cycle) begin
+            release_edge += period;
+        end
+        while (reg_cycle < release_edge) begin
+            @(posedge reg_clk);
+            #(EDGE_GUARD_NS);
+        end
+
+        // Release the beat just after that reg_clk edge, so that clk edge E + 2 falls before the next one
+        while (near_clk_fall($realtime)) begin
+            #(EDGE_GUARD_NS / 2.0);
+        end
+        sink_hold_beat = -1;
+        register_drain();
+
+        // Check that a read met the chosen edge
+        seen = 1'b0;
+        offsets = "";
+        foreach (count_read_edges[i]) begin
+            seen = seen || count_read_edges[i] == frame_count_base[run_frame] + edge_offset;
+            offsets = {offsets, $sformatf(" %0d", count_read_edges[i] - frame_count_base[run_frame])};
+        end
+        if (frame_count_base[run_frame] < 0 || !seen) begin
+            fail($sformatf("no FRAME_CYCLES read transferred at reg_clk edge %0d after E + 2 of %s", edge_offset, frame_title[run_frame]));
+        end
+        $display("  %s: FRAME_CYCLES read at reg_clk edges%s after E + 2", frame_title[run_frame], offsets);
+    endtask
+
+    task automatic expect_frame_count(int run_frame, string name);
+        expect_register(ADDR_FRAME_CYCLES, frame_cycles[run_frame], $sformatf("FRAME_CYCLES %s", name));
+    endtask
 
     // Register port
 
@@ -636,6 +1024,18 @@ module langur_bev_tb;
         register_transfer = bench_live && reg_req && reg_ack === 1'b1;
         if (register_transfer) begin
             register_data = reg_rdata;
+            if (!reg_we && reg_addr == ADDR_FRAME_CYCLES) begin
+                count_read_edges.push_back(reg_cycle + 1);
+                check_count_read(reg_cycle + 1, reg_rdata);
+            end
+
+            // Note a fall of BUSY only after a read of it at 1 since the last reset
+            if (!reg_we && reg_addr == ADDR_STATUS) begin
+                status_reads.push_back(reg_rdata);
+                status_read_times.push_back(reg_posedge_time - 2.0 * REG_HALF_NS);
+                busy_fell = busy_seen && !reg_rdata[BUSY];
+                busy_seen = busy_seen || reg_rdata[BUSY];
+            end
         end
         check_register_port_in_reset();
     endfunction
@@ -936,6 +1336,7 @@ module langur_bev_tb;
 
     task automatic start_frame(int run_frame);
         register_write(ADDR_COMMAND, COMMAND_START);
+        timer_frames.push_back(run_frame);
         source_limit[FEAT] += frame_beats[run_frame];
         source_limit[HPREV] += frame_beats[run_frame];
         frame_input_end[run_frame] = source_limit[FEAT];
@@ -947,14 +1348,19 @@ module langur_bev_tb;
         end
     endtask
 
-    // Wait for some of a frame's beats, polling STATUS.BUSY on the way
     task automatic wait_frame_rows(int run_frame, int rows);
+        poll_frame(run_frame, COLUMNS * rows);
+    endtask
+
+    // Wait for some of a frame's beats, polling STATUS.BUSY and FRAME_CYCLES on the way
+    task automatic poll_frame(int run_frame, int beats);
         logic [31:0] status;
+        logic [31:0] count;
         int last;
         int target;
         int seen;
         last = frame_first_beat[run_frame] + frame_beats[run_frame];
-        target = frame_first_beat[run_frame] + COLUMNS * rows;
+        target = frame_first_beat[run_frame] + beats;
         while (sink_received < target) begin
             wait_reg(128);
             seen = sink_received;
@@ -962,6 +1368,7 @@ module langur_bev_tb;
             if (seen > frame_first_beat[run_frame] && sink_received < last && !status[BUSY]) begin
                 fail($sformatf("STATUS.BUSY reads 0 with %0d beats of %s still to come", last - sink_received, frame_title[run_frame]));
             end
+            register_read(ADDR_FRAME_CYCLES, count);
         end
     endtask
 
@@ -980,6 +1387,21 @@ module langur_bev_tb;
         end
         if ((status & STATUS_CHECKED) !== expected) begin
             fail($sformatf("STATUS after %s reads %h, expected %h", frame_title[run_frame], status & STATUS_CHECKED, expected));
+        end
+
+        // Read the count after BUSY has read 0, when the new count must show. That holds only where BUSY read 1
+        // earlier with no reset between, because STATUS reads 0 for a few cycles after reg_rst_n while a frame
+        // runs. Otherwise wait until the count must show from E + 2.
+        if (frame_end_edge[run_frame] >= 0 && !frame_count_free[run_frame]) begin
+            if (!busy_fell) begin
+                while (count_pending_frame == run_frame) begin
+                    @(posedge reg_clk);
+                end
+                wait_reg(COUNT_NEW_EDGE);
+                $display("  %s: BUSY not read at 1 since the last reset, so FRAME_CYCLES is read %0d reg_clk edges after E + 2",
+                         frame_title[run_frame], COUNT_NEW_EDGE);
+            end
+            expect_frame_count(run_frame, $sformatf("after %s", frame_title[run_frame]));
         end
         for (int stream = FEAT; stream <= HPREV; stream++) begin
             if (source_limit[stream] == frame_input_end[run_frame] && source_taken[stream] != source_limit[stream]) begin
@@ -1144,6 +1566,7 @@ module langur_bev_tb;
         $display("FIGURE idle_end_ns %0.3f", $realtime);
         enter_phase("register port after idle");
         expect_register(ADDR_ID, ID_VALUE, "ID");
+        expect_register(ADDR_FRAME_CYCLES, 32'h0, "FRAME_CYCLES after the idle window");
         register_read(ADDR_STATUS, status);
         if (status !== 32'h0) begin
             fail($sformatf("STATUS reads %h after the idle window", status));
@@ -1194,10 +1617,92 @@ module langur_bev_tb;
         $display("  %0d resets swept over a posted write", SWEEP_POSITIONS);
     endtask
 
+    // Pulse reg_rst_n alone with back-to-back reads of one address queued across the release
+    task automatic port_reset_with_reads(logic [9:0] address, int reads);
+        assert_resets(1'b0, 1'b1);
+        #(RESET_NS - 3.0 * REG_HALF_NS);
+        repeat (reads) begin
+            register_queue.push_back({1'b0, address, 32'h0});
+        end
+        release_resets();
+        register_drain();
+    endtask
+
+    // Read STATUS twice across reg_rst_n alone in mid frame. The first read may return 0, because the port's
+    // synchronizers restart with the reset, and the second must show the core's state again.
+    task automatic status_across_port_reset(int run_frame);
+        logic [31:0] state;
+        register_read(ADDR_STATUS, state);
+        if (!state[BUSY] || state[PENDING]) begin
+            fail($sformatf("STATUS reads %h before reg_rst_n, expected BUSY 1 and PENDING 0", state));
+        end
+        status_reads.delete();
+        port_reset_with_reads(ADDR_STATUS, 2);
+
+        // Check both reads against the state before the reset
+        if (status_reads.size() != 2) begin
+            fail($sformatf("%0d STATUS reads completed across reg_rst_n, expected 2", status_reads.size()));
+        end else begin
+            if (status_reads[0] !== 32'h0 && status_reads[0] !== state) begin
+                fail($sformatf("STATUS reads %h in the first access after reg_rst_n, expected 0 or %h", status_reads[0], state));
+            end
+            if (status_reads[1] !== state) begin
+                fail($sformatf("STATUS reads %h in the second access after reg_rst_n, expected %h", status_reads[1], state));
+            end
+            $display("  STATUS %h before reg_rst_n, then %h and %h after it", state, status_reads[0], status_reads[1]);
+        end
+        if (sink_received >= frame_first_beat[run_frame] + frame_beats[run_frame]) begin
+            fail($sformatf("%s ended before STATUS was read across reg_rst_n", frame_title[run_frame]));
+        end
+    endtask
+
+    // Let a frame's last hnew beat go at the given time from the fall of a reg_rst_n pulse, with FRAME_CYCLES
+    // reads held across the release. Whether the frame is recorded is free there.
+    task automatic end_frame_at_port_reset(int run_frame, real offset_ns);
+        real position;
+        string outcome;
+        string offsets;
+        sink_hold_beat = frame_first_beat[run_frame] + frame_beats[run_frame] - 1;
+        poll_frame(run_frame, frame_beats[run_frame] - 1);
+        while (!hnew_pending) begin
+            @(posedge clk);
+        end
+
+        // Release the beat ahead of the reset, or from a process of its own while it is low or just after
+        if (offset_ns < 0.0) begin
+            sink_hold_beat = -1;
+            #(-offset_ns);
+        end else begin
+            fork
+                begin
+                    #(offset_ns);
+                    sink_hold_beat = -1;
+                end
+            join_none
+        end
+        count_read_edges.delete();
+        port_reset_with_reads(ADDR_FRAME_CYCLES, WINDOW_READS);
+        offsets = "";
+        foreach (count_read_edges[i]) begin
+            offsets = {offsets, $sformatf(" %0.1f", count_read_edges[i] - 0.5 - reset_release_time / (2.0 * REG_HALF_NS))};
+        end
+        position = (frame_last_time[run_frame] - port_reset_fall_time) / (2.0 * REG_HALF_NS);
+        if (frame_end_edge[run_frame] < 0 || !frame_count_free[run_frame]) begin
+            fail($sformatf("%s ended %0.1f reg_clk cycles from the fall of reg_rst_n, outside the free window",
+                 frame_title[run_frame], position));
+        end
+        outcome = (register_data == 32'h0) ? "not recorded" : "recorded";
+        $display("  %s ends %0.1f reg_clk cycles from the fall of reg_rst_n, FRAME_CYCLES then reads %h, %s",
+                 frame_title[run_frame], position, register_data, outcome);
+        $display("  FRAME_CYCLES read at%s reg_clk cycles after reg_rst_n rose", offsets);
+    endtask
+
     task automatic test_resets();
         int run_frame;
         int feat_base;
         int hprev_base;
+        real window_offsets [3] = '{-16.0, 16.0, 44.0};
+        string window_names [3] = '{"before", "during", "after"};
         enter_phase("rst_n alone while the inputs stream");
         register_write(ADDR_CONTROL, control_word(3, 4'b1111));
 
@@ -1262,7 +1767,7 @@ module langur_bev_tb;
         start_frame(run_frame);
         wait_frame_beats(run_frame, 200);
         @(negedge clk);
-        reset_with_access(1'b0, 1'b1, 1'b0);
+        reset_with_access(1'b0, 1'b1, 1'b0, ADDR_FRAME_CYCLES, 32'h0);
         wait_frame(run_frame, expected_status(0));
 
         // Run stripe 3 alone on the same weights, with state writes falling between its warps
@@ -1270,6 +1775,50 @@ module langur_bev_tb;
         load_case("stripe3_alone");
         apply_setup_registers();
         run_case_rows(0, 1, 1'b0, 1'b0);
+
+        // Stop it with rst_n alone, which clears the count of the frame before
+        enter_phase("rst_n alone in mid frame clears FRAME_CYCLES");
+        @(negedge clk);
+        kill_frame(1'b1, 1'b0, ADDR_FRAME_CYCLES, 32'h0);
+        expect_register(ADDR_FRAME_CYCLES, 32'h0, "FRAME_CYCLES after rst_n alone");
+
+        enter_phase("random frame after rst_n alone");
+        register_write(ADDR_CONTROL, control_word(1, 4'b1111));
+        queue_random_frame("random frame after rst_n", 1, 4'b1111, -1, -1, run_frame);
+        start_frame(run_frame);
+        wait_frame(run_frame, 32'h0);
+
+        // Count a frame through reg_rst_n alone from its START
+        enter_phase("reg_rst_n alone in mid frame keeps its count running");
+        register_write(ADDR_CONTROL, control_word(1, 4'b1111));
+        queue_random_frame("random frame across reg_rst_n", 1, 4'b1111, -1, -1, run_frame);
+        start_frame(run_frame);
+        wait_frame_beats(run_frame, 96);
+        @(negedge clk);
+        reset_with_access(1'b0, 1'b1, 1'b0, ADDR_FRAME_CYCLES, 32'h0);
+
+        enter_phase("STATUS across reg_rst_n alone in mid frame");
+        wait_frame_beats(run_frame, 144);
+        @(negedge clk);
+        status_across_port_reset(run_frame);
+        wait_frame(run_frame, 32'h0);
+
+        // End frames before, during and after a reg_rst_n pulse, and count the frame after each exactly
+        foreach (window_offsets[position]) begin
+            enter_phase($sformatf("frame ends %s reg_rst_n", window_names[position]));
+            register_write(ADDR_CONTROL, control_word(1, 4'b1111));
+            queue_random_frame($sformatf("random frame ending %s reg_rst_n", window_names[position]), 1, 4'b1111, -1, -1, run_frame);
+            start_frame(run_frame);
+            end_frame_at_port_reset(run_frame, window_offsets[position]);
+            wait_frame(run_frame, 32'h0);
+
+            enter_phase($sformatf("exact count after the frame %s reg_rst_n", window_names[position]));
+            register_write(ADDR_CONTROL, control_word(1, 4'b1111));
+            queue_random_frame($sformatf("random frame after the one %s reg_rst_n", window_names[position]), 1, 4'b1111, -1, -1,
+                               run_frame);
+            start_frame(run_frame);
+            wait_frame(run_frame, 32'h0);
+        end
     endtask
 
     task automatic test_gating();
@@ -1306,6 +1855,7 @@ module langur_bev_tb;
         int first;
         int second;
         int third;
+        int fourth;
         enter_phase("reset values");
         expect_register(ADDR_ID, ID_VALUE, "ID");
         expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL");
@@ -1318,7 +1868,7 @@ module langur_bev_tb;
         expect_register(ADDR_POSE_TY, 32'h0, "POSE_TY");
         expect_register(ADDR_WEIGHT_ADDR, 32'h0, "WEIGHT_ADDR");
         expect_register(ADDR_WEIGHT_DATA, 32'h0, "WEIGHT_DATA");
-        expect_register(10'h005, 32'h0, "address 0x005");
+        expect_register(ADDR_FRAME_CYCLES, 32'h0, "FRAME_CYCLES");
         expect_register(10'h00C, 32'h0, "address 0x00C");
         expect_register(10'h012, 32'h0, "address 0x012");
         expect_register(10'h3FF, 32'h0, "address 0x3FF");
@@ -1345,14 +1895,14 @@ module langur_bev_tb;
         register_write(ADDR_ID, 32'h0);
         register_write(ADDR_STATUS, 32'hFFFF_FFFF);
         register_write(ADDR_MBIST_FAIL, 32'hFFFF_FFFF);
-        register_write(10'h005, 32'hFFFF_FFFF);
+        register_write(ADDR_FRAME_CYCLES, 32'hFFFF_FFFF);
         register_write(10'h3FF, 32'hFFFF_FFFF);
         register_write(ADDR_COMMAND, 32'h0);
         wait_pending_clear();
         expect_register(ADDR_ID, ID_VALUE, "ID after a write");
         expect_register(ADDR_STATUS, 32'h0, "STATUS after a write");
         expect_register(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after a write");
-        expect_register(10'h005, 32'h0, "address 0x005 after a write");
+        expect_register(ADDR_FRAME_CYCLES, 32'h0, "FRAME_CYCLES after a write");
         expect_register(10'h3FF, 32'h0, "address 0x3FF after a write");
         expect_register(ADDR_COMMAND, 32'h0, "COMMAND after a write");
         expect_register(ADDR_CONTROL, 32'h0000_0305, "CONTROL after other writes");
@@ -1409,8 +1959,21 @@ module langur_bev_tb;
         $display("  ninth write completed after %0d hnew beats", sink_received - frame_first_beat[first]);
 
         enter_phase("queued START runs the next frame");
+        watch_frame_end(second, COUNT_OLD_EDGE);
         wait_frame(second, FRAMING_FEAT | 32'h0000_0050);
         expect_register(ADDR_POSE_TX, 32'h0000_0020, "POSE_TX after the ninth write");
+
+        enter_phase("writes to FRAME_CYCLES are ignored");
+        register_write(ADDR_FRAME_CYCLES, 32'h0);
+        register_write(ADDR_FRAME_CYCLES, COUNT_LIMIT);
+        wait_pending_clear();
+        expect_frame_count(second, "after writes to it");
+
+        enter_phase("memory BIST leaves FRAME_CYCLES");
+        register_write(ADDR_COMMAND, COMMAND_MBIST);
+        register_drain();
+        wait_mbist(32'h0, 1'b1);
+        expect_frame_count(second, "after BIST");
 
         enter_phase("START queued behind BIST");
         register_write(ADDR_CONTROL, control_word(1, 4'b1111));
@@ -1421,8 +1984,17 @@ module langur_bev_tb;
         queue_random_frame("third random frame", 1, 4'b1111, HPREV, 5, third);
         register_write(ADDR_COMMAND, COMMAND_MBIST);
         start_frame(third);
+        watch_frame_end(third, COUNT_NEW_EDGE);
         wait_frame(third, FRAMING_HPREV);
         expect_register(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL after BIST and a frame");
+
+        // Read at the one edge that may return either count, which must still be one of them whole. Hold the
+        // last beat 2^14 cycles more, so that the two counts differ in bits above 13 as well as below.
+        enter_phase("FRAME_CYCLES read as the fourth frame ends");
+        queue_random_frame("fourth random frame", 1, 4'b1111, -1, -1, fourth);
+        start_frame(fourth);
+        watch_frame_end(fourth, COUNT_OLD_EDGE + 1, 16384);
+        wait_frame(fourth, 32'h0);
     endtask
 
     task automatic test_stalls();
@@ -1489,6 +2061,24 @@ module langur_bev_tb;
         wait_mbist(expected_fail, 1'b0);
     endtask
 
+    // Run two frames of random data just short of the count's limit and just past it. At about 2^26 cycles
+    // each they take minutes, so this test is run by hand and not by sign-off.
+    task automatic test_frame_saturation();
+        int run_frame;
+        longint cycles [2];
+        cycles[0] = longint'(COUNT_LIMIT) - 1;
+        cycles[1] = longint'(COUNT_LIMIT) + 2;
+        time_limit_ns = 3.0 * cycles[1] * clk_period_ns;
+        register_write(ADDR_CONTROL, control_word(1, 4'b1111));
+        foreach (cycles[k]) begin
+            enter_phase($sformatf("frame of %0d cycles", cycles[k]));
+            queue_random_frame($sformatf("random frame of %0d cycles", cycles[k]), 1, 4'b1111, -1, -1, run_frame);
+            start_frame(run_frame);
+            hold_frame_end(run_frame, cycles[k]);
+            wait_frame(run_frame, 32'h0);
+        end
+    endtask
+
     // Main
 
     initial begin
@@ -1530,6 +2120,8 @@ module langur_bev_tb;
             "regs":         test_regs();
             "stalls":       test_stalls();
             "mbist":        test_mbist();
+            "frame_saturation": test_frame_saturation();
+            "status_order": test_status_order();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -44,9 +44,15 @@ module bev_core_registers (
     reg  [8:0]  weight_word;
     reg  [2:0]  weight_part;
     reg  [31:0] weight_even;
+    reg         command_held;
+    reg  [3:0]  hold_count;
 
     wire [2:0]  code;
     wire [31:0] value;
+    wire        idle;
+    wire        run_command;
+    wire        take;
+    wire        hold_done;
     wire        pop;
     wire        pop_weight;
     wire        copy_clk;
@@ -56,7 +62,18 @@ module bev_core_registers (
     assign value = fifo_data[31:0];
 
     // Apply writes only while no frame, BIST or command waits
-    assign fifo_ready = ~frame_busy & ~bist_active & ~start_pending & ~bist_pending & reset_n;
+    assign idle = ~frame_busy & ~bist_active & ~start_pending & ~bist_pending & ~command_held & reset_n;
+
+    assign run_command = (code == 3'd1) & (value[0] | value[1]);
+
+    assign take = fifo_valid & idle & run_command;
+
+    // Pop a START or MBIST 12 cycles after status shows its run.
+    // PENDING and BUSY cross to reg_clk through separate synchronizers, and
+    // the hold keeps BUSY or MBIST_BUSY at 1 there before PENDING falls.
+    assign hold_done = command_held & (hold_count == 4'd12) & reset_n;
+
+    assign fifo_ready = (idle & ~run_command) | hold_done;
 
     assign pop = fifo_valid & fifo_ready;
 
@@ -132,18 +149,34 @@ module bev_core_registers (
         end
     end
 
+    // Keep a taken command at the FIFO head until its hold ends
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            command_held <= 1'b0;
+            hold_count   <= 4'd0;
+        end else if (take) begin
+            command_held <= 1'b1;
+            hold_count   <= 4'd0;
+        end else if (hold_done) begin
+            command_held <= 1'b0;
+            hold_count   <= 4'd0;
+        end else if (command_held) begin
+            hold_count <= hold_count + 4'd1;
+        end
+    end
+
     // Hold commands until the sequencer or BIST takes them
     always @(posedge clk) begin
         if (!reset_n) begin
             start_pending <= 1'b0;
             bist_pending  <= 1'b0;
         end else begin
-            if (pop && code == 3'd1 && value[0]) begin
+            if (take && value[0]) begin
                 start_pending <= 1'b1;
             end else if (start_ack) begin
                 start_pending <= 1'b0;
             end
-            if (pop && code == 3'd1 && value[1]) begin
+            if (take && value[1]) begin
                 bist_pending <= 1'b1;
             end else if (bist_ack) begin
                 bist_pending <= 1'b0;

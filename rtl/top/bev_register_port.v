@@ -25,22 +25,24 @@ module bev_register_port (
     input  wire        status_mbist_done,
     input  wire [3:0]  status_overrun,
     input  wire [1:0]  status_framing,
-    input  wire [31:0] status_mbist_fail
+    input  wire [31:0] status_mbist_fail,
+    input  wire [25:0] frame_cycles
 );
 
     localparam [31:0] ID_VALUE = 32'h4C42_5631;
 
-    localparam [9:0] ADDR_ID          = 10'h000;
-    localparam [9:0] ADDR_CONTROL     = 10'h001;
-    localparam [9:0] ADDR_COMMAND     = 10'h002;
-    localparam [9:0] ADDR_STATUS      = 10'h003;
-    localparam [9:0] ADDR_MBIST_FAIL  = 10'h004;
-    localparam [9:0] ADDR_POSE_COS    = 10'h008;
-    localparam [9:0] ADDR_POSE_SIN    = 10'h009;
-    localparam [9:0] ADDR_POSE_TX     = 10'h00A;
-    localparam [9:0] ADDR_POSE_TY     = 10'h00B;
-    localparam [9:0] ADDR_WEIGHT_ADDR = 10'h010;
-    localparam [9:0] ADDR_WEIGHT_DATA = 10'h011;
+    localparam [9:0] ADDR_ID           = 10'h000;
+    localparam [9:0] ADDR_CONTROL      = 10'h001;
+    localparam [9:0] ADDR_COMMAND      = 10'h002;
+    localparam [9:0] ADDR_STATUS       = 10'h003;
+    localparam [9:0] ADDR_MBIST_FAIL   = 10'h004;
+    localparam [9:0] ADDR_FRAME_CYCLES = 10'h005;
+    localparam [9:0] ADDR_POSE_COS     = 10'h008;
+    localparam [9:0] ADDR_POSE_SIN     = 10'h009;
+    localparam [9:0] ADDR_POSE_TX      = 10'h00A;
+    localparam [9:0] ADDR_POSE_TY      = 10'h00B;
+    localparam [9:0] ADDR_WEIGHT_ADDR  = 10'h010;
+    localparam [9:0] ADDR_WEIGHT_DATA  = 10'h011;
 
     reg         request_q;
     reg         write_q;
@@ -246,17 +248,18 @@ module bev_register_port (
     // Select the read value
     always @(*) begin
         case (address_q)
-            ADDR_ID:          read_value = ID_VALUE;
-            ADDR_CONTROL:     read_value = {16'd0, frame_rows, 4'd0, stripe_enable};
-            ADDR_STATUS:      read_value = {22'd0, framing_sync, overrun_sync, ~fifo_empty,
-                                            mbist_done_sync, mbist_busy_sync, busy_sync};
-            ADDR_MBIST_FAIL:  read_value = mbist_fail;
-            ADDR_POSE_COS:    read_value = {16'd0, pose_cos};
-            ADDR_POSE_SIN:    read_value = {16'd0, pose_sin};
-            ADDR_POSE_TX:     read_value = {16'd0, pose_tx};
-            ADDR_POSE_TY:     read_value = {16'd0, pose_ty};
-            ADDR_WEIGHT_ADDR: read_value = {20'd0, weight_word, weight_part};
-            default:          read_value = 32'd0;
+            ADDR_ID:           read_value = ID_VALUE;
+            ADDR_CONTROL:      read_value = {16'd0, frame_rows, 4'd0, stripe_enable};
+            ADDR_STATUS:       read_value = {22'd0, framing_sync, overrun_sync, ~fifo_empty,
+                                             mbist_done_sync, mbist_busy_sync, busy_sync};
+            ADDR_MBIST_FAIL:   read_value = mbist_fail;
+            ADDR_FRAME_CYCLES: read_value = {6'd0, frame_cycles};
+            ADDR_POSE_COS:     read_value = {16'd0, pose_cos};
+            ADDR_POSE_SIN:     read_value = {16'd0, pose_sin};
+            ADDR_POSE_TX:      read_value = {16'd0, pose_tx};
+            ADDR_POSE_TY:      read_value = {16'd0, pose_ty};
+            ADDR_WEIGHT_ADDR:  read_value = {20'd0, weight_word, weight_part};
+            default:           read_value = 32'd0;
         endcase
     end
 

@@ -60,6 +60,7 @@ module langur_bev (
     wire         fifo_read_ready;
     wire [34:0]  fifo_read_data;
     wire [8:0]   status;
+    wire [25:0]  frame_cycles;
 
     // Core register copies
     wire         start_pending;
@@ -223,7 +224,18 @@ module langur_bev (
         .status_mbist_done(status[2]),
         .status_overrun   (status[6:3]),
         .status_framing   (status[8:7]),
-        .status_mbist_fail(bist_fail)
+        .status_mbist_fail(bist_fail),
+        .frame_cycles     (frame_cycles)
+    );
+
+    bev_frame_timer u_frame_timer (
+        .clk             (clk),
+        .reg_clk         (reg_clk),
+        .core_reset_n    (core_reset_n),
+        .register_reset_n(register_reset_n),
+        .test_mode       (test_mode),
+        .frame_busy      (frame_busy),
+        .frame_cycles    (frame_cycles)
     );
 
     langur_async_fifo #(
