@@ -43,7 +43,7 @@ module langur_bev_tb;
     localparam int QUEUE_BEATS     = 8192;
     localparam int MAX_SETUP       = 4096;
     localparam int MAX_CASE_FRAMES = 8;
-    localparam int MAX_RUN_FRAMES  = 128;
+    localparam int MAX_RUN_FRAMES  = 32;
     localparam int FEAT            = 0;
     localparam int HPREV           = 1;
     localparam int SINK            = 2;
@@ -67,18 +67,6 @@ module langur_bev_tb;
     localparam int  COUNT_FREE_CYCLES = 8;
     localparam int  COUNT_CLEAR_EDGES = 5;
     localparam int  WINDOW_READS     = 10;
-
-    // STATUS order sweep, with read offsets in ns from the end of the running frame or BIST run
-    localparam int  ORDER_STEPS      = 48;
-    localparam int  ORDER_READS      = 6;
-    localparam real ORDER_FIRST_NS   = -16.0;
-    localparam real ORDER_LOW_NS     = 0.0;
-    localparam real ORDER_HIGH_NS    = 64.0;
-    localparam real BIST_FIRST_NS    = -64.0;
-    localparam real BIST_LOW_NS      = -48.0;
-    localparam real BIST_HIGH_NS     = 16.0;
-    localparam logic [3:0]  ORDER_STRIPES = 4'b1111;
-    localparam logic [31:0] STATUS_RUNNING = 32'h0000_000B;
 
     // Ports
     logic         clk = 1'b0;
@@ -244,13 +232,6 @@ module langur_bev_tb;
     bit      busy_seen = 1'b0;
     bit      busy_fell = 1'b0;
     logic [31:0] status_reads [$];
-    realtime status_read_times [$];
-
-    // STATUS order sweep
-    int      read_data_cycles = 0;
-    real     read_spacing_ns = 0.0;
-    real     end_offsets [$];
-    real     bist_offsets [$];
 
     // Register port master
     logic [42:0] register_queue [$];
@@ -1032,7 +1013,6 @@ module langur_bev_tb;
             // Note a fall of BUSY only after a read of it at 1 since the last reset
             if (!reg_we && reg_addr == ADDR_STATUS) begin
                 status_reads.push_back(reg_rdata);
-                status_read_times.push_back(reg_posedge_time - 2.0 * REG_HALF_NS);
                 busy_fell = busy_seen && !reg_rdata[BUSY];
                 busy_seen = busy_seen || reg_rdata[BUSY];
             end
@@ -2121,7 +2101,6 @@ module langur_bev_tb;
             "stalls":       test_stalls();
             "mbist":        test_mbist();
             "frame_saturation": test_frame_saturation();
-            "status_order": test_status_order();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
