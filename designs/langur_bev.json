@@ -85,7 +85,8 @@
       "+test=gating",
       "+test=regs",
       "+test=stalls +seed=1",
-      "+test=mbist +sram_fault=u_ram +mbist_fail_mask=ffffffff"
+      "+test=mbist +sram_fault=u_ram +mbist_fail_mask=ffffffff",
+      "+test=status_order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -43,7 +43,7 @@ module langur_bev_tb;
     localparam int QUEUE_BEATS     = 8192;
     localparam int MAX_SETUP       = 4096;
     localparam int MAX_CASE_FRAMES = 8;
-    localparam int MAX_RUN_FRAMES  = 32;
+    localparam int MAX_RUN_FRAMES  = 128;
     localparam int FEAT            = 0;
     localparam int HPREV           = 1;
     localparam int SINK            = 2;
@@ -67,6 +67,18 @@ module langur_bev_tb;
     localparam int  COUNT_FREE_CYCLES = 8;
     localparam int  COUNT_CLEAR_EDGES = 5;
     localparam int  WINDOW_READS     = 10;
+
+    // STATUS order sweep, with read offsets in ns from the end of the running frame or BIST run
+    localparam int  ORDER_STEPS      = 34;
+    localparam int  ORDER_READS      = 6;
+    localparam real ORDER_FIRST_NS   = -16.0;
+    localparam real ORDER_LOW_NS     = 0.0;
+    localparam real ORDER_HIGH_NS    = 64.0;
+    localparam real BIST_FIRST_NS    = -64.0;
+    localparam real BIST_LOW_NS      = -48.0;
+    localparam real BIST_HIGH_NS     = 16.0;
+    localparam logic [3:0]  ORDER_STRIPES = 4'b1111;
+    localparam logic [31:0] STATUS_RUNNING = 32'h0000_000B;
 
     // Ports
     logic         clk = 1'b0;
@@ -232,6 +244,13 @@ module langur_bev_tb;
     bit      busy_seen = 1'b0;
     bit      busy_fell = 1'b0;
     logic [31:0] status_reads [$];
+    realtime status_read_times [$];
+
+    // STATUS order sweep
+    int      read_data_cycles = 0;
+    real     read_spacing_ns = 0.0;
+    real     end_offsets [$];
+    real     bist_offsets [$];
 
     // Register port master
     logic [42:0] register_queue [$];
@@ -1013,6 +1032,9 @@ module langur_bev_tb;
             // Note a fall of BUSY only after a read of it at 1 since the last reset
             if (!reg_we && reg_addr == ADDR_STATUS) begin
                 status_reads.push_back(reg_rdata);
+
+                // Note the data edge, two reg_clk edges ahead of the transfer edge
+                status_read_times.push_back(reg_posedge_time - 2.0 * REG_HALF_NS);
                 busy_fell = busy_seen && !reg_rdata[BUSY];
                 busy_seen = busy_seen || reg_rdata[BUSY];
             end
@@ -2059,6 +2081,280 @@ module langur_bev_tb;
         end
     endtask
 
+    // STATUS order
+
+    function automatic realtime clk_edge_time(longint edge_number);
+        return clk_posedge_time + (edge_number - clk_cycle) * clk_period_ns;
+    endfunction
+
+    // Measure how many reg_clk edges a read queued after an edge takes to its data edge
+    task automatic measure_read_timing();
+        realtime queued;
+        @(posedge reg_clk);
+        #(EDGE_GUARD_NS);
+        queued = reg_posedge_time;
+        status_read_times.delete();
+        repeat (2) begin
+            register_queue.push_back({1'b0, ADDR_STATUS, 32'h0});
+        end
+        register_drain();
+        read_data_cycles = int'((status_read_times[0] - queued) / (2.0 * REG_HALF_NS));
+        read_spacing_ns = status_read_times[1] - status_read_times[0];
+        $display("  a STATUS read takes its data %0d reg_clk edges after it is queued, back-to-back reads %0.1f ns apart",
+                 read_data_cycles, read_spacing_ns);
+    endtask
+
+    // Poll until the run shows in the given STATUS bit with the FIFO empty
+    task automatic wait_run_alone(int bit_index, string name);
+        logic [31:0] status;
+        int polls;
+        polls = 0;
+        do begin
+            wait_reg(8);
+            register_read(ADDR_STATUS, status);
+            polls++;
+        end while (!(status[bit_index] && !status[PENDING]) && polls < 200);
+        if (!status[bit_index] || status[PENDING]) begin
+            fail($sformatf("STATUS stays %h, expected %s 1 and PENDING 0", status, name));
+        end
+    endtask
+
+    task automatic expect_waiting(int bit_index, string name);
+        logic [31:0] status;
+        register_drain();
+        register_read(ADDR_STATUS, status);
+        if (!status[bit_index] || !status[PENDING]) begin
+            fail($sformatf("STATUS reads %h with a command queued, expected %s 1 and PENDING 1", status, name));
+        end
+    endtask
+
+    task automatic write_pose();
+        register_write(ADDR_POSE_COS, COS_RESET);
+        register_write(ADDR_POSE_SIN, 32'h0);
+        register_write(ADDR_POSE_TX, 32'h0);
+        register_write(ADDR_POSE_TY, 32'h0);
+    endtask
+
+    // Hold the frame's last hnew beat until it waits at the port
+    task automatic hold_last_beat(int run_frame);
+        sink_hold_beat = frame_first_beat[run_frame] + frame_beats[run_frame] - 1;
+        poll_frame(run_frame, frame_beats[run_frame] - 1);
+        while (!hnew_pending) begin
+            @(posedge clk);
+        end
+    endtask
+
+    // Queue STATUS reads after a reg_clk edge, and let the held last beat go at the clk edge E that puts the
+    // first read's data edge nearest the given offset from E. Each reg_clk cycle of delay moves the data edges
+    // 0.228 ns against the clk edges, so the best of four delays meets the offset to about 0.12 ns.
+    task automatic release_under_reads(int run_frame, real offset);
+        real best_error;
+        real error;
+        realtime data_time;
+        longint edge_number;
+        longint release_edge;
+        int best_delay;
+        @(posedge reg_clk);
+        #(EDGE_GUARD_NS);
+        best_error = 1.0e9;
+        best_delay = 0;
+        release_edge = 0;
+        for (int delay = 0; delay < 4; delay++) begin
+            data_time = reg_posedge_time + (delay + read_data_cycles) * 2.0 * REG_HALF_NS;
+            edge_number = clk_cycle + longint'($floor((data_time - offset - clk_posedge_time) / clk_period_ns + 0.5));
+            error = data_time - clk_edge_time(edge_number) - offset;
+            error = (error < 0.0) ? -error : error;
+            if (error < best_error) begin
+                best_error = error;
+                best_delay = delay;
+                release_edge = edge_number;
+            end
+        end
+
+        // Queue the reads
+        repeat (best_delay) begin
+            @(posedge reg_clk);
+            #(EDGE_GUARD_NS);
+        end
+        status_reads.delete();
+        status_read_times.delete();
+        repeat (ORDER_READS) begin
+            register_queue.push_back({1'b0, ADDR_STATUS, 32'h0});
+        end
+
+        // Let the beat go after clk edge E - 1, so that hnew_tready rises at the falling edge ahead of E
+        if (clk_cycle >= release_edge - 1) begin
+            fail($sformatf("clk edge %0d for the end of %s has already passed", release_edge, frame_title[run_frame]));
+        end
+        while (clk_cycle < release_edge - 1) begin
+            @(posedge clk);
+        end
+        #(EDGE_GUARD_NS);
+        sink_hold_beat = -1;
+        register_drain();
+        if (frame_end_edge[run_frame] != release_edge) begin
+            fail($sformatf("%s ended at clk edge %0d instead of %0d", frame_title[run_frame], frame_end_edge[run_frame], release_edge));
+        end
+    endtask
+
+    // Queue STATUS reads at the reg_clk edge that puts the first read's data edge nearest the given time
+    task automatic queue_reads_at(realtime first_time);
+        @(posedge reg_clk);
+        #(EDGE_GUARD_NS);
+        if (reg_posedge_time + read_data_cycles * 2.0 * REG_HALF_NS > first_time + REG_HALF_NS) begin
+            fail($sformatf("STATUS reads for %0.3f ns queued too late", first_time));
+        end
+        while (reg_posedge_time + read_data_cycles * 2.0 * REG_HALF_NS < first_time - REG_HALF_NS) begin
+            @(posedge reg_clk);
+            #(EDGE_GUARD_NS);
+        end
+        status_reads.delete();
+        status_read_times.delete();
+        repeat (ORDER_READS) begin
+            register_queue.push_back({1'b0, ADDR_STATUS, 32'h0});
+        end
+        register_drain();
+    endtask
+
+    // Check that every read shows a run or a waiting command, and keep its offset from the reference edge
+    task automatic check_order_reads(string title, realtime reference, bit bist);
+        real offset;
+        string line;
+        line = "";
+        if (status_reads.size() != ORDER_READS) begin
+            fail($sformatf("%s: %0d STATUS reads completed, expected %0d", title, status_reads.size(), ORDER_READS));
+        end
+        foreach (status_reads[k]) begin
+            offset = status_read_times[k] - reference;
+            if (bist) begin
+                bist_offsets.push_back(offset);
+            end else begin
+                end_offsets.push_back(offset);
+            end
+            line = {line, $sformatf(" %03h@%0.2f", status_reads[k][11:0], offset)};
+            if ((status_reads[k] & STATUS_RUNNING) == 32'h0) begin
+                fail($sformatf("%s: STATUS reads %h with data taken %0.3f ns after the reference edge, while the queued run has not ended",
+                     title, status_reads[k], offset));
+            end
+        end
+        $display("  %s: STATUS@ns%s", title, line);
+    endtask
+
+    // Check that the reads of a sweep leave no gap wider than a clk period in the window
+    function automatic void check_coverage(string title, bit bist, real low, real high);
+        real offsets [$];
+        real previous;
+        real widest;
+        int count;
+        if (bist) begin
+            offsets = bist_offsets;
+        end else begin
+            offsets = end_offsets;
+        end
+        offsets.sort();
+        previous = low;
+        widest = 0.0;
+        count = 0;
+        foreach (offsets[k]) begin
+            if (offsets[k] >= low && offsets[k] <= high) begin
+                widest = (offsets[k] - previous > widest) ? offsets[k] - previous : widest;
+                previous = offsets[k];
+                count++;
+            end
+        end
+        widest = (high - previous > widest) ? high - previous : widest;
+        $display("  %s: %0d reads from %0.1f to %0.1f ns, widest gap %0.3f ns", title, count, low, high, widest);
+        if (widest > clk_period_ns) begin
+            fail($sformatf("%s: reads leave a gap of %0.3f ns, wider than a clk period", title, widest));
+        end
+    endfunction
+
+    // Step one STATUS read a step across each clk phase around the end of a frame or BIST run with a command
+    // queued behind it. Each step sends back-to-back reads, so its offsets repeat every read spacing.
+    task automatic test_status_order();
+        int running;
+        int next;
+        real step;
+        real offset;
+        longint bist_edges;
+        longint edges;
+        enter_phase("weights, CONTROL and read timing");
+        load_case("parking");
+        apply_setup();
+        register_write(ADDR_CONTROL, control_word(1, ORDER_STRIPES));
+        wait_pending_clear();
+        measure_read_timing();
+        step = read_spacing_ns / ORDER_STEPS;
+        $display("  %0d steps of %0.3f ns, %0d reads a step from %0.1f ns", ORDER_STEPS, step, ORDER_READS, ORDER_FIRST_NS);
+
+        // START behind a frame, each queued frame running the next step
+        enter_phase("START queued behind a frame");
+        queue_random_frame("START step 0 frame", 1, ORDER_STRIPES, -1, -1, running);
+        start_frame(running);
+        for (int index = 0; index < ORDER_STEPS; index++) begin
+            offset = ORDER_FIRST_NS + index * step;
+            wait_run_alone(BUSY, "BUSY");
+            queue_random_frame($sformatf("START step %0d frame", index + 1), 1, ORDER_STRIPES, -1, -1, next);
+            write_pose();
+            start_frame(next);
+            hold_last_beat(running);
+            expect_waiting(BUSY, "BUSY");
+            release_under_reads(running, offset);
+            check_order_reads($sformatf("START step %0d, E at clk edge %0d", index, frame_end_edge[running]),
+                              frame_last_time[running], 1'b0);
+            expect_frame_count(running, $sformatf("after %s", frame_title[running]));
+            running = next;
+        end
+        wait_frame(running, 32'h0);
+        check_coverage("START behind a frame, reads after E", 1'b0, ORDER_LOW_NS, ORDER_HIGH_NS);
+
+        // MBIST behind a frame, then START behind that BIST. The BIST end and the START lie a fixed number of
+        // clk cycles after E, so the first step measures them and the others place reads around them.
+        enter_phase("MBIST queued behind a frame, START queued behind BIST");
+        end_offsets.delete();
+        bist_edges = -1;
+        queue_random_frame("BIST step 0 frame", 1, ORDER_STRIPES, -1, -1, running);
+        start_frame(running);
+        for (int index = 0; index <= ORDER_STEPS; index++) begin
+            offset = ORDER_FIRST_NS + (index % ORDER_STEPS) * step;
+            wait_run_alone(BUSY, "BUSY");
+            register_write(ADDR_COMMAND, COMMAND_MBIST);
+            hold_last_beat(running);
+            expect_waiting(BUSY, "BUSY");
+            release_under_reads(running, offset);
+            check_order_reads($sformatf("MBIST step %0d, E at clk edge %0d", index, frame_end_edge[running]),
+                              frame_last_time[running], 1'b0);
+            expect_frame_count(running, $sformatf("after %s", frame_title[running]));
+
+            // Queue the next frame behind the BIST run
+            queue_random_frame($sformatf("BIST step %0d frame", index + 1), 1, ORDER_STRIPES, -1, -1, next);
+            write_pose();
+            start_frame(next);
+            expect_waiting(MBIST_BUSY, "MBIST_BUSY");
+            if (bist_edges >= 0) begin
+                queue_reads_at(frame_last_time[running] + bist_edges * clk_period_ns + BIST_FIRST_NS + offset - ORDER_FIRST_NS);
+            end
+            while (frame_start_edge[next] < 0) begin
+                @(posedge clk);
+            end
+            edges = frame_start_edge[next] - frame_end_edge[running];
+            if (bist_edges < 0) begin
+                bist_edges = edges;
+                $display("  BIST step 0: the frame queued behind BIST has S %0d clk edges after E", edges);
+            end else begin
+                if (edges != bist_edges) begin
+                    $display("  BIST step %0d: S %0d clk edges after E, %0d in step 0", index, edges, bist_edges);
+                end
+                check_order_reads($sformatf("START behind BIST step %0d, S at clk edge %0d", index, frame_start_edge[next]),
+                                  clk_edge_time(frame_start_edge[next]), 1'b1);
+            end
+            running = next;
+        end
+        wait_frame(running, 32'h0);
+        check_coverage("MBIST behind a frame, reads after E", 1'b0, ORDER_LOW_NS, ORDER_HIGH_NS);
+        check_coverage("START behind BIST, reads after S", 1'b1, BIST_LOW_NS, BIST_HIGH_NS);
+    endtask
+
     // Main
 
     initial begin
@@ -2101,6 +2397,7 @@ module langur_bev_tb;
             "stalls":       test_stalls();
             "mbist":        test_mbist();
             "frame_saturation": test_frame_saturation();
+            "status_order": test_status_order();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
