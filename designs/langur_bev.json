@@ -85,8 +85,7 @@
       "+test=gating",
       "+test=regs",
       "+test=stalls +seed=1",
-      "+test=mbist +sram_fault=u_ram +mbist_fail_mask=ffffffff",
-      "+test=status_order"
+      "+test=mbist +sram_fault=u_ram +mbist_fail_mask=ffffffff"
     ]
   },
   "spec": "doc/plan.rst",

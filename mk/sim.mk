@@ -12,7 +12,7 @@ SEED      ?= 1
 SIM_CELLS ?= tb/cells/ICGx2_ASAP7_75t_R.v
 
 # Runs, with their extra plusargs
-SIM_RUNS        = workload parking idle closed_loop park_to_full pose border resets gating regs stalls mbist status_order
+SIM_RUNS        = workload parking idle closed_loop park_to_full pose border resets gating regs stalls mbist
 
 # Fault in every SRAM, as sign-off's run places it
 # One SRAM alone, e.g. window bank 1 of stripe 3 (MBIST_FAIL bit 8 + 6p + k):

@@ -2393,7 +2393,10 @@ module langur_bev_tb;
             "border":       test_border();
             "resets":       test_resets();
             "gating":       test_gating();
-            "regs":         test_regs();
+            "regs": begin
+                test_regs();
+                test_status_order();
+            end
             "stalls":       test_stalls();
             "mbist":        test_mbist();
             "frame_saturation": test_frame_saturation();
