@@ -5,13 +5,13 @@ The findings below came from reading the plan against the requirements and
 working concrete cases through it. S1 to S3 came from a second reading of
 the plan. The fixes of R1 to R9, R11 and S1 to S3 are in the specification,
 and R10 needed no change. S4 to S8 show cases that the specification leaves
-undecided or gets wrong. Their fixes are now in the specification too, and
-S8 needs no change at 24 lanes. F1 to F3 came from reading the constraints,
+undecided or gets wrong. Their fixes are now in the specification too, S4's
+also in the RTL, and S8 needs no change at 24 lanes. F1 to F3 came from reading the constraints,
 the flow and the checks at closure, and their fixes are in those files.
 
 E1 to E4 came from a review of the release 1.1 change, ``FRAME_CYCLES``,
 against the requirements and the plan, by a reader who had no part in it.
-Their fixes are in the patch and the specification.
+Their fixes are in the RTL and the specification.
 
 Bench runs are named by their plusargs. Records of the layout and synthesis
 runs are kept under ``runs/``.
@@ -162,12 +162,19 @@ runs are kept under ``runs/``.
        and a driver that polls for both at 0 takes the frame as finished. The
        same holds for ``COMMAND.MBIST`` and a stale ``MBIST_DONE``.
      - medium
-     - The core removes a ``COMMAND`` entry from the FIFO 12 ``clk``
-       cycles (about 2.8 ``reg_clk`` cycles) after it has set ``BUSY`` or
-       ``MBIST_BUSY``, so ``PENDING`` cannot fall before the status bit is
-       visible, even when one synchronizer takes an extra cycle.
-     - ``+test=regs`` (``STATUS`` polled from a ``START`` to the end of its
-       frame, with ``BUSY`` or ``PENDING`` at 1 throughout)
+     - The core takes a ``START`` or ``MBIST`` at the FIFO head into its
+       pending flag without removing it, and removes it 12 ``clk`` cycles
+       (about 2.8 ``reg_clk`` cycles) after status shows ``BUSY`` or
+       ``MBIST_BUSY``. The two synchronizers can differ by up to two
+       ``reg_clk`` cycles and one ``clk`` cycle, less than the hold at the
+       supported clock periods, so ``PENDING`` cannot fall before the status
+       bit is visible.
+     - ``+test=regs`` with its ``STATUS`` order sweep, which
+       ``+test=status_order`` runs alone (a ``STATUS`` read in every ``clk`` phase,
+       0.47 ns apart, around the end of a frame behind which a ``START``
+       waits, of a frame behind which an ``MBIST`` waits, and of a BIST run
+       behind which a ``START`` waits, each read with ``PENDING``, ``BUSY``
+       or ``MBIST_BUSY`` at 1)
    * - S5
      - ``rst_n`` falls just after a ``clk`` edge while ``feat_tvalid`` and
        ``feat_tready`` are 1. The mask acts only once the synchronizer output
@@ -255,9 +262,9 @@ runs are kept under ``runs/``.
      - medium
      - The synchronizer is a ``langur_sync_bit`` with a new parameter,
        ``HAS_RESET`` = 0, whose module name every script already knows.
-     - ``make own-checks-eco`` (``check-targets``: plain flops only in
+     - ``make own-checks`` (``check-targets``: plain flops only in
        synchronizers), ``crossings`` in ``signoff run
-       signoff/langur_bev_eco.toml``
+       signoff/langur_bev.toml``
    * - E2
      - With ``test_mode`` at 1 every gate passes every edge, and the held
        count reloaded the running count at every ``clk`` edge. At five
@@ -268,7 +275,7 @@ runs are kept under ``runs/``.
      - The held count loads only at a frame end and the copy only at a
        synchronized flag edge, by enables beside the gates.
      - ``crossings`` in both modes of ``signoff run
-       signoff/langur_bev_eco.toml``
+       signoff/langur_bev.toml``
    * - E3
      - A frame ends 2 to 5 ns before ``reg_rst_n`` rises, with a read held
        across the release. The first access returned the frame's count,
@@ -288,8 +295,9 @@ runs are kept under ``runs/``.
        returns the new count.
      - low
      - The rule holds for ``BUSY`` at 0 after ``BUSY`` at 1 with no reset
-       between, and the specification says that ``STATUS`` reads 0 for up
-       to three ``reg_clk`` cycles after the register port's reset.
+       between, and the specification says that ``STATUS`` reads 0 in an
+       access whose data is taken at or before the fourth rising ``reg_clk``
+       edge after the register port's reset releases.
      - ``+test=resets`` (a second ``reg_rst_n`` pulse in mid-frame with two
        ``STATUS`` reads across the release, the first 0 or the state before,
        the second that state), and the bench takes ``BUSY`` at 0 as a frame's

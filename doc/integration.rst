@@ -59,14 +59,17 @@ Clocks and resets
 
 ``clk`` is the core clock at 943 ps and enters at the west end with the
 streams. ``reg_clk`` is the register port clock at 4.0 ns and enters at the
-east end. The two clocks are asynchronous to each other. In the ``shift``
+east end. The two clocks are asynchronous to each other. You can run ``clk``
+at any period from 943 ps to 4.0 ns while ``reg_clk`` runs at 4.0 ns, or
+both clocks at 10 ns. Other periods are not supported. In the ``shift``
 mode both run at 10 ns with ``test_mode`` at 1. ``scan_en`` is left free
 there and timed from its port against the 4.0 ns budget on both clocks, so
 the change from shift to capture is timed as well.
 
 Both resets, ``rst_n`` and ``reg_rst_n``, are active low and can be asserted
-and released at any time and in any order. Hold each one low for at least
-32 ns (8 ``reg_clk`` cycles) with both clocks running. The block synchronizes
+and released at any time and in any order. Hold each one low with both
+clocks running for at least 8 ``reg_clk`` cycles and 14 ``clk`` cycles,
+whichever is longer: 32 ns at the nominal clocks. The block synchronizes
 both edges in each clock domain, and the ports are masked once the reset has
 passed the synchronizer of their clock, within three of its edges.
 
@@ -84,9 +87,10 @@ passed the synchronizer of their clock, within three of its edges.
        registers. A running frame finishes with the settings that it took at
        its start, and the weights stay valid.
 
-Writes still in the FIFO when either reset arrives are lost. After a reset the
-register port accepts an access within 4 ``reg_clk`` cycles, and the input
-streams raise ``tready`` only when a frame starts.
+Writes still in the FIFO when either reset arrives are lost. A request held
+across the release of either reset transfers at the sixth rising ``reg_clk``
+edge after the reset pin rises, and the input streams raise ``tready`` only
+when a frame starts.
 
 Supplies
 --------
@@ -170,14 +174,15 @@ queue the next frame's pose and ``START`` during the current frame.
        ``FRAMING``
 
 ``WEIGHT_ADDR`` steps by itself after each ``WEIGHT_DATA`` write. At 24 lanes
-a cell uses 416 words, so a full load is 2,496 data writes, about 30 us at
-three ``reg_clk`` cycles an access. The weights stay loaded from frame to
+a cell uses 416 words, so a full load is 2,496 data writes, about 40 us at
+four ``reg_clk`` cycles an access. The weights stay loaded from frame to
 frame, so steps 3 to 6 are enough for each later frame.
 
-The status bits lag the core by up to three ``reg_clk`` cycles, and ``BUSY``
-can appear one cycle later than ``PENDING`` falls. To avoid taking a frame as
-finished before it has started, accept the end of a frame only when two
-``STATUS`` reads in a row show ``BUSY`` and ``PENDING`` at 0.
+A frame or BIST run has ended when one ``STATUS`` read shows ``PENDING``,
+``BUSY`` and ``MBIST_BUSY`` all 0, also when the next ``START`` waits in the
+FIFO. The one exception is the first access after ``reg_rst_n`` releases,
+which reads ``STATUS`` as 0 even while a frame runs (see the *Langur-BEV
+interface*, section Registers), so do not apply the rule to that read.
 
 A ninth write into a full FIFO waits with ``reg_ack`` low until an entry
 drains, which behind a running frame means until the frame ends. Reads do not
@@ -227,9 +232,8 @@ round(16384 cos theta) and round(16384 sin theta), and ``POSE_TX`` and
 point must lie less than 7 rows and 7 columns from its own cell, as the
 *Langur-BEV design specification*, section Interpolation, states. With no
 translation that allows a rotation of up to 4.0 degrees a frame, and each cell
-of translation takes about 0.6 degrees off it. A pose beyond the limits gives
-zero for the taps outside the window and sets ``STATUS.OVERRUN`` of the
-stripes concerned.
+of translation takes about 0.6 degrees off it. Each tap beyond the window
+reads zero and sets ``STATUS.OVERRUN`` of its stripe.
 
 Hand-off views
 --------------
@@ -279,16 +283,8 @@ hand-off elsewhere, point both at the new folder too.
 The constraints take their port budgets from the sign-off tool's
 ``at_mean_arrival``, which you must provide where you read them.
 
-The hand-off in ``build/handoff`` is release 1.0's. Release 1.1 keeps the
-top's pins, their order and its outline, which its sign-off holds to
-release 1.0's layout. ``make handoff-eco`` writes its views to
-``build/handoff-1.1``; on run bev-eco-7 it ended ``handoff-check: PASS``.
-An abstract of the changed top (run bev-eco-4), written with the
-hand-off's own command in a scratch folder, is byte for byte release 1.0's
-LEF: the pins and the obstructions did not change. Run bev-eco-7's LEF has
-the same 507 pins and one obstruction over the whole die on each layer; it
-was not compared byte for byte with release 1.0's, whose views that build
-did not write.
+``make handoff`` writes the hand-off from the layouts that ``make
+signoff`` builds.
 
 Timing models
 ~~~~~~~~~~~~~

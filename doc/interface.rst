@@ -162,7 +162,12 @@ the inputs wait.
      - 1 on i = 191
 
 The block takes beats by position. The input ``tready`` outputs are 0 while
-no frame runs, and rise within a few cycles of the frame's start. Each input
+no frame runs. When ``START`` is written to an idle block with an empty
+FIFO, they rise at the latest at the 12th rising ``clk`` edge after the
+transfer edge of the ``START`` write at any supported clock period, and at
+the 6th at the nominal periods. When ``START`` waited in the FIFO behind a
+frame, they rise 16 to 19 ``clk`` cycles after the edge at which that
+frame's last ``hnew`` beat transferred. Each input
 stream takes exactly 192 H beats a frame, and ``tready`` stays 0 after the
 last one until the next frame starts. A ``tuser`` or ``tlast`` bit that
 disagrees with the beat's position sets that stream's ``STATUS.FRAMING``
@@ -190,7 +195,9 @@ an access, and ``reg_rdata`` is valid in that cycle. The block raises
 ``reg_ack`` two edges after its port register first holds the request when
 the FIFO has room, so an access takes three ``reg_clk`` cycles from the edge
 at which ``reg_req`` is first sampled. A request held high after its
-transfer is taken as the next access from the following cycle.
+transfer is taken as the next access from the following cycle. A read of any
+register takes its data at the rising edge two cycles ahead of its transfer
+edge: it returns the ``reg_clk`` copy as it stood just before that edge.
 
 Every write is posted into an asynchronous FIFO of 8 entries and applied in
 the ``clk`` domain in order. Reads return the ``reg_clk`` copy of a register
@@ -281,20 +288,24 @@ and ignores writes. A write to a read-only register is ignored.
      - [31:0] bits 32q + 31 to 32q of word w, for ``WEIGHT_ADDR`` = {w, q};
        then ``WEIGHT_ADDR`` steps to part q + 1, or to part 0 of word w + 1
        after part 5; word 511 steps to word 0; a write to part 6 or 7 is
-       ignored and steps to part 0 of the next word; reads 0
+       ignored and steps to part 0 of the next word; reads 0. A read of
+       ``WEIGHT_ADDR`` returns the stepped value at once
 
 Bits not listed read 0. ``STATUS`` and ``MBIST_FAIL`` are kept in the
 ``clk`` domain and copied into ``reg_clk`` all the time, so ``reg_rst_n``
 alone does not clear them for long. Their ``reg_clk`` synchronizers are
-cleared with the register port, so ``STATUS`` reads 0 for up to three
-``reg_clk`` cycles after the register port's reset releases, and then shows
-the core's state again. The ``OVERRUN`` bit of a stripe that the frame did
-not run reads 0. ``OVERRUN``, ``FRAMING`` and ``MBIST_FAIL`` hold their
-values until the next frame or BIST run starts. ``MBIST_FAIL`` is valid once
+cleared with the register port, so ``STATUS`` reads 0 in an access whose
+data is taken at or before the fourth rising ``reg_clk`` edge after the
+release of ``reg_rst_n``, even while a frame runs, and the end-of-run rule
+below holds from the next access. The ``OVERRUN`` bit of a stripe that the
+frame did not run reads 0. ``OVERRUN`` and ``FRAMING`` hold their values
+until the next frame starts, and ``MBIST_DONE`` and ``MBIST_FAIL`` until the
+next BIST run starts. ``MBIST_FAIL`` is valid once
 ``MBIST_DONE`` is 1. The read value of a status bit lags the core by up to
-three ``reg_clk`` cycles. The core removes a ``COMMAND`` write from the FIFO
-only 12 ``clk`` cycles after it has set ``BUSY`` or ``MBIST_BUSY``, so the
-``reg_clk`` copy of that bit is 1 before ``PENDING`` falls. A frame or BIST
+three ``reg_clk`` cycles. The core removes a ``COMMAND`` write with ``START``
+or ``MBIST`` set from the FIFO only 12 ``clk`` cycles after it has set
+``BUSY`` or ``MBIST_BUSY``, so at the supported clock periods the ``reg_clk``
+copy of that bit is 1 before ``PENDING`` falls. A frame or BIST
 run has therefore ended when one read shows ``PENDING``, ``BUSY`` and
 ``MBIST_BUSY`` all 0.
 
@@ -322,11 +333,10 @@ and passes a flag through a two-flop synchronizer, and the ``reg_clk`` copy
 takes the held count in the cycle after the flag arrives. Count rising
 ``reg_clk`` edges from clk edge E + 2. The copy takes the new count at the
 third of them, or at the fourth if the flag's first synchronizer stage
-samples it late. A read returns the copy as it stood just before the rising
-edge two cycles ahead of its transfer edge, the edge at which ``reg_req`` and
-``reg_ack`` are both 1. So a read that transfers at the fifth of these edges
-or earlier returns the previous count, one at the seventh or later returns
-the new count, and one at the sixth returns either of the two.
+samples it late. A read takes its data two edges ahead of its transfer edge
+(see Register port), so a read that transfers at the fifth of these edges or
+earlier returns the previous count, one at the seventh or later returns the
+new count, and one at the sixth returns either of the two.
 ``STATUS.BUSY`` falls through a synchronizer of its own at the same ``clk``
 edge E + 2, and reads 0 at most two ``reg_clk`` cycles before the new count
 can be read. The next access reads its data at least four ``reg_clk`` cycles
@@ -370,6 +380,10 @@ Where requests meet
      - the next frame starts after this one ends
    * - ``START`` while BIST runs, or ``MBIST`` while a frame runs
      - the second waits in the FIFO until the first ends
+   * - ``START`` and ``MBIST`` in one write
+     - BIST runs first, then the frame, on the pattern that BIST left;
+       ``BUSY`` reads 1 from the time the core takes the write until the
+       frame ends
    * - A ninth write while the FIFO holds eight
      - ``reg_ack`` stays low until an entry drains, so behind a running frame
        the port waits until the frame ends
@@ -377,8 +391,9 @@ Where requests meet
      - the frame uses every earlier write, because they drain in order
    * - An access while ``reg_rst_n``, or the ``reg_clk`` copy of ``rst_n``, is
        asserted
-     - ``reg_ack`` stays 0 and nothing is written; hold the request and it
-       completes after the reset ends
+     - ``reg_ack`` stays 0 and nothing is written; a request held across the
+       release of either reset transfers at the sixth rising ``reg_clk`` edge
+       after the reset pin rises
    * - A stream beat while ``rst_n`` is low
      - ``feat_tready``, ``hprev_tready`` and ``hnew_tvalid`` are 0 from the
        third ``clk`` edge after ``rst_n`` falls until the synchronized reset

@@ -46,6 +46,11 @@ Levels, clocks and modes
      - SS, TT, FF
      - one extraction rule deck at every corner
 
+The supported clock periods are ``clk`` from 943 ps to 4.0 ns with
+``reg_clk`` at 4.0 ns, and both clocks at 10 ns. The crossing arguments and
+the reset minimum below hold over these periods. Timing is signed off at the
+nominal periods.
+
 Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes. Timing
 uses 5% OCV derates on cells and nets, and 10% on the SRAMs, which have a
 typical view only. The partition has ``clk`` only.
@@ -144,8 +149,8 @@ All four taps are checked, whatever their weights.
 Pose limits follow from the window (u and v in 1/256 of a cell). Every source point must lie less than 7
 rows and less than 7 columns from its own cell, that is both u - 256x and
 v - 256y lie strictly between -1792 and 1792 for every cell, including the
-halo columns x = 48p - 1 and x = 48p + 48. A pose that breaks the limits gives zeros for the taps beyond
-the window and sets ``STATUS.OVERRUN`` of the stripe concerned.
+halo columns x = 48p - 1 and x = 48p + 48 that lie inside the grid. Each tap
+beyond the window reads zero and sets ``STATUS.OVERRUN`` of its stripe.
 
 Zero padding
 ~~~~~~~~~~~~
@@ -216,15 +221,23 @@ three passes:
   Every lane takes the same activation byte.
 - Pass B, word t: lane l < GR belongs to group q = floor(l / R) and computes
   gate g = AL + (l mod R) on input i = qB + t. An input index of 288 or more,
-  and every lane from GR up, takes weight 0.
+  and every lane from GR up, takes weight 0 whatever the store holds.
 - Pass C, word t: lane l < 16 computes n_pre[l], on x_centre[t] for t < 16 and
-  on rh[t - 16] for t >= 16. Lanes from 16 up take weight 0.
+  on rh[t - 16] for t >= 16. Lanes from 16 up take weight 0 whatever the
+  store holds.
+
+Store word 288 a + t holds word t of pass A round a, word 288 A + t word t
+of pass B, and word 288 A + B + t word t of pass C.
 
 Pass B partial sums are added in the gate unit. With L = 24 the passes take
 288, 96 and 32 cycles, so W = 416. The weight store holds 512 words of 192
-bits, so L is at most 24 and W at most 512. The throughput goal (L x W at most
-10,240) then leaves L = 22 (W = 464) and L = 24 (W = 416). Lane counts from
-16 to 21 and 23 break either the store size or the goal.
+bits, so L is at most 24 and W at most 512. The throughput goal counts the
+measured cycles a cell times L, at most 10,240. A row costs 48 W cycles plus
+its three leading warps (181 cycles), so a cell costs W + 3.77 cycles before
+the start of the frame is counted. Only L = 24 meets the goal, at 419.77
+cycles a cell or 10,075 lane-cycles from the rows alone. L = 22 (W = 464)
+fits the store but takes 467.77 cycles a cell, 10,291 lane-cycles, over the
+goal. The other lane counts from 16 to 23 break the store size or the goal.
 
 Every weight is used once per cell, so the weight stream restarts at each
 cell, and all four partitions take the same word in the same cycle. Cells
@@ -594,16 +607,17 @@ arrives are lost. A FIFO read and a crossing event are blocked in the cycle
 in which either half of the crossing sees its reset, so no half clears while
 the other moves.
 
-Each reset must be held low for at least 32 ns (8 ``reg_clk`` cycles) with both
-clocks running. The longest chain it must clear is ``rst_n`` into the
-``reg_clk`` domain: three ``reg_clk`` edges through the synchronizer, then one
-edge to clear the registers, 16 ns in all. In the ``clk`` domain, ``rst_n``
-takes three edges through its synchronizer, one for the root gate enables, one
-for the gate latches and two more for the partitions' reset register and local
-gates, under 8 ns. The minimum doubles the longer chain. After a reset ends,
-the register port accepts an access once the synchronized reset has released
-in ``reg_clk`` (within 4 ``reg_clk`` cycles), and the input streams raise
-``tready`` only when a frame starts.
+Each reset must be held low with both clocks running for at least twice its
+longest chain. The longest chain into ``reg_clk`` is ``rst_n``: three
+``reg_clk`` edges through the synchronizer, then one edge to clear the
+registers. In the ``clk`` domain, ``rst_n`` takes three edges through its
+synchronizer, one for the root gate enables, one for the gate latches and two
+more for the partitions' reset register and local gates. The minimum is
+therefore 8 ``reg_clk`` cycles and 14 ``clk`` cycles, whichever is longer:
+32 ns at the nominal clocks, 56 ns with ``clk`` at 4.0 ns, and 140 ns with
+both clocks at 10 ns. A request held across the release of either reset
+transfers at the sixth rising ``reg_clk`` edge after the reset pin rises, and
+the input streams raise ``tready`` only when a frame starts.
 
 Test
 ----
@@ -612,9 +626,7 @@ Each partition has eight scan chains on ``clk``. The top stitches top chain k
 through its own ``clk`` segment and then through chain k of each partition in
 turn, with a lockup latch at every hop between clock branches. Chain 8 holds
 the ``reg_clk`` registers. Clock gates pass the clock when ``test_mode`` is 1.
-The scan ports stand in the RTL, with outputs tied low until insertion. The
-release 1.1 change adds 54 scan flops and three lockup latches to chain 7,
-and 27 scan flops and three lockup latches to chain 8. MBIST
+The scan ports stand in the RTL, with outputs tied low until insertion. MBIST
 runs at speed in the functional mode and reports pass or fail for each SRAM
 through the register port.
 
@@ -645,7 +657,7 @@ Budgets
    * - Idle, parking
      - 15% and 65% of full-load standard-cell power
    * - Throughput
-     - L x W at most 10,240 lane-cycles a cell; frame at most 5.6 ms
+     - measured cycles a cell times L at most 10,240; frame at most 5.6 ms
 
 RTL freeze
 ----------
@@ -677,71 +689,9 @@ the die area of each level.
      - at most 174,500
      - four partitions, 5.51 um channels and a 96.12 um spine
 
-Release 1.1 change
-------------------
+Release 1.1
+-----------
 
-Release 1.1 adds ``FRAME_CYCLES`` as a functional change on release 1.0's
-routed top, which stays frozen. Release 1.0's RTL, testbench and flow
-scripts are unchanged, so that ``make`` still rebuilds its databases. The
-RTL, testbench and model changes are the patch ``eco/frame_cycles.patch``,
-which ``make eco-source`` applies to a copy in ``build/eco/src``. The
-partition is untouched, and the changed top reads release 1.0's partition
-views.
-
-The change runs as the flow variant ``frame_cycles`` of the top
-(``mk/eco.mk``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Target
-     - What it does
-   * - Patched synthesis
-     - ``make eco-synth``
-     - the patched RTL with the top's own synthesis settings
-   * - Start
-     - ``make eco-start``
-     - copies release 1.0's ``6_final.odb`` as the start database
-   * - Insertion
-     - ``make eco-insert``
-     - makes the frame timer's cells under their synthesis names, merges the
-       count into the read data, turns the new flops into scan flops and
-       stitches them, places the new cells in free sites
-   * - Repair and routing
-     - ``make eco-route``
-     - repairs the new nets with every old cell and net held, legalizes the
-       repair's cells, routes the changed nets and fills the rows again
-   * - Finish
-     - ``make eco-finish``
-     - the final report, netlist and GDS
-   * - Timing
-     - ``make eco-timing``
-     - each sign-off mode in a session of its own, with the paths through
-       new cells
-
-The frame timer's cells come from the patched synthesis, module by module,
-with their names. The read path of the register port is not taken from the
-synthesis, which maps the whole read multiplexer again. The release 1.0 read
-value at address 0x005 is 0, so each of the 26 read data registers instead
-takes its old D input ORed with its count bit behind one decode of the
-address, the write bit and the register port's reset (an ``AO21`` a bit and
-six decode cells). Each input of the unit is buffered beside the driver of
-its old net, so that the old loads keep their timing.
-
-The count and held gates hang on the ungated ``clk`` leaf nearest the
-register port, and the copy's gate, the synchronizer and the flag's edge
-register on its ``reg_clk`` leaf. Each new flop takes its scan enable
-through a new buffer on the enable net of its nearest old scan flop. The
-new scan flops join chain 7 on
-``clk`` and chain 8 on ``reg_clk``, each after an old scan flop whose next
-flop shares its clock net, with a lockup latch at every change of clock net.
-The two synchronizer flops stay plain flops off the chains.
-
-Before the run, the change was allowed 89 cells beyond the 456 by which the
-patched synthesis grows: 60 repair buffers, 6 lockup latches, 6 buffers of
-old nets (the unit's 3 inputs and 3 scan enables) and 17 read merge cells
-over the register port's own growth in synthesis. Its sign-off configuration, ``signoff/langur_bev_eco.toml``,
-includes the top's locked limits and holds pins, pin order, outline and
-placement to the start database, with no cell moved or removed and at most
-545 cells added.
+Release 1.1 adds ``FRAME_CYCLES`` and the hold of a ``START`` or ``MBIST``
+at the FIFO head. Its top is laid out from the RTL by the same flow as release
+1.0's, on the same partition.

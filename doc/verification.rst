@@ -154,6 +154,17 @@ next cycle, and that no SRAM is enabled while its logic is in reset.
        ``START`` during a frame and a BIST run with good models. ``STATUS``
        is polled from a ``START`` to the end of its frame, and ``BUSY`` or
        ``PENDING`` must read 1 throughout.
+     - S4 from idle
+   * - ``+test=regs``, then its ``STATUS`` order sweep (``+test=status_order``
+       runs the sweep alone)
+     - One-row frames in a chain, each ended at a chosen ``clk`` edge by
+       holding its last ``hnew`` beat. A ``START`` waits behind 34 of them and
+       an ``MBIST`` behind 35 more, and a ``START`` waits behind each of
+       those BIST runs. Six ``STATUS`` reads around each end are placed
+       0.47 ns further on at each step, so that every ``clk`` phase from the
+       end to 64 ns after it is read. Each read must show ``PENDING``,
+       ``BUSY`` or ``MBIST_BUSY`` at 1, and ``FRAME_CYCLES`` is checked after
+       every frame.
      - S4
    * - ``+test=stalls +seed=1``
      - Random back-pressure on all three streams, including stalls in the

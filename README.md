@@ -32,9 +32,7 @@ It runs the model's own tests, holds the committed vectors to the model, runs
 `signoff run signoff/langur_bev.toml --only lock,design,bench,mutants,coverage`
 and the partition's coverage, places the partition through global placement
 with its placement, floorplan and grid via checks and their self-tests,
-and runs `signoff run --early` on both levels. It then applies the release
-1.1 patch to a copy (`make eco-source`) and runs
-`signoff run signoff/langur_bev_eco.toml --only lock,design,bench` on it.
+and runs `signoff run --early` on both levels.
 It ends with a line `ci: N passed, M failed`.
 
 ## Make targets
@@ -45,12 +43,9 @@ It ends with a line `ci: N passed, M failed`.
 | `make model-test`, `make check-vectors` | the reference model's own tests, and the committed vectors against the model |
 | `make sim TEST=workload` | one testbench run under Verilator in `build/sim` |
 | `make sim-all` | every testbench run, two at a time with `-j2`, with the CPU time of each |
-| `make signoff` | the partition to GDS and its sign-off, its hand-off views, release 1.0's top to GDS on those views, the release 1.1 change on it (`make eco`) and its sign-off, then the project's own checks on the changed top (`make own-checks-eco`), each step even when one before it failed |
-| `make signoff-stripe`, `make signoff-bev`, `make signoff-eco` | `signoff` on the partition, release 1.0's top, or the changed top |
-| `make eco-source`, `make eco-synth` | the release 1.1 patch applied to a copy in `build/eco/src`, and its synthesis |
-| `make eco` | the release 1.1 change on the released top: `eco-start`, `eco-insert`, `eco-repair`, `eco-route`, `eco-finish` and `eco-timing` in turn |
-| `make eco-image` | the picture of the change's new cells in `runs/` |
-| `make own-checks`, `make own-checks-eco` | the project's own checks on release 1.0's top or on the changed top |
+| `make signoff` | the partition to GDS and its sign-off, its hand-off views, the top to GDS on those views and its sign-off, then the project's own checks, each step even when one before it failed |
+| `make signoff-stripe`, `make signoff-bev` | `signoff` on the partition or the top |
+| `make own-checks` | the project's own checks on both levels |
 | `make layout-stripe` | the partition to GDS with its change stage |
 | `make layout-bev` | the top to GDS with its bump feed points and change stage, on the partition's hand-off views |
 | `make stripe-synth`, `stripe-floorplan`, `stripe-place`, `stripe-cts`, `stripe-grt`, `stripe-route`, `stripe-eco`, `stripe-finish` | the partition to one stage |
@@ -164,8 +159,8 @@ integration notes say.
 | Total static drop at 1.25 x full load | 3% a rail | 1.937% VDD, 1.922% VSS (partial load 1.886% and 1.869%); sign-off's drops added, 2.548% and 2.525% | `make ir-static`, `make drop-total` |
 | Partition power, full load (TT) | | 53.95 mW (sign-off) | partition sign-off |
 | Block standard-cell power, full load (TT) | | 91.43 mW (186.93 mW with the SRAMs' Liberty power, an estimate) | `make power-ratios` |
-| Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles, 24 lanes) | bench `+test=workload` |
-| Frame time | at most 5.6 ms | 3.64 ms | from the same run |
+| Lane-cycles a cell | at most 10,240 | 10,053 (418.86 cycles a cell, 24 lanes), from the first to the last `hnew` beat of the 4-row workload frame | bench `+test=workload` |
+| Frame time | at most 5.6 ms | 3.64 ms, that rate extrapolated to the 9,216 cells of a frame | from the same run |
 | Idle and parking power | 15% and 65% of full load | idle 3.01%, parking 52.15% of 91.43 mW | `make power-ratios` |
 | No SRAM enabled without an access | none | each of the 32 SRAMs enabled exactly on its needed accesses in the workload and parking runs | `make sram-enables` |
 | SLVT share | at most 25% | partition 0.22%, top 1.37% | `make check-targets` |
