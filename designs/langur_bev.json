@@ -83,7 +83,7 @@
       "+test=border",
       "+test=resets",
       "+test=gating",
-      "+test=regs",
+      "+test=regs +status_order",
       "+test=stalls +seed=1",
       "+test=mbist +sram_fault=u_ram +mbist_fail_mask=ffffffff"
     ]

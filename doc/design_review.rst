@@ -169,8 +169,8 @@ runs are kept under ``runs/``.
        ``reg_clk`` cycles and one ``clk`` cycle, less than the hold at the
        supported clock periods, so ``PENDING`` cannot fall before the status
        bit is visible.
-     - ``+test=regs`` with its ``STATUS`` order sweep, which
-       ``+test=status_order`` runs alone (a ``STATUS`` read in every ``clk`` phase,
+     - ``+test=regs +status_order``, the ``STATUS`` order sweep (a
+       ``STATUS`` read in every ``clk`` phase,
        0.47 ns apart, around the end of a frame behind which a ``START``
        waits, of a frame behind which an ``MBIST`` waits, and of a BIST run
        behind which a ``START`` waits, each read with ``PENDING``, ``BUSY``

@@ -155,8 +155,8 @@ next cycle, and that no SRAM is enabled while its logic is in reset.
        is polled from a ``START`` to the end of its frame, and ``BUSY`` or
        ``PENDING`` must read 1 throughout.
      - S4 from idle
-   * - ``+test=regs``, then its ``STATUS`` order sweep (``+test=status_order``
-       runs the sweep alone)
+   * - ``+test=regs +status_order``, the ``STATUS`` order sweep after the
+       register checks (``+test=status_order`` runs the sweep alone)
      - One-row frames in a chain, each ended at a chosen ``clk`` edge by
        holding its last ``hnew`` beat. A ``START`` waits behind 34 of them and
        an ``MBIST`` behind 35 more, and a ``START`` waits behind each of

@@ -21,6 +21,9 @@ SIM_FAULT      ?= u_ram
 SIM_FAIL_MASK  ?= ffffffff
 SIM_ARGS_mbist  = '+sram_fault=$(SIM_FAULT)' +mbist_fail_mask=$(SIM_FAIL_MASK)
 
+# The STATUS order sweep follows the register checks
+SIM_ARGS_regs = +status_order
+
 # Random register contents at the start, as gate-level sign-off uses
 ifdef SIM_RANDOM
 SIM_ARGS_START = +verilator+rand+reset+2 +verilator+seed+$(SIM_RANDOM)

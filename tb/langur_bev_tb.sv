@@ -2395,7 +2395,9 @@ module langur_bev_tb;
             "gating":       test_gating();
             "regs": begin
                 test_regs();
-                test_status_order();
+                if ($test$plusargs("status_order")) begin
+                    test_status_order();
+                end
             end
             "stalls":       test_stalls();
             "mbist":        test_mbist();
