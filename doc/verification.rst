@@ -536,6 +536,14 @@ Other weaknesses:
   the two-frame runs stop once the rows that carry their check are done, and
   the later rows are not checked.
 - ``stalls`` runs one seed.
+- The ``STATUS`` order sweep of ``+test=regs +status_order`` takes about
+  60 s of the runs' 150 s, over the 40 s that keep gate-level runs and
+  mutants short. It steps its reads by 0.47 ns. The window in which the
+  RTL without the FIFO hold read an ``MBIST`` queued behind a frame as
+  ended was about 0.7 ns wide, so a much coarser step could miss such a
+  window.
+- The sweep runs at 943 ps and 4.0 ns only. The other supported clock
+  periods rest on the argument in the specification, not on a run.
 - The saturation run holds the last ``hnew`` beat of two frames for about
   2^26 cycles each. It takes about 32 minutes, so it is not one of
   sign-off's runs, and sign-off's mutants of the saturation can survive.

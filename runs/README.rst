@@ -590,6 +590,26 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 router violations; drc and lvs pass
      - 490 cells added, 0 moved or removed, 32 resized; 4,280.0 um2
+   * - stripe-clean-17
+     - ``langur_stripe``
+     - 6317d48, ``make signoff`` from a clean clone
+     - synthesis to GDS in 94 min beside CI runs, sign-off by 36 min later: ``SIGNOFF PASS``, 29 checks
+     - +8.5 ps (sign-off, SS)
+     - 0
+     - +3.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - the figures of stripe-clean-15, wire length 346,855.09 um
+   * - bev-clean-20
+     - ``langur_bev``
+     - 6317d48, ``make signoff`` from a clean clone, on stripe-clean-17's views
+     - release 1.1's top (FRAME_CYCLES and the STATUS hold) from synthesis; stopped in detailed routing
+     - -87.3 (global route, a scan input that sign-off times only in shift)
+     - -625 (global route)
+     - -33.0 ps (global route, FF, ``hnew_tready``)
+     - 0 on every layer
+     - 46 router violations after 14 passes, west-edge stream pins against the VSS via stacks of the M5 strap
+     - see ``status_hold.rst``
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -655,6 +675,9 @@ Records:
   release 1.0's change stage prints as its worst setup slack.
 - ``frame_cycles_eco.rst``: the FRAME_CYCLES change on the released top,
   its trials and its figures against release 1.0's.
+- ``status_hold.rst``: the hold of a ``START`` or ``MBIST`` at the FIFO
+  head, its test before and after, and release 1.1's top laid out from the
+  RTL (stripe-clean-17, bev-clean-20).
 - ``grid_vias_and_partition_clocks.rst``: the top's missing rail vias and
   channel straps, the partitions' clock variation in the top's constraints
   and in flat timing, the row buffer's SRAM clocks, and the clean rebuild

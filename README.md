@@ -88,41 +88,51 @@ placed partition's views from `make stripe-views` instead.
 
 ## Status
 
-Release 1.0 is signed off and named by its build's commit, a76e8c0 (the
-record is commit 6256162). Its figures below come from one `make signoff`,
-then `make handoff`, then `signoff run signoff/<level>.toml --release` at
-both levels, all on a clean clone of a76e8c0 with an empty build folder
-(runs stripe-clean-15 and bev-clean-18). The release record, with the wall
-time of each step, the verdict lines and the hand-off files with their
-sizes, is [runs/release_1_0.rst](runs/release_1_0.rst), and the runs are
-named in [runs/README.rst](runs/README.rst).
+Release 1.1 is this commit's design: release 1.0 with the read-only
+register `FRAME_CYCLES` (0x005) and a hold of each `START` or `MBIST` at
+the head of the register FIFO until `STATUS` can show its run, so that one
+`STATUS` read with `PENDING`, `BUSY` and `MBIST_BUSY` at 0 means that the
+run has ended ([runs/status_hold.rst](runs/status_hold.rst)). Its top is
+laid out from the RTL by the flow of release 1.0, on the same partition.
+Release 1.1 is not signed off: its top has not yet routed clean.
 
-Release 1.1 adds the read-only register `FRAME_CYCLES` (0x005) as a
-functional change on release 1.0's routed top, which stays frozen: the RTL,
-bench and model changes are the patch `eco/frame_cycles.patch`, and the
-change is a script on the released database (`mk/eco.mk`, `eco/`), with its
-own sign-off configuration `signoff/langur_bev_eco.toml`. The change is
-signed off but not yet released. `make signoff` rebuilt release 1.0 from a
-clean clone of commit 8767dcf (runs stripe-clean-16 and bev-clean-19), and
-run bev-eco-7 made the change on that top with the scripts of commit
-1fe9371 ([runs/frame_cycles_eco.rst](runs/frame_cycles_eco.rst)). Its
-routing was restarted and its later steps, sign-off and own checks ran by
-hand in that clone, so it is a rehearsal, not the clean one-command run
-that release 1.1 needs. `signoff run signoff/langur_bev_eco.toml --record`
-on bev-eco-7 ended `SIGNOFF PASS langur_bev_eco: 30 passed`, with the
-frozen check passing (no cell moved or removed; pins, pin order, outline
-and placement kept), 490 cells added (at most 545), setup 0 ps (a lockup
-latch, as in release 1.0) and hold +0.6 ps, port skew 31.6 ps, clock slew
-58.4 ps at TT (limit 60) at a new count flop, 0 routing violations, drc and
-LVS clean, static drop 1.527% and 1.449%. All ten own checks passed on
-bev-eco-7 and `make handoff-eco` ended `handoff-check: PASS` (figures in
-the run record). The clean `make signoff` of release 1.1 and its release
-sign-offs have not been run, and the table below is release 1.0's.
+- RTL and bench: the new sweep in `+test=regs +status_order` fails on the
+  RTL without the hold (6 reads of 0x004) and passes on this RTL. A dry run
+  of `.ci/run` on a clean clone of commit e74d6e3 with an empty HOME ended
+  `ci: 12 passed, 0 failed` (the bench, coverage and mutants passed in the
+  function sign-off).
+- The partition: `make signoff` from a clean clone of commit 6317d48
+  rebuilt it with release 1.0's figures (run stripe-clean-17, wire length
+  346,855.09 um), and `signoff run signoff/langur_stripe.toml --release`
+  on it ended `SIGNOFF PASS langur_stripe: 29 passed`.
+- The top (run bev-clean-20) reached detailed routing on the partition's
+  new hand-off views. Global route read setup -87.3 ps at a scan input
+  (a path that sign-off times only in the shift mode) and hold -33.0 ps at
+  `hnew_tready`, against -3.2 and -4.2 ps for release 1.0. Detailed
+  routing came down slowly to 46 violations after its 13th and 14th
+  passes, shorts and spacing between stream port pins on M4 at the west
+  edge and the VSS via stacks of the M5 strap 0.24 um inside the die. It
+  was stopped in its 15th pass, and
+  the top's sign-off and the project's own checks did not run on release
+  1.1. `signoff/pending` lists the miss.
 
-The RTL is frozen at commit f86f910 (see the specification's RTL freeze).
-Both levels stand in the specification's outline (218.70 x 146.61 um for
-the partition, 442.908 x 389.34 um for the top). The build rebuilt the
-layouts stripe-route-13 and bev-route-17e byte for byte.
+Release 1.0 is named by its build's commit, a76e8c0 (the record is commit
+6256162, [runs/release_1_0.rst](runs/release_1_0.rst)). `FRAME_CYCLES` was
+first made as an ECO on release 1.0's routed top and signed off on run
+bev-eco-7 ([runs/frame_cycles_eco.rst](runs/frame_cycles_eco.rst)). Its
+patch `eco/frame_cycles.patch`, its scripts in `eco/`, their make rules
+`eco/frame_cycles.mk` and the sign-off configuration
+`signoff/langur_bev_eco.toml` stay in the tree, but this build and CI do
+not use them. They run at commit dfff8a8.
+
+The RTL was frozen at commit f86f910 (see the specification's RTL freeze),
+and each later change has its run record. Both levels stand in the
+specification's outline (218.70 x 146.61 um for the partition, 442.908 x
+389.34 um for the top). Release 1.0's figures come from one `make
+signoff`, then `make handoff`, then `signoff run signoff/<level>.toml
+--release` at both levels, on a clean clone of a76e8c0 (runs
+stripe-clean-15 and bev-clean-18), which rebuilt the layouts
+stripe-route-13 and bev-route-17e byte for byte.
 
 - The partition is signed off with the release bars: `SIGNOFF PASS
   langur_stripe: 29 passed`, with setup +8.5 ps, hold +3.6 ps, port skew
@@ -134,11 +144,12 @@ layouts stripe-route-13 and bev-route-17e byte for byte.
   slew 44.6 ps at TT, data slew 300.9 ps at SS, static drop 1.527% on VDD
   and 1.449% on VSS against 1.8%, 0 router and drc violations, and the
   levels check on the partition's signed-off views.
-- All ten of the project's own checks pass in `make signoff`, which took
-  256 minutes and ended with status 0, and `make handoff` ends
+- All ten of the project's own checks passed in that `make signoff`, which
+  took 256 minutes and ended with status 0, and `make handoff` ended
   `handoff-check: PASS`.
 
-For release 1.0, `signoff/pending` held nothing. The targets that `signoff` does not measure are
+The table below is release 1.0's, for which `signoff/pending` held
+nothing. The targets that `signoff` does not measure are
 judged by the project's own scripts ([runs/signoff.rst](runs/signoff.rst)).
 Figures that rest on the SRAMs' abstract, typical-only views (SRAM power,
 arcs through an SRAM, and the hand-off timing views) are estimates, as the
@@ -196,12 +207,17 @@ the specification's outline with every own check met, `make signoff` and
 `make handoff` as one command each from a clean checkout, the hand-off
 views of both levels, and release 1.0.
 
-Open: release 1.1. The change is signed off on the rehearsal bev-eco-7;
-the clean `make signoff` of release 1.1, `make handoff` with the change,
-the comparison of the changed top's LEF with release 1.0's on that build,
-and the release sign-offs are still to run. Known weaknesses that stay: the 12 mutant
+Open: release 1.1. Its RTL, bench and documents are done, and its
+partition is signed off, but its top (run bev-clean-20) was stopped in
+detailed routing at 46 violations at the west-edge stream pins, so the
+top's layout, its sign-off with `--record` (its figures replace release
+1.0's in `runs/signoff.csv`), the project's own checks and `make handoff`
+are still to run on release 1.1. Whether the router clears the 46
+violations in its later passes was not seen. Known weaknesses that stay: the 12 mutant
 survivors that change no port (the verification plan lists them), the SRAM
-figures that rest on abstract typical-only models, and the release 1.1
-bench's saturation run, which runs by hand only (32 minutes). The change
-stage's end-of-round worst slack of -1,661 ps is a stale stored required
-time of OpenSTA, not a path ([runs/change_stage_worst_slack.rst](runs/change_stage_worst_slack.rst)).
+figures that rest on abstract typical-only models, the saturation run,
+which runs by hand only (32 minutes), and the bench's 150 s of runs, over
+the 40 s that keep gate-level runs and mutants short, of which the STATUS
+order sweep takes 60 s. The change stage's end-of-round worst slack of
+-1,661 ps is a stale stored required time of OpenSTA, not a path
+([runs/change_stage_worst_slack.rst](runs/change_stage_worst_slack.rst)).
