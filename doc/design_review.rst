@@ -162,10 +162,10 @@ runs are kept under ``runs/``.
        and a driver that polls for both at 0 takes the frame as finished. The
        same holds for ``COMMAND.MBIST`` and a stale ``MBIST_DONE``.
      - medium
-     - The core takes a ``START`` or ``MBIST`` at the FIFO head into its
-       pending flag without removing it, and removes it 12 ``clk`` cycles
-       (about 2.8 ``reg_clk`` cycles) after status shows ``BUSY`` or
-       ``MBIST_BUSY``. The two synchronizers can differ by up to two
+     - The core takes a ``START`` or ``MBIST`` from the FIFO as before, but
+       the FIFO's read pointer that crosses to ``reg_clk`` shows the removal
+       only 12 ``clk`` cycles (about 2.8 ``reg_clk`` cycles) after status
+       shows ``BUSY`` or ``MBIST_BUSY``. The two synchronizers can differ by up to two
        ``reg_clk`` cycles and one ``clk`` cycle, less than the hold at the
        supported clock periods, so ``PENDING`` cannot fall before the status
        bit is visible.

@@ -302,10 +302,10 @@ frame did not run reads 0. ``OVERRUN`` and ``FRAMING`` hold their values
 until the next frame starts, and ``MBIST_DONE`` and ``MBIST_FAIL`` until the
 next BIST run starts. ``MBIST_FAIL`` is valid once
 ``MBIST_DONE`` is 1. The read value of a status bit lags the core by up to
-three ``reg_clk`` cycles. The core removes a ``COMMAND`` write with ``START``
-or ``MBIST`` set from the FIFO only 12 ``clk`` cycles after it has set
-``BUSY`` or ``MBIST_BUSY``, so at the supported clock periods the ``reg_clk``
-copy of that bit is 1 before ``PENDING`` falls. A frame or BIST
+three ``reg_clk`` cycles. The FIFO shows the removal of a ``COMMAND`` write
+with ``START`` or ``MBIST`` set to ``reg_clk`` only 12 ``clk`` cycles after
+the core has set ``BUSY`` or ``MBIST_BUSY``, so at the supported clock
+periods the ``reg_clk`` copy of that bit is 1 before ``PENDING`` falls. A frame or BIST
 run has therefore ended when one read shows ``PENDING``, ``BUSY`` and
 ``MBIST_BUSY`` all 0.
 

@@ -23,14 +23,34 @@ hold of 12 ``clk`` cycles, which the RTL did not have.
 Fix
 ---
 
-``bev_core_registers`` now takes a ``START`` or ``MBIST`` at the FIFO head
-into its pending flag without popping it, counts 12 cycles from the edge at
-which ``status`` shows the run, and then pops the entry. Other writes pop as
-before. The pending flags rise in the same cycle as before, so the frame
-starts, ``FRAME_CYCLES`` (E - S + 9) and the input ``tready`` are unchanged.
-The hold covers the skew between the two synchronizers while two
-``reg_clk`` periods and one ``clk`` period fit in 12 ``clk`` periods, which
-holds at every supported clock period.
+The first fix (commit 6317d48, laid out as bev-clean-20) took a ``START``
+or ``MBIST`` at the FIFO head into its pending flag without popping it, and
+popped it 12 cycles after ``status`` showed the run. That made the pop
+depend on the FIFO head's data, so the read multiplexer of the eight
+entries, the code decode and the pop lay in front of the enables of every
+register copy. After the flow's change stage the top missed setup by
+41.1 ps in ``func``, with the threshold voltage swaps of its three rounds
+almost all in ``u_core_registers``:
+
+.. code-block:: none
+
+   langur_bev.func.sdc, setup round 1: 40 misses
+     u_core_registers/_1252_: OA211x2_ASAP7_75t_L to OA211x2_ASAP7_75t_SL
+   langur_bev.func.sdc, setup round 3: 15 misses
+   worst slack min -38.40
+   worst slack max -41.09
+
+The present fix leaves the pop as it was, with no dependence on the data.
+The FIFO keeps a local read pointer for its own empty flag and exports a
+registered copy to the ``reg_clk`` side. ``bev_core_registers`` holds that
+copy (``rd_hold``) from the pop of a ``START`` or ``MBIST`` until 12 cycles
+after ``status`` shows the run, and no other entry is popped meanwhile. The
+pending flags rise in the same cycle as before, so the frame start,
+``FRAME_CYCLES`` (E - S + 9) and the input ``tready`` are unchanged.
+``PENDING`` falls one ``clk`` cycle later after any other write. The hold
+covers the skew between the two synchronizers while two ``reg_clk``
+periods and one ``clk`` period fit in 12 ``clk`` periods, which holds at
+every supported clock period. This RTL has not been laid out yet.
 
 The FRAME_CYCLES change, made before as an ECO on release 1.0's routed top
 (``frame_cycles_eco.rst``), is now part of the RTL, since the top is laid

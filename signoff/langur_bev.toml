@@ -74,8 +74,8 @@ reason = "rst_n is synchronized on both edges by two plain flops in each domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_registers.status", "u_register_fifo.read_binary[3]", "u_register_fifo.read_gray", "u_register_fifo.write_binary[3]", "u_register_fifo.write_gray"]
-reason = "STATUS bits and the FIFO's Gray pointers cross through two-flop synchronizers; synthesis merges the top bit of each binary pointer with its Gray bit. STATUS relies on one order between them: the core pops a START or MBIST entry 12 clk cycles after status shows BUSY or MBIST_BUSY, more than two reg_clk periods plus one clk period of crossing delay at the supported clocks, so the reg_clk copy of BUSY or MBIST_BUSY is 1 before the read pointer shows the entry gone (+test=regs +status_order)"
+from = ["u_core_registers.status", "u_register_fifo.read_gray", "u_register_fifo.write_binary[3]", "u_register_fifo.write_gray"]
+reason = "STATUS bits and the FIFO's Gray pointers cross through two-flop synchronizers; synthesis merges the top bit of the write pointer with its Gray bit, and the read side exports a registered copy of its Gray pointer. STATUS relies on one order between them: the exported read pointer shows the pop of a START or MBIST entry only 12 clk cycles after status shows BUSY or MBIST_BUSY, more than two reg_clk periods plus one clk period of crossing delay at the supported clocks, so the reg_clk copy of BUSY or MBIST_BUSY is 1 before the read pointer shows the entry gone (+test=regs +status_order)"
 
 [[crossing]]
 scheme = "qualified"

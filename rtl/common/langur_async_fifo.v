@@ -15,6 +15,7 @@ module langur_async_fifo #(
     input  wire             rd_rst_n,
     output wire             rd_valid,
     input  wire             rd_ready,
+    input  wire             rd_hold,
     output wire [WIDTH-1:0] rd_data
 );
 
@@ -31,6 +32,7 @@ module langur_async_fifo #(
     wire           write_push;
 
     reg  [PTR-1:0] read_binary;
+    reg  [PTR-1:0] read_gray_local;
     reg  [PTR-1:0] read_gray;
     wire [PTR-1:0] write_gray_synced;
     wire [PTR-1:0] read_binary_next;
@@ -85,7 +87,7 @@ module langur_async_fifo #(
     end
 
     // Read side
-    assign read_empty = (read_gray == write_gray_synced);
+    assign read_empty = (read_gray_local == write_gray_synced);
 
     assign rd_valid = rd_rst_n & ~read_empty;
 
@@ -95,11 +97,20 @@ module langur_async_fifo #(
 
     always @(posedge rd_clk) begin
         if (!rd_rst_n) begin
-            read_binary <= {PTR{1'b0}};
-            read_gray   <= {PTR{1'b0}};
+            read_binary     <= {PTR{1'b0}};
+            read_gray_local <= {PTR{1'b0}};
         end else if (read_pop) begin
-            read_binary <= read_binary_next;
-            read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+            read_binary     <= read_binary_next;
+            read_gray_local <= read_binary_next ^ (read_binary_next >> 1);
+        end
+    end
+
+    // Show a pop to the write side one cycle later, or once rd_hold falls
+    always @(posedge rd_clk) begin
+        if (!rd_rst_n) begin
+            read_gray <= {PTR{1'b0}};
+        end else if (!rd_hold) begin
+            read_gray <= read_gray_local;
         end
     end
 

@@ -8,6 +8,7 @@ module bev_core_registers (
     // Weight FIFO read side
     input  wire        fifo_valid,
     output wire        fifo_ready,
+    output wire        fifo_hold,
     input  wire [34:0] fifo_data,
 
     // Frame and BIST handshakes
@@ -64,18 +65,20 @@ module bev_core_registers (
     // Apply writes only while no frame, BIST or command waits
     assign idle = ~frame_busy & ~bist_active & ~start_pending & ~bist_pending & ~command_held & reset_n;
 
-    assign run_command = (code == 3'd1) & (value[0] | value[1]);
-
-    assign take = fifo_valid & idle & run_command;
-
-    // Pop a START or MBIST 12 cycles after status shows its run.
-    // PENDING and BUSY cross to reg_clk through separate synchronizers, and
-    // the hold keeps BUSY or MBIST_BUSY at 1 there before PENDING falls.
-    assign hold_done = command_held & (hold_count == 4'd12) & reset_n;
-
-    assign fifo_ready = (idle & ~run_command) | hold_done;
+    assign fifo_ready = idle;
 
     assign pop = fifo_valid & fifo_ready;
+
+    assign run_command = (code == 3'd1) & (value[0] | value[1]);
+
+    assign take = pop & run_command;
+
+    // Show the pop of a START or MBIST to reg_clk 12 cycles after status shows its run.
+    // PENDING and BUSY cross to reg_clk through separate synchronizers, and
+    // the hold keeps BUSY or MBIST_BUSY at 1 there before PENDING falls.
+    assign hold_done = command_held & (hold_count == 4'd12);
+
+    assign fifo_hold = command_held & ~hold_done;
 
     assign pop_weight = pop & (code == 3'd7);
 

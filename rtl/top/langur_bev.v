@@ -58,6 +58,7 @@ module langur_bev (
     wire         fifo_write_empty;
     wire         fifo_read_valid;
     wire         fifo_read_ready;
+    wire         fifo_read_hold;
     wire [34:0]  fifo_read_data;
     wire [8:0]   status;
     wire [25:0]  frame_cycles;
@@ -252,6 +253,7 @@ module langur_bev (
         .rd_rst_n(crossing_reset_n),
         .rd_valid(fifo_read_valid),
         .rd_ready(fifo_read_ready),
+        .rd_hold (fifo_read_hold),
         .rd_data (fifo_read_data)
     );
 
@@ -261,6 +263,7 @@ module langur_bev (
         .test_mode     (test_mode),
         .fifo_valid    (fifo_read_valid),
         .fifo_ready    (fifo_read_ready),
+        .fifo_hold     (fifo_read_hold),
         .fifo_data     (fifo_read_data),
         .frame_busy    (frame_busy),
         .start_ack     (start_ack),
