@@ -603,13 +603,13 @@ only from the stage where they are measured.
    * - bev-clean-20
      - ``langur_bev``
      - 6317d48, ``make signoff`` from a clean clone, on stripe-clean-17's views
-     - release 1.1's top (FRAME_CYCLES and the STATUS hold) from synthesis; stopped in detailed routing
-     - -87.3 (global route, a scan input that sign-off times only in shift)
+     - release 1.1's top (FRAME_CYCLES and the first STATUS hold) to GDS; sign-off stopped after 15 checks
+     - -87.3 (global route, a scan input that sign-off times only in shift); -41.1 ps (sign-off, SS)
      - -625 (global route)
-     - -33.0 ps (global route, FF, ``hnew_tready``)
+     - -38.4 ps (sign-off, FF, input ports)
      - 0 on every layer
-     - 46 router violations after 14 passes, west-edge stream pins against the VSS via stacks of the M5 strap
-     - see ``status_hold.rst``
+     - 0 router violations after 20 passes; drc not run
+     - port skew 86.9 ps (174 of 465 over); see ``status_hold.rst``
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views

@@ -28,9 +28,8 @@ or ``MBIST`` at the FIFO head into its pending flag without popping it, and
 popped it 12 cycles after ``status`` showed the run. That made the pop
 depend on the FIFO head's data, so the read multiplexer of the eight
 entries, the code decode and the pop lay in front of the enables of every
-register copy. After the flow's change stage the top missed setup by
-41.1 ps in ``func``, with the threshold voltage swaps of its three rounds
-almost all in ``u_core_registers``:
+register copy. The flow's change stage found 40 setup misses in ``func``
+and made most of its threshold voltage swaps in ``u_core_registers``:
 
 .. code-block:: none
 
@@ -50,7 +49,8 @@ pending flags rise in the same cycle as before, so the frame start,
 ``PENDING`` falls one ``clk`` cycle later after any other write. The hold
 covers the skew between the two synchronizers while two ``reg_clk``
 periods and one ``clk`` period fit in 12 ``clk`` periods, which holds at
-every supported clock period. This RTL has not been laid out yet.
+every supported clock period. All 12 bench runs pass on it, the sweep
+included, but it has not been laid out yet.
 
 The FRAME_CYCLES change, made before as an ECO on release 1.0's routed top
 (``frame_cycles_eco.rst``), is now part of the RTL, since the top is laid
@@ -138,10 +138,58 @@ bench builds and the partition's release sign-off running beside them.
      - placement setup -8.4 ps; global route setup -87.3 ps at
        ``scan_in[1]`` to a weight store scan flop, hold -33.0 ps at
        ``hnew_tready`` to ``u_output_collector/column[1]``
-   * - detailed routing
-     - 20:32 to about 22:50
+   * - detailed routing, change stage, GDS
+     - 20:32 to 22:00
      - 163 violations after the 5th pass, 105 after the 10th, 46 after the
-       13th and 14th; stopped before the landing of this record
+       13th and 14th, 0 after the 20th; the change stage's port rounds left
+       86 port registers over 30 ps late
+   * - ``signoff run signoff/langur_bev.toml --record -j 10``
+     - 22:00 to 22:12
+     - stopped after 15 checks, when the RTL was revised: ``slack`` and
+       ``clocks`` failed, the other 13 passed (below)
+
+Sign-off of bev-clean-20
+------------------------
+
+The top's sign-off ran 15 checks before it was stopped. Crossings, design,
+electrical, grid, placement, structure, sdc, constrained and exceptions
+passed. Two failed:
+
+.. code-block:: none
+
+   fail setup/func/SS: -0.04109 ns (at least 0), u_clock_control/u_core_reset/
+        reset_out_n$_DFF_P_/QN to u_row_buffer/g_sram[1].u_sram/u_ram/ce_in;
+        15 of 11755 endpoints miss
+   fail hold/func/FF: -0.0384 ns (at least 0), hnew_tready to
+        u_output_collector/column[1]$_SDFFE_PP0P_/D; 203 of 11750 endpoints miss
+   fail port_skew/func/SS/clk: 0.086866 ns (at most 0.04715),
+        u_state_input/beats_left[2]$_SDFFE_PN0P_/CLK at 1.125, mean 1.212;
+        174 of 465 port registers over
+
+The hold misses are at input ports and the port skew is 86.9 ps against
+release 1.0's 32.3 ps. The flow's port rounds, which balance the port
+registers against the clock's mean, ended with all of them within 30 ps on
+release 1.0 but here began with 162 registers late and 302 early:
+
+.. code-block:: none
+
+   Port round 0: 162 registers over 30 ps late, 302 early, worst -125.3 ps
+   Port round 5: 86 registers over 30 ps late, 299 early, worst -86.9 ps
+
+Already at the clock tree, the flow's balancing warned for 161 port
+registers of ``u_output_collector`` (``hnew_tdata`` and its neighbours)
+that stood 56 to 65 ps after the clock's mean and had no other leaf net to
+move to:
+
+.. code-block:: none
+
+   WARNING: port register u_output_collector/hnew_tdata\[119\]$_SDFFCE_PN0P_
+            64.6 ps after the mean has no other leaf net
+
+Why the port registers' clocks spread so much more than in release 1.0 was
+not found. The worst setup path runs from the core reset into a row buffer
+SRAM's enable, not through the FIFO, so the revised RTL alone is not
+expected to close the top.
 
 Global route
 ------------
@@ -178,7 +226,7 @@ in release 1.0, whose router cleared them. Hold buffers placed beside the
 west pins for the ``hnew_tready`` miss (``hold10505`` at x = 0.81 um, next
 to that pin) are the likely difference, but this was not shown.
 
-The next run should keep the stream pins off the rail heights near the
-strap, or keep the strap's via stacks out of the first micron of the
-spine, and should be judged at global route for the hold miss at
-``hnew_tready`` before detailed routing starts.
+The router cleared these by its 20th pass, so the pins need no change for
+routing alone. The next run of the top is from the revised RTL. It should
+be judged at the clock tree and global route for the port registers'
+clock spread and the input hold misses before detailed routing starts.

@@ -94,7 +94,7 @@ the head of the register FIFO until `STATUS` can show its run, so that one
 `STATUS` read with `PENDING`, `BUSY` and `MBIST_BUSY` at 0 means that the
 run has ended ([runs/status_hold.rst](runs/status_hold.rst)). Its top is
 laid out from the RTL by the flow of release 1.0, on the same partition.
-Release 1.1 is not signed off: its top has not yet routed clean.
+Release 1.1 is not signed off: its top has not met timing.
 
 - RTL and bench: the new sweep in `+test=regs +status_order` fails on the
   RTL without the hold (6 reads of 0x004) and passes on this RTL. A dry run
@@ -105,16 +105,20 @@ Release 1.1 is not signed off: its top has not yet routed clean.
   rebuilt it with release 1.0's figures (run stripe-clean-17, wire length
   346,855.09 um), and `signoff run signoff/langur_stripe.toml --release`
   on it ended `SIGNOFF PASS langur_stripe: 29 passed`.
-- The top (run bev-clean-20) reached detailed routing on the partition's
-  new hand-off views. Global route read setup -87.3 ps at a scan input
-  (a path that sign-off times only in the shift mode) and hold -33.0 ps at
-  `hnew_tready`, against -3.2 and -4.2 ps for release 1.0. Detailed
-  routing came down slowly to 46 violations after its 13th and 14th
-  passes, shorts and spacing between stream port pins on M4 at the west
-  edge and the VSS via stacks of the M5 strap 0.24 um inside the die. It
-  was stopped in its 15th pass, and
-  the top's sign-off and the project's own checks did not run on release
-  1.1. `signoff/pending` lists the miss.
+- The top (run bev-clean-20, the RTL of 6317d48) was laid out to GDS on
+  the partition's new hand-off views, with 0 router violations after 20
+  passes. Its sign-off, stopped after 15 checks, failed slack (setup
+  -41.1 ps from the core reset into a row buffer SRAM, hold -38.4 ps at
+  input ports) and clocks (port skew 86.9 ps against 47.15 ps, 174 of 465
+  port registers over), against 0 ps, +2.5 ps and 32.3 ps for release
+  1.0. The flow's port rounds began with 162 port registers late and 302
+  early. `signoff/pending` lists the misses.
+- That RTL popped a `START` or `MBIST` on the decode of the FIFO head,
+  which put the FIFO's read multiplexer in front of every register copy's
+  enable. Commit 9539de0 pops as before and holds instead the read pointer
+  that the FIFO shows to `reg_clk`. All 12 bench runs pass on it; it has
+  not been laid out, and the project's own checks have not run on release
+  1.1.
 
 Release 1.0 is named by its build's commit, a76e8c0 (the record is commit
 6256162, [runs/release_1_0.rst](runs/release_1_0.rst)). `FRAME_CYCLES` was
@@ -208,12 +212,11 @@ the specification's outline with every own check met, `make signoff` and
 views of both levels, and release 1.0.
 
 Open: release 1.1. Its RTL, bench and documents are done, and its
-partition is signed off, but its top (run bev-clean-20) was stopped in
-detailed routing at 46 violations at the west-edge stream pins, so the
-top's layout, its sign-off with `--record` (its figures replace release
-1.0's in `runs/signoff.csv`), the project's own checks and `make handoff`
-are still to run on release 1.1. Whether the router clears the 46
-violations in its later passes was not seen. Known weaknesses that stay: the 12 mutant
+partition is signed off, but its top has not met timing: the layout of
+the present RTL, the cause of the port registers' clock spread and input
+hold misses on bev-clean-20, the top's sign-off with `--record` (its
+figures replace release 1.0's in `runs/signoff.csv`), the project's own
+checks and `make handoff` are still to come. Known weaknesses that stay: the 12 mutant
 survivors that change no port (the verification plan lists them), the SRAM
 figures that rest on abstract typical-only models, the saturation run,
 which runs by hand only (32 minutes), and the bench's 150 s of runs, over
