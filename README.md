@@ -89,8 +89,9 @@ placed partition's views from `make stripe-views` instead.
 ## Status
 
 Release 1.1 is this commit's design: release 1.0 with the read-only
-register `FRAME_CYCLES` (0x005) and a hold of each `START` or `MBIST` at
-the head of the register FIFO until `STATUS` can show its run, so that one
+register `FRAME_CYCLES` (0x005) and, after each `START` or `MBIST`, a
+hold of the register FIFO's read pointer as `reg_clk` sees it until
+`STATUS` can show the run, so that one
 `STATUS` read with `PENDING`, `BUSY` and `MBIST_BUSY` at 0 means that the
 run has ended ([runs/status_hold.rst](runs/status_hold.rst)). Its top is
 laid out from the RTL by the flow of release 1.0, on the same partition.
