@@ -3,8 +3,9 @@ STATUS order and release 1.1's top
 
 A driver that queues its next ``START`` during a frame and polls ``STATUS``
 by the one-read rule could take the queued frame as finished before it
-started. Release 1.1's top therefore holds a ``START`` or ``MBIST`` at the
-FIFO head, and is laid out again from the RTL.
+started. Release 1.1 therefore holds the FIFO's read pointer, as
+``reg_clk`` sees it, after each ``START`` or ``MBIST`` until ``STATUS`` can
+show the run, and its top is laid out again from the RTL.
 
 Cause
 -----
@@ -80,8 +81,11 @@ phase up to 64 ns after the end is read, and each read must show
        ``MBIST`` steps 21 and 22 read 0x004 at about 10.2 and 10.7 ns after
        E; ``START`` behind BIST steps 33 and 34 read 0x004 just before the
        queued frame's first ``feat_tready`` edge
-   * - with the hold (commit e74d6e3)
+   * - with the first hold (commit e74d6e3)
      - ``BENCH PASS``, 63 s of CPU time
+     - none
+   * - with the present hold (commit 9539de0)
+     - ``BENCH PASS``, and the other 11 runs pass
      - none
 
 The sweep alone (``+test=status_order``) also failed on the old RTL, with
