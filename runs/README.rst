@@ -610,6 +610,16 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 router violations after 20 passes; drc not run
      - port skew 86.9 ps (174 of 465 over); see ``status_hold.rst``
+   * - bev-hold-1
+     - ``langur_bev``
+     - 4fd398e (the revised STATUS hold), flow variant ``hold2``, four threads
+     - synthesis to the clock tree; stopped in global route
+     - 0 (placement)
+     - not judged
+     - -19.3 ps (placement)
+     - not routed
+     - not routed
+     - 6 port registers late at the clock tree, against bev-clean-20's 161
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
