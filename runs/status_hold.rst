@@ -230,14 +230,14 @@ in release 1.0, whose router cleared them. Hold buffers placed beside the
 west pins for the ``hnew_tready`` miss (``hold10505`` at x = 0.81 um, next
 to that pin) are the likely difference, but this was not shown.
 
+The router cleared these by its 20th pass, so the pins need no change for
+routing alone. The next run of the top is from the revised RTL. It should
+be judged at the clock tree and global route for the port registers'
+clock spread and the input hold misses before detailed routing starts.
+
 A first look at the revised RTL (run bev-hold-1, commit 4fd398e, flow
 variant ``hold2`` at four threads, to the clock tree while this record was
 written) placed with setup 0 ps and hold -19.3 ps, and at the clock tree
 the balancing warned for 6 port registers, 92 to 114 ps late, in
 ``u_command_issue`` and ``u_output_collector``, instead of 161. Its global
 route had not ended when the run was stopped.
-
-The router cleared these by its 20th pass, so the pins need no change for
-routing alone. The next run of the top is from the revised RTL. It should
-be judged at the clock tree and global route for the port registers'
-clock spread and the input hold misses before detailed routing starts.
