@@ -99,9 +99,9 @@ Release 1.1 is not signed off: its top has not met timing.
 
 - RTL and bench: the new sweep in `+test=regs +status_order` fails on the
   RTL without the hold (6 reads of 0x004) and passes on this RTL. A dry run
-  of `.ci/run` on a clean clone of commit e74d6e3 with an empty HOME ended
+  of `.ci/run` on a clean clone of commit 9539de0 with an empty HOME ended
   `ci: 12 passed, 0 failed` (the bench, coverage and mutants passed in the
-  function sign-off).
+  function sign-off); later commits change only records and the README.
 - The partition: `make signoff` from a clean clone of commit 6317d48
   rebuilt it with release 1.0's figures (run stripe-clean-17, wire length
   346,855.09 um), and `signoff run signoff/langur_stripe.toml --release`
