@@ -181,17 +181,23 @@ export LANGUR_PORT_CLOCKS = 0
 # reads no output collector register more than 31 ps late on that tree.
 export LANGUR_PORT_LATE_PS = 50
 
-# Instead, the input units' gates are clocked earlier by these shifts
-# (flow/langur_bev/port_gates.tcl): the group centres that sign-off read on
-# run bev-route-2 (feature input +65 ps, state input +46 ps from the clock's
-# mean), the state input's less the flow's delays. The output collector's
-# group stood at +13 ps (-12 to +38 ps), inside the window and under the
-# 25 ps step of the delay chain beside its gate, and stays. On run
-# bev-route-10 sign-off read the feature input's group at -11.7 ps on
-# average and the state input's at -47.6 ps (-57.5 to -36.1), 98 of its
-# 147 port registers over the window: the state input's gate is no longer
-# shifted.
-export LANGUR_PORT_GATE_SHIFTS   = u_clock_control/u_feature_gate/u_icg 65
+# The input units' gates move by their port registers' mean offset from the
+# clock's mean, later or earlier (flow/langur_bev/port_gates.tcl). The output
+# collector hangs on the frame gate with most of the top's registers, and
+# stays.
+export LANGUR_PORT_GATE_SHIFTS   = u_clock_control/u_feature_gate/u_icg auto \
+                                   u_clock_control/u_state_gate/u_icg auto
+export LANGUR_PORT_GATE_AUTO_MIN_PS = 15
+# Port registers the flow reads more than this before the mean move too, or,
+# with no leaf net near the mean on their branch, take delay cells on their
+# clock pins (flow/langur_bev/late_port_registers.tcl)
+export LANGUR_PORT_EARLY_PS         = 50
+export LANGUR_PORT_DELAY_CELL       = BUFx4_ASAP7_75t_L
+export LANGUR_PORT_DELAY_TARGET_PS  = 30
+export LANGUR_PORT_DELAY_ROUNDS     = 10
+# Late port registers with no leaf net near the mean may hang higher in
+# their branch, on a net whose driver stands this near
+export LANGUR_PORT_UP_UM            = 40
 export LANGUR_PORT_GATE_REACH_UM = 80
 
 # Engineering change
