@@ -1,10 +1,27 @@
 # Timing repair on the built tree
 
 # Read the constraints again, because the port budgets count from the tree's
-# mean arrival, which only exists once the tree is built.
-set ::clock_tree_built 1
-read_sdc $::env(LANGUR_SDC)
-set_propagated_clock [all_clocks]
+# mean arrival, which only exists once the tree is built. They name the
+# register nearest the mean as the reference pin of every port delay when
+# they are read, and OpenSTA can read them only once with those pins. With
+# LANGUR_SDC_LATE the steps below, which move clock pins and gates, run on
+# the constraints read before the tree, and the constraints are read just
+# before timing repair, so that the reference stands at the mean of the
+# final tree.
+proc langur_read_port_budgets {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(LANGUR_SDC)
+    set_propagated_clock [all_clocks]
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        puts "Port budgets of [lindex [split $key ,] 0] from [lindex [split $key ,] 1]"
+    }
+}
+set langur_sdc_late [expr {[info exists ::env(LANGUR_SDC_LATE)] && $::env(LANGUR_SDC_LATE)}]
+if {$langur_sdc_late} {
+    set_propagated_clock [all_clocks]
+} else {
+    langur_read_port_budgets
+}
 
 # Split the clock leaves that straddle a macro, and bring back the leaf
 # buffers that stand across one from their registers
@@ -83,6 +100,9 @@ if {[info exists ::env(LANGUR_HOLD_DELAY_CELLS)]} {
     foreach pattern $::env(LANGUR_HOLD_DELAY_CELLS) {
         unset_dont_use [get_lib_cells */$pattern]
     }
+}
+if {$langur_sdc_late} {
+    langur_read_port_budgets
 }
 estimate_parasitics -placement
 # The top's hold repair needs more buffers than the default share allows,

@@ -146,6 +146,9 @@ export LANGUR_SRAM_DELAY_SRAMS  = u_row_buffer/*
 export LANGUR_ROOT_GATES      = u_clock_control/g_root*
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANGUR_SDC             = $(SDC_FILE)
+# The constraints, which take the port budgets' reference pin from the tree,
+# are read after the clock pins and gates have moved (flow/common/post_cts.tcl)
+export LANGUR_SDC_LATE        = 1
 export POST_CTS_TCL           = $(LANGUR_ROOT)/flow/common/post_cts.tcl
 # Hold repair after the tree may use the delay cells, which give up to 2.6
 # times a BUFx2's delay for its area: on run bev-route-4 hold buffers took
