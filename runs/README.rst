@@ -620,6 +620,36 @@ only from the stage where they are measured.
      - not routed
      - not routed
      - 6 port registers late at the clock tree, against bev-clean-20's 161
+   * - stripe-clean-18
+     - ``langur_stripe``
+     - 1172519, ``make layout-stripe`` at eight threads from an empty build folder
+     - synthesis to GDS in 75 min, sign-off in 24 min: ``SIGNOFF PASS``, 29 checks
+     - +8.5 ps (sign-off, SS)
+     - 0
+     - +3.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - release 1.0's partition again, wire length 346,855 um
+   * - bev-clean-22
+     - ``langur_bev``
+     - 1172519 with ``LANGUR_PORT_DELAY_ROUNDS=0 LANGUR_PORT_UP_UM=0``, flow variant ``gates``, seven threads
+     - synthesis to global route, on stripe-clean-18's views
+     - -3.99 (flow); -104.1 ps at SS read as sign-off does
+     - -15.7 (flow)
+     - -74.7 ps (flow, stale reference); -2.5 ps at FF read as sign-off does
+     - 0 on every layer
+     - not routed
+     - the port budgets' stale reference pin, see ``port_gates.rst``
+   * - bev-clean-21
+     - ``langur_bev``
+     - 782ccfe, flow variant ``base``, eight threads, on stripe-clean-18's views
+     - synthesis to GDS with the change stage; sign-off
+     - -13.51 (global route, flow); -30.8 ps (sign-off, SS, ``hnew_tready``)
+     - -105 (global route, flow)
+     - -14.8 ps (sign-off, FF, ``hnew_tready``)
+     - 0 on every layer
+     - 0 router violations after 20 passes
+     - port skew within 47.15 ps at sign-off; see ``port_gates.rst``
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -688,6 +718,10 @@ Records:
 - ``status_hold.rst``: the hold of a ``START`` or ``MBIST`` at the FIFO
   head, its test before and after, and release 1.1's top laid out from the
   RTL (stripe-clean-17, bev-clean-20).
+- ``port_gates.rst``: the port gates moved to their registers' mean, the
+  port budgets' reference pin read after the tree's clock moves, and
+  release 1.1's top from an empty build folder (stripe-clean-18,
+  bev-clean-21, bev-clean-22).
 - ``grid_vias_and_partition_clocks.rst``: the top's missing rail vias and
   channel straps, the partitions' clock variation in the top's constraints
   and in flat timing, the row buffer's SRAM clocks, and the clean rebuild
@@ -696,8 +730,8 @@ Records:
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in
 blue; ``langur_bev_small.png`` is the README's copy), from stripe-route-13
-and bev-route-17e by ``make layout-images`` (release 1.0's build drew the
-same bytes), the top with the partition's routed layout in each of its
+(stripe-clean-18 drew the same bytes) and bev-clean-21 by ``make
+layout-images``, the top with the partition's routed layout in each of its
 four places. The placed ones are in
 ``langur_stripe_place.png`` and ``langur_bev_place.png``, whose top shows
 the spine only.

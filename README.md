@@ -94,32 +94,45 @@ hold of the register FIFO's read pointer as `reg_clk` sees it until
 `STATUS` can show the run, so that one
 `STATUS` read with `PENDING`, `BUSY` and `MBIST_BUSY` at 0 means that the
 run has ended ([runs/status_hold.rst](runs/status_hold.rst)). Its top is
-laid out from the RTL by the flow of release 1.0, on the same partition.
-Release 1.1 is not signed off: its top has not met timing.
+laid out from the RTL on release 1.0's partition. Release 1.1 is not
+signed off: its top misses setup and hold at the `hnew_tready` input.
+The figures below come from commit 782ccfe's flow, run from an empty build
+folder ([runs/port_gates.rst](runs/port_gates.rst)).
 
-- RTL and bench: the new sweep in `+test=regs +status_order` fails on the
-  RTL without the hold (6 reads of 0x004) and passes on this RTL. A dry run
-  of `.ci/run` on a clean clone of commit 9539de0 with an empty HOME ended
-  `ci: 12 passed, 0 failed` (the bench, coverage and mutants passed in the
-  function sign-off); later commits change only records and the README.
-- The partition: `make signoff` from a clean clone of commit 6317d48
-  rebuilt it with release 1.0's figures (run stripe-clean-17, wire length
-  346,855.09 um), and `signoff run signoff/langur_stripe.toml --release`
-  on it ended `SIGNOFF PASS langur_stripe: 29 passed`.
-- The top (run bev-clean-20, the RTL of 6317d48) was laid out to GDS on
-  the partition's new hand-off views, with 0 router violations after 20
-  passes. Its sign-off, stopped after 15 checks, failed slack (setup
-  -41.1 ps from the core reset into a row buffer SRAM, hold -38.4 ps at
-  input ports) and clocks (port skew 86.9 ps against 47.15 ps, 174 of 465
-  port registers over), against 0 ps, +2.5 ps and 32.3 ps for release
-  1.0. The flow's port rounds began with 162 port registers late and 302
-  early. `signoff/pending` lists the misses.
-- That RTL popped a `START` or `MBIST` on the decode of the FIFO head,
-  which put the FIFO's read multiplexer in front of every register copy's
-  enable. Commit 9539de0 pops as before and holds instead the read pointer
-  that the FIFO shows to `reg_clk`. All 12 bench runs pass on it; it has
-  not been laid out, and the project's own checks have not run on release
-  1.1.
+- RTL and bench: the sweep in `+test=regs +status_order` fails on the
+  RTL without the hold (6 reads of 0x004) and passes on this RTL. Dry runs
+  of `.ci/run` on clean clones of commits 1172519 and 782ccfe with an
+  empty HOME ended `ci: 12 passed, 0 failed`; later commits change only
+  records, the README and `signoff/pending`.
+- The partition (run stripe-clean-18, `make layout-stripe` at eight
+  threads) is release 1.0's partition again, wire length 346,855 um, and
+  `make signoff-stripe` ended `SIGNOFF PASS langur_stripe: 29 passed`
+  (setup +8.5 ps, hold +3.6 ps).
+- The top (run bev-clean-21, `make layout-bev` steps at eight threads on
+  stripe-clean-18's hand-off views) routed with 0 router violations after
+  20 passes. `signoff run signoff/langur_bev.toml --record -j 8` on it
+  ended `SIGNOFF FAIL langur_bev (not signed off): 28 passed; failed:
+  record; open: slack`. Slack stays open in `signoff/pending`: setup
+  -30.8 ps at SS (56 endpoints) and hold -14.8 ps at FF (41 endpoints, in
+  both modes), all from `hnew_tready`. The record check failed because
+  `--record` wrote this run's figures to `runs/signoff.csv`, which now
+  holds them, while a pending row still waited for them; that row is
+  removed.
+- The flow now moves the port units' clock gates to their registers' mean
+  clock arrival and delays early port registers, and reads the top's
+  constraints after the tree's clock moves, so that the port budgets
+  count from a register at the final mean. Port skew passes at sign-off
+  (45.0 ps at SS against 47.15 ps, 0 of 465 port registers over), against 86.9 ps on release 1.1's first top.
+- The remaining misses lie on `hnew_tready`'s paths into the output
+  collector: its long branches into `row`, `column` and `port_final`
+  miss setup at SS, and its short branches into `hnew_tlast` and
+  `hnew_tdata` miss hold at FF. The change stage swaps threshold voltages
+  only, and had no cell left to swap on either side. A trial (bev-eco2-1) with smaller
+  keep margins (variant `eco2`, `LANGUR_ECO_HOLD_KEEP_PS=5
+  LANGUR_ECO_SETUP_KEEP_PS=10`) read setup -12.4 ps and hold -14.4 ps in
+  the change stage's own extraction; it is not in the build. The hold
+  misses need delay on the short branches, which a routed change with
+  buffers would give; that is not written yet.
 
 Release 1.0 is named by its build's commit, a76e8c0 (the record is commit
 6256162, [runs/release_1_0.rst](runs/release_1_0.rst)). `FRAME_CYCLES` was
@@ -212,12 +225,22 @@ the specification's outline with every own check met, `make signoff` and
 `make handoff` as one command each from a clean checkout, the hand-off
 views of both levels, and release 1.0.
 
-Open: release 1.1. Its RTL, bench and documents are done, and its
-partition is signed off, but its top has not met timing: the layout of
-the present RTL, the cause of the port registers' clock spread and input
-hold misses on bev-clean-20, the top's sign-off with `--record` (its
-figures replace release 1.0's in `runs/signoff.csv`), the project's own
-checks and `make handoff` are still to come. Known weaknesses that stay: the 12 mutant
+Open: release 1.1. Its RTL, bench and documents are done, its partition
+is signed off and its top is laid out with the port skew met, but the
+top misses setup (-30.8 ps) and hold (-14.8 ps) at `hnew_tready`
+(`signoff/pending`), so its sign-off with `--record` (whose figures
+replace release 1.0's in `runs/signoff.csv`) and the release are still to
+come. The project's own checks on bev-clean-21 (`make -k -j4 own-checks
+FLOW_CORES=2`, with flat timing and the drop total run again after the
+sign-off, which they read): grid vias, SRAM clock leads (6 of 6 and 8 of
+8), scan inputs, gate-level scan, reset and BIST, power ratios (idle
+3.73%, parking 52.40%), SRAM enables, static drop and the drop total
+(2.548% and 2.525% at 1.25 times full load) pass, and `make handoff` ended
+`handoff-check: PASS`. The target check fails: the top's hold buffers are
+11.52% of its cells, against 8% (release 1.0: 5.93%). Flat timing at SS
+reads setup 0.0 ps (a lockup latch) and hold +8.3 ps between registers;
+at FF setup +34.3 ps and hold +3.6 ps, so flat timing passes; the port
+paths that it reports and sign-off judges miss as above. Known weaknesses that stay: the 12 mutant
 survivors that change no port (the verification plan lists them), the SRAM
 figures that rest on abstract typical-only models, the saturation run,
 which runs by hand only (32 minutes), and the bench's 150 s of runs, over
