@@ -166,8 +166,10 @@ no frame runs. When ``START`` is written to an idle block with an empty
 FIFO, they rise at the latest at the 12th rising ``clk`` edge after the
 transfer edge of the ``START`` write at any supported clock period, and at
 the 6th at the nominal periods. When ``START`` waited in the FIFO behind a
-frame, they rise 16 to 19 ``clk`` cycles after the edge at which that
-frame's last ``hnew`` beat transferred. Each input
+frame, the first ``clk`` edge at which an input beat can transfer is the
+(12 + k)th after the edge at which that frame's last ``hnew`` beat
+transferred, where k is the number of writes ahead of ``START`` in the
+FIFO. Each input
 stream takes exactly 192 H beats a frame, and ``tready`` stays 0 after the
 last one until the next frame starts. A ``tuser`` or ``tlast`` bit that
 disagrees with the beat's position sets that stream's ``STATUS.FRAMING``

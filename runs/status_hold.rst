@@ -99,8 +99,9 @@ and 4.0 ns, 8.5 at 2.0 ns and 4.0 ns, and 11.0 at 4.0 ns and 4.0 ns and at
 10 ns and 10 ns. Behind a frame, the queued frame's ``feat_tready`` was first
 1 exactly 16 edges after E in the 34 steps of the sweep. The bounds after
 an idle ``START`` (the 12th edge, the 6th at the nominal periods) add one
-cycle for a synchronizer that resolves late. The range behind a frame, 16 to
-19 cycles, was not measured here beyond the sweep's 16.
+cycle for a synchronizer that resolves late. The sweep queues four pose
+writes ahead of each ``START``, so its 16 edges are the interface's
+(12 + k)th edge with k = 4.
 
 What ran
 --------
