@@ -9,13 +9,14 @@
 # driver, clocked it 59.4 ps late.
 #
 # Each clock net load further than LANGUR_CLOCK_WIRE_UM (Manhattan) from its
-# driver gets a repeater halfway, shared with the other far loads within
+# driver gets a repeater near halfway, shared with the other far loads within
 # half that distance of it, and the pass repeats on the new nets until no
 # load is that far. Macro pins (the SRAMs and partitions, whose clocks other
 # steps set) and the loads named in LANGUR_CLOCK_REPEATER_SKIP (the tree
 # builder's dummy loads, and the partitions' clock delay buffers, which
 # partition_clocks.tcl sets from the partitions' hold) are left as they are. A
-# point inside a macro's box moves along the wire to the nearest free point.
+# repeater's point lies outside the macros and leaves at most four fifths of
+# the wire on either side (langur_repeater_point below).
 # detailed_placement legalizes the repeaters afterwards.
 
 set block [ord::get_db_block]
@@ -38,6 +39,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+set die_box [$block getDieArea]
+set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+
 proc langur_in_macro {x y macro_boxes} {
     foreach box $macro_boxes {
         lassign $box x0 y0 x1 y1
@@ -48,27 +52,68 @@ proc langur_in_macro {x y macro_boxes} {
     return 0
 }
 
-# A point on the wire from (x0, y0) to (x1, y1), near its middle and outside
-# the macros, that leaves at most three quarters of the wire to the load. On
-# run bev-route-15 an L route's corner beside the driver took a root gate's
-# enable register 1 um nearer a round, behind 13 repeaters in a row.
-proc langur_repeater_point {x0 y0 x1 y1 macro_boxes} {
-    set whole [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+# A point for a repeater on the wire from the driver at (x0, y0) to the load
+# at (x1, y1), outside the macros, that leaves at most four fifths of the
+# wire on either side of it; of those, the one nearest the middle. The
+# points tried lie on the straight line and on both L-shaped routes at a
+# fraction of the wire, and just outside a macro that holds such a point.
+# On run bev-route-15 an L route's corner beside the driver took a root
+# gate's enable register 1 um nearer a round, behind 13 repeaters in a row.
+# A point that bounded only the load's side did the same beside the load:
+# on run bev-clean-21, 12 repeaters stood within 5 um of each other at the
+# frame gate, one wire of 80 um still ahead of them, and put about 110 ps
+# at FF into the frame gate's branch after the tree was balanced.
+proc langur_repeater_point {x0 y0 x1 y1 macro_boxes die} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set sx [expr {$dx < 0 ? -1 : 1}]
+    set sy [expr {$dy < 0 ? -1 : 1}]
+    set whole [expr {abs($dx) + abs($dy)}]
+    set step 1000
+    lassign $die lx ly ux uy
+    set points {}
     foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
-        set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
-        set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
-        # The point itself, then the corners of an L-shaped route
-        foreach corner [list [list $x $y] [list $x $y0] [list $x0 $y] [list $x $y1] [list $x1 $y]] {
-            lassign $corner cx cy
-            if {abs($x1 - $cx) + abs($y1 - $cy) > 0.75 * $whole} {
-                continue
-            }
-            if {![langur_in_macro $cx $cy $macro_boxes]} {
-                return $corner
+        set along [expr {$fraction * $whole}]
+        set straight [list [expr {round($x0 + $fraction * $dx)}] [expr {round($y0 + $fraction * $dy)}]]
+        if {$along <= abs($dx)} {
+            set x_first [list [expr {round($x0 + $sx * $along)}] $y0]
+        } else {
+            set x_first [list $x1 [expr {round($y0 + $sy * ($along - abs($dx)))}]]
+        }
+        if {$along <= abs($dy)} {
+            set y_first [list $x0 [expr {round($y0 + $sy * $along)}]]
+        } else {
+            set y_first [list [expr {round($x0 + $sx * ($along - abs($dy)))}] $y1]
+        }
+        lappend points $straight $x_first $y_first
+        foreach box $macro_boxes {
+            lassign $box bx0 by0 bx1 by1
+            lassign $straight px py
+            if {$px >= $bx0 && $px <= $bx1 && $py >= $by0 && $py <= $by1} {
+                lappend points [list [expr {$bx0 - $step}] $py] [list [expr {$bx1 + $step}] $py] \
+                    [list $px [expr {$by0 - $step}]] [list $px [expr {$by1 + $step}]]
             }
         }
     }
-    return {}
+    set best {}
+    set best_side {}
+    foreach point $points {
+        lassign $point px py
+        if {$px < $lx || $px > $ux || $py < $ly || $py > $uy || [langur_in_macro $px $py $macro_boxes]} {
+            continue
+        }
+        set driver_side [expr {abs($px - $x0) + abs($py - $y0)}]
+        set load_side [expr {abs($x1 - $px) + abs($y1 - $py)}]
+        set side [expr {max($driver_side, $load_side)}]
+        if {$side > 0.8 * $whole} {
+            continue
+        }
+        if {$best eq {} || $side < $best_side} {
+            set best $point
+            set best_side $side
+        }
+    }
+    return $best
 }
 
 proc langur_load_ignored {inst patterns} {
@@ -141,7 +186,7 @@ for {set round 1} {$round <= 6} {incr round} {
             }
             set cx [expr {$sum_x / [llength $members]}]
             set cy [expr {$sum_y / [llength $members]}]
-            set point [langur_repeater_point $dx $dy $cx $cy $macro_boxes]
+            set point [langur_repeater_point $dx $dy $cx $cy $macro_boxes $die]
             if {$point eq {}} {
                 incr stuck
                 puts "No free point for a repeater on [$net getName] towards $name"

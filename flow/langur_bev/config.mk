@@ -210,6 +210,14 @@ export LANGUR_ECO_SDC = $(LANGUR_ROOT)/constraints/langur_bev.func.sdc \
 # Setup paths under 2 ps count as misses: sign-off read three input port
 # paths of run bev-route-16 up to 0.69 ps short that the change had met.
 export LANGUR_ECO_SETUP_TARGET_PS = 2
+# A swap for hold keeps 10 ps of setup slack at the cell, and one for setup
+# 5 ps of hold slack, where the platform keeps 25 and 15 ps. On run
+# bev-clean-21 the change stopped at 25 setup misses (-26.1 ps) with no cell
+# left to swap; a trial with these margins on a copy of its routed database
+# (run bev-eco2-1) read -12.4 ps of setup in its own extraction, and hold
+# stayed at -14.4 ps.
+export LANGUR_ECO_SETUP_KEEP_PS = 10
+export LANGUR_ECO_HOLD_KEEP_PS  = 5
 
 # Final report
 # The flow's own drop analysis stops on a 24 nm VDD shape at the corner of a
