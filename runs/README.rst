@@ -650,6 +650,26 @@ only from the stage where they are measured.
      - 0 on every layer
      - 0 router violations after 20 passes
      - port skew within 47.15 ps at sign-off; see ``port_gates.rst``
+   * - bev-clean-23
+     - ``langur_bev``
+     - d5e3624 from the clock tree on, on bev-clean-21's placement, eight threads, on stripe-clean-18's views
+     - clock tree to GDS with the change stage; sign-off: ``SIGNOFF FAIL``, 28 passed, clocks failed
+     - -2.74 (global route, flow); 0 ps (sign-off, SS, a lockup latch)
+     - -2.7 (global route, flow)
+     - +2.5 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations after 20 passes; drc passes
+     - clock slew 65.7 ps at TT on one reg_clk leaf; hold buffers 6.06%; see ``clock_repeater_chains.rst``
+   * - bev-leaf-1
+     - ``langur_bev``
+     - ``flow/common/leaf_split.tcl`` by hand on bev-clean-23
+     - routing of a split clock leaf, stopped after two passes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 492 and 468 router violations after the first two passes
+     - not converging; see ``clock_repeater_chains.rst``
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -722,6 +742,9 @@ Records:
   port budgets' reference pin read after the tree's clock moves, and
   release 1.1's top from an empty build folder (stripe-clean-18,
   bev-clean-21, bev-clean-22).
+- ``clock_repeater_chains.rst``: the clock repeaters stacked beside their
+  loads, the hold buffers they caused at the partitions' outputs, and
+  release 1.1's top laid out again (bev-clean-23, bev-leaf-1).
 - ``grid_vias_and_partition_clocks.rst``: the top's missing rail vias and
   channel straps, the partitions' clock variation in the top's constraints
   and in flat timing, the row buffer's SRAM clocks, and the clean rebuild
@@ -730,7 +753,7 @@ Records:
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in
 blue; ``langur_bev_small.png`` is the README's copy), from stripe-route-13
-(stripe-clean-18 drew the same bytes) and bev-clean-21 by ``make
+(stripe-clean-18 drew the same bytes) and bev-clean-23 by ``make
 layout-images``, the top with the partition's routed layout in each of its
 four places. The placed ones are in
 ``langur_stripe_place.png`` and ``langur_bev_place.png``, whose top shows

@@ -95,44 +95,44 @@ hold of the register FIFO's read pointer as `reg_clk` sees it until
 `STATUS` read with `PENDING`, `BUSY` and `MBIST_BUSY` at 0 means that the
 run has ended ([runs/status_hold.rst](runs/status_hold.rst)). Its top is
 laid out from the RTL on release 1.0's partition. Release 1.1 is not
-signed off: its top misses setup and hold at the `hnew_tready` input.
-The figures below come from commit 782ccfe's flow, run from an empty build
-folder ([runs/port_gates.rst](runs/port_gates.rst)).
+signed off: its top passes slack and every other sign-off check but one,
+clock slew at TT on one `reg_clk` leaf. The figures below come from commit
+d5e3624's flow ([runs/clock_repeater_chains.rst](runs/clock_repeater_chains.rst)).
 
 - RTL and bench: the sweep in `+test=regs +status_order` fails on the
   RTL without the hold (6 reads of 0x004) and passes on this RTL. Dry runs
   of `.ci/run` on clean clones of commits 1172519 and 782ccfe with an
-  empty HOME ended `ci: 12 passed, 0 failed`; later commits change only
-  records, the README and `signoff/pending`.
+  empty HOME ended `ci: 12 passed, 0 failed`; later commits change the
+  top's flow after placement, documents, records and `signoff/pending`,
+  none of which CI runs, and no dry run was made of them.
 - The partition (run stripe-clean-18, `make layout-stripe` at eight
   threads) is release 1.0's partition again, wire length 346,855 um, and
   `make signoff-stripe` ended `SIGNOFF PASS langur_stripe: 29 passed`
   (setup +8.5 ps, hold +3.6 ps).
-- The top (run bev-clean-21, `make layout-bev` steps at eight threads on
-  stripe-clean-18's hand-off views) routed with 0 router violations after
-  20 passes. `signoff run signoff/langur_bev.toml --record -j 8` on it
-  ended `SIGNOFF FAIL langur_bev (not signed off): 28 passed; failed:
-  record; open: slack`. Slack stays open in `signoff/pending`: setup
-  -30.8 ps at SS (56 endpoints) and hold -14.8 ps at FF (41 endpoints, in
-  both modes), all from `hnew_tready`. The record check failed because
-  `--record` wrote this run's figures to `runs/signoff.csv`, which now
-  holds them, while a pending row still waited for them; that row is
-  removed.
-- The flow now moves the port units' clock gates to their registers' mean
-  clock arrival and delays early port registers, and reads the top's
-  constraints after the tree's clock moves, so that the port budgets
-  count from a register at the final mean. Port skew passes at sign-off
-  (45.0 ps at SS against 47.15 ps, 0 of 465 port registers over), against 86.9 ps on release 1.1's first top.
-- The remaining misses lie on `hnew_tready`'s paths into the output
-  collector: its long branches into `row`, `column` and `port_final`
-  miss setup at SS, and its short branches into `hnew_tlast` and
-  `hnew_tdata` miss hold at FF. The change stage swaps threshold voltages
-  only, and had no cell left to swap on either side. A trial (bev-eco2-1) with smaller
-  keep margins (variant `eco2`, `LANGUR_ECO_HOLD_KEEP_PS=5
-  LANGUR_ECO_SETUP_KEEP_PS=10`) read setup -12.4 ps and hold -14.4 ps in
-  the change stage's own extraction; it is not in the build. The hold
-  misses need delay on the short branches, which a routed change with
-  buffers would give; that is not written yet.
+- The top (run bev-clean-23) is d5e3624's flow from the clock tree on, at
+  eight threads, on the placement that `make layout-bev` made from an
+  empty build folder at 782ccfe, on stripe-clean-18's hand-off views. The
+  flow's clock repeaters no longer stack in chains beside their loads,
+  which had made the frame gate's branch about 110 ps late at FF and
+  filled the partitions' outputs with hold buffers. It routed with 0
+  router violations after 20 passes. `signoff run signoff/langur_bev.toml
+  --record -j 8` on it ended `SIGNOFF FAIL langur_bev (not signed off): 28 passed; failed:
+  clocks`, and wrote its figures to `runs/signoff.csv`: setup 0 ps (a
+  lockup latch's borrowed time), hold +2.5 ps at FF in both modes, port
+  skew 25.4 ps at SS and 27.9 ps at FF (0 of 465 over), static drop
+  1.526% on VDD and 1.449% on VSS, 0 router and drc violations. Slack passes in both modes
+  at every corner; clock slew is open in `signoff/pending`: 65.7 ps at TT
+  against 60 on 15 register clock pins of one `reg_clk` leaf of the
+  register FIFO, whose routed wire is unusually resistive. A routed split
+  of that leaf (trial bev-leaf-1) did not converge in the router and was
+  stopped.
+- All ten of the project's own checks pass on bev-clean-23: hold buffers
+  are 6.06% of the top's cells (bev-clean-21: 11.52%), SLVT 1.71%, gated
+  flops 91.13%; SRAM clock leads 6 of 6 and 8 of 8; idle 3.44% and
+  parking 52.18% of full load; drop total 2.548% and 2.525% at 1.25 times
+  full load; flat timing setup 0.0 ps at SS and +29.7 ps at FF, hold
+  +5.2 ps and +2.5 ps between registers. `make handoff` ended
+  `handoff-check: PASS`.
 
 Release 1.0 is named by its build's commit, a76e8c0 (the record is commit
 6256162, [runs/release_1_0.rst](runs/release_1_0.rst)). `FRAME_CYCLES` was
@@ -226,21 +226,11 @@ the specification's outline with every own check met, `make signoff` and
 views of both levels, and release 1.0.
 
 Open: release 1.1. Its RTL, bench and documents are done, its partition
-is signed off and its top is laid out with the port skew met, but the
-top misses setup (-30.8 ps) and hold (-14.8 ps) at `hnew_tready`
-(`signoff/pending`), so its sign-off with `--record` (whose figures
-replace release 1.0's in `runs/signoff.csv`) and the release are still to
-come. The project's own checks on bev-clean-21 (`make -k -j4 own-checks
-FLOW_CORES=2`, with flat timing and the drop total run again after the
-sign-off, which they read): grid vias, SRAM clock leads (6 of 6 and 8 of
-8), scan inputs, gate-level scan, reset and BIST, power ratios (idle
-3.73%, parking 52.40%), SRAM enables, static drop and the drop total
-(2.548% and 2.525% at 1.25 times full load) pass, and `make handoff` ended
-`handoff-check: PASS`. The target check fails: the top's hold buffers are
-11.52% of its cells, against 8% (release 1.0: 5.93%). Flat timing at SS
-reads setup 0.0 ps (a lockup latch) and hold +8.3 ps between registers;
-at FF setup +34.3 ps and hold +3.6 ps, so flat timing passes; the port
-paths that it reports and sign-off judges miss as above. Known weaknesses that stay: the 12 mutant
+is signed off, and its top passes every sign-off check but clock slew
+(65.7 ps at TT against 60 on 15 clock pins of one `reg_clk` leaf,
+`signoff/pending`) and every own check, so its release is still to come.
+A routed split of that leaf (`flow/common/leaf_split.tcl`, not in the
+build) was tried and stopped when its router did not converge. Known weaknesses that stay: the 12 mutant
 survivors that change no port (the verification plan lists them), the SRAM
 figures that rest on abstract typical-only models, the saturation run,
 which runs by hand only (32 minutes), and the bench's 150 s of runs, over
