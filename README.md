@@ -101,10 +101,9 @@ d5e3624's flow ([runs/clock_repeater_chains.rst](runs/clock_repeater_chains.rst)
 
 - RTL and bench: the sweep in `+test=regs +status_order` fails on the
   RTL without the hold (6 reads of 0x004) and passes on this RTL. Dry runs
-  of `.ci/run` on clean clones of commits 1172519 and 782ccfe with an
-  empty HOME ended `ci: 12 passed, 0 failed`; later commits change the
-  top's flow after placement, documents, records and `signoff/pending`,
-  none of which CI runs, and no dry run was made of them.
+  of `.ci/run` on clean clones of commits 1172519, 782ccfe and cb96a30
+  with an empty HOME ended `ci: 12 passed, 0 failed` (cb96a30's in 39
+  minutes); the commit that records this changes only the README.
 - The partition (run stripe-clean-18, `make layout-stripe` at eight
   threads) is release 1.0's partition again, wire length 346,855 um, and
   `make signoff-stripe` ended `SIGNOFF PASS langur_stripe: 29 passed`
