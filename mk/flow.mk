@@ -212,6 +212,7 @@ layout-bev:
 	$(MAKE) --no-print-directory bev-power-sources
 	$(MAKE) --no-print-directory bev-route
 	$(MAKE) --no-print-directory bev-eco
+	$(MAKE) --no-print-directory bev-leaf
 	$(MAKE) --no-print-directory bev-finish
 
 # Engineering change on a routed level: cells on the paths of hold and setup
@@ -239,3 +240,36 @@ $(STRIPE_RESULTS)/5_4_eco.odb: $(STRIPE_RESULTS)/5_3_fillcell.odb $(ECO_INPUTS) 
 
 $(BEV_RESULTS)/5_4_eco.odb: $(BEV_RESULTS)/5_3_fillcell.odb $(ECO_INPUTS) $(CURDIR)/flow/langur_bev/config.mk
 	$(call eco_steps,langur_bev,$(BEV_RESULTS))
+
+# Clock leaves that the router left over the clock slew limit are split on
+# the routed top, after the change (flow/common/leaf_split.tcl); the result
+# replaces 5_route.odb.
+.PHONY: bev-leaf
+bev-leaf: $(BEV_RESULTS)/5_5_leaf_split.odb
+
+# The detailed router can stop with DRT-1231 on a pin of a routed net that it
+# takes up beside a violation. The pin is then listed, its net is routed
+# again with the changed nets, and the stage starts over, at most
+# LEAF_ROUTE_ATTEMPTS times. The list starts from
+# flow/langur_bev/leaf_split_release.txt, the pins on which earlier runs of
+# the stage stopped (runs bev-leaf-2 and bev-leaf-3, one each at 12 threads).
+BEV_LOGS            = $(FLOW_WORK)/langur_bev/logs/asap7/langur_bev/$(FLOW_VARIANT)
+LEAF_ROUTE_ATTEMPTS = 5
+export LANGUR_LEAF_ROUTE_RELEASE = $(BEV_RESULTS)/5_5_leaf_split_release.txt
+
+$(BEV_RESULTS)/5_5_leaf_split.odb: $(BEV_RESULTS)/5_4_eco.odb $(CURDIR)/flow/common/leaf_split.tcl \
+                                   $(CURDIR)/flow/common/tree_nets.tcl $(CURDIR)/flow/common/asap7.mk \
+                                   $(CURDIR)/flow/langur_bev/config.mk $(CURDIR)/flow/langur_bev/leaf_split_release.txt
+	cp $(BEV_RESULTS)/5_4_eco.odb $(BEV_RESULTS)/5_route.odb
+	cp $(CURDIR)/flow/langur_bev/leaf_split_release.txt $(LANGUR_LEAF_ROUTE_RELEASE)
+	@attempt=1; \
+	while ! $(call orfs,langur_bev) run RUN_SCRIPT=$(CURDIR)/flow/common/leaf_split.tcl RUN_LOG_NAME_STEM=5_5_leaf_split; do \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BEV_LOGS)/5_5_leaf_split.log | tail -1); \
+	  if [ -z "$$pin" ]; then echo "bev-leaf: the stage failed, see $(BEV_LOGS)/5_5_leaf_split.log"; exit 1; fi; \
+	  if [ $$attempt -ge $(LEAF_ROUTE_ATTEMPTS) ]; then echo "bev-leaf: DRT-1231 on $$pin after $$attempt attempts"; exit 1; fi; \
+	  echo "bev-leaf: attempt $$attempt stopped with DRT-1231 on $$pin; its net is routed again"; \
+	  cp $(BEV_LOGS)/5_5_leaf_split.log $(BEV_LOGS)/5_5_leaf_split_attempt$$attempt.log; \
+	  echo "$$pin" >> $(LANGUR_LEAF_ROUTE_RELEASE); \
+	  attempt=$$((attempt + 1)); \
+	done
+	cp $(BEV_RESULTS)/5_5_leaf_split.odb $(BEV_RESULTS)/5_route.odb

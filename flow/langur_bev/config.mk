@@ -219,6 +219,12 @@ export LANGUR_ECO_SETUP_TARGET_PS = 2
 export LANGUR_ECO_SETUP_KEEP_PS = 10
 export LANGUR_ECO_HOLD_KEEP_PS  = 5
 
+# Clock leaf split after the change (flow/common/leaf_split.tcl): the
+# detailed router keeps the routed nets as routed wiring and routes the
+# changed ones beside them; its passes from the 18th (index 17) take up
+# every net of the die again.
+export LANGUR_ECO_ROUTE_PASSES = 16
+
 # Final report
 # The flow's own drop analysis stops on a 24 nm VDD shape at the corner of a
 # stripe abstract (PSM-0069), so it is left out here. Sign-off judges the
