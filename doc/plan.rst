@@ -560,6 +560,13 @@ loads: a longer one gets a repeater halfway. The spine's tree spans 440 um,
 and unrepeated wires of 90 to 130 um between its levels gave clock slew,
 port skew and a drop hot spot at the buffer that drove them.
 
+The router gives a clock net that drives register clock pins only the
+signal layers, so a leaf can end up as a long chain on M2 and M3. After the
+change stage, each leaf with a register clock pin over 60 ps of slew at SS
+in the routed extraction is split in two on the routed top, a copy of its
+buffer on the same upstream net driving the western half of its registers,
+and only the changed nets are routed again (``make bev-leaf``).
+
 Resets
 ------
 

@@ -670,6 +670,26 @@ only from the stage where they are measured.
      - not judged
      - 492 and 468 router violations after the first two passes
      - not converging; see ``clock_repeater_chains.rst``
+   * - bev-leaf-2
+     - ``langur_bev``
+     - ``flow/common/leaf_split.tcl`` with the leaf named, by hand, on bev-clean-23, 12 threads
+     - routing of the split leaf, stopped by DRT-1231 in the third pass
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 492 and 458 router violations after the first two passes
+     - see ``clock_leaf_split.rst``
+   * - bev-leaf-3
+     - ``langur_bev``
+     - c74831c's ``make bev-leaf FLOW_CORES=12`` on bev-clean-23, then ``do-finish do-gds``
+     - clock leaf split and routing (two attempts), final layout; sign-off
+     - 0 ps (sign-off, SS, a lockup latch)
+     - not run (no flow timing after the split)
+     - +2.6 ps (sign-off, FF)
+     - 0 on every layer
+     - 0 router violations after five passes; routing, drc and lvs pass
+     - ``SIGNOFF PASS``, 29 passed; clock slew 42.5 ps at TT; see ``clock_leaf_split.rst``
    * - bev-exp3-1 to -3
      - ``langur_bev``
      - 311d362 to fbaea20, on stripe-route-3's views
@@ -745,6 +765,9 @@ Records:
 - ``clock_repeater_chains.rst``: the clock repeaters stacked beside their
   loads, the hold buffers they caused at the partitions' outputs, and
   release 1.1's top laid out again (bev-clean-23, bev-leaf-1).
+- ``clock_leaf_split.rst``: the clock leaf that the router wired as a chain
+  on M2 and M3, the stage that splits such leaves on the routed top, and
+  release 1.1's top signed off (bev-leaf-2, bev-leaf-3).
 - ``grid_vias_and_partition_clocks.rst``: the top's missing rail vias and
   channel straps, the partitions' clock variation in the top's constraints
   and in flat timing, the row buffer's SRAM clocks, and the clean rebuild
@@ -753,7 +776,7 @@ Records:
 The routed partition and top are pictured in ``langur_stripe_route.png``
 and ``langur_bev_route.png`` (M3 wires in green, SRAMs in red, rows in
 blue; ``langur_bev_small.png`` is the README's copy), from stripe-route-13
-(stripe-clean-18 drew the same bytes) and bev-clean-23 by ``make
+(stripe-clean-18 drew the same bytes) and bev-leaf-3 by ``make
 layout-images``, the top with the partition's routed layout in each of its
 four places. The placed ones are in
 ``langur_stripe_place.png`` and ``langur_bev_place.png``, whose top shows

@@ -127,15 +127,15 @@ The 15 pins hang on one reg_clk leaf, ``clknet_leaf_5_reg_clk_regs``: a
 3.7 kohm in the sign-off extraction.
 
 A routed split of that leaf was tried on bev-clean-23's database (run
-bev-leaf-1, scratch script ``flow/common/leaf_split.tcl``, not in the
-build): a second ``BUFx24`` on the same upstream net for the western 20 of
+bev-leaf-1, ``flow/common/leaf_split.tcl`` as it stood then, by hand,
+outside the build): a second ``BUFx24`` on the same upstream net for the western 20 of
 its 40 register clock pins, only the new buffer legalized, the three
 changed nets' wires removed, and the rest kept as routed wiring for the
 detailed router, as in ``eco/frame_cycles_route.tcl``. The router's first
 pass took 17 minutes and left 492 violations, its second 14 minutes and
 468, and the run was stopped there: at that rate its 16 passes would not
-have ended within the session. The clock slew stays open in
-``signoff/pending``.
+have ended within the session. The leaf was split again, to the end of
+the routing, later (``clock_leaf_split.rst``).
 
 The project's own checks on bev-clean-23 (run as ``make -k -j3`` of the
 checks that do not read the sign-off, then flat timing and the drop total

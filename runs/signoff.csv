@@ -5,21 +5,21 @@ langur_bev,bench_idle_start_ns,3163.29
 langur_bev,bench_mac_lanes,24
 langur_bev,bench_steady_end_ns,122733
 langur_bev,bench_steady_start_ns,47291
-langur_bev,cell_area_um2,4276.43
+langur_bev,cell_area_um2,4276.87
 langur_bev,core_area_um2,172442
 langur_bev,die_area_um2,172442
 langur_bev,excepted_endpoints,15322
 langur_bev,exceptions,18
 langur_bev,frame_ms,3.64018
-langur_bev,hold_slack_ns,0.002458
+langur_bev,hold_slack_ns,0.002636
 langur_bev,lane_cycles_per_cell,10052.6
 langur_bev,max_delays_ns,10.943
 langur_bev,period_ns,0.943
-langur_bev,power_mw,269.678
+langur_bev,power_mw,269.686
 langur_bev,setup_slack_ns,0
 langur_bev,synth_cells,23391
 langur_bev,timed_endpoints,28702
-langur_bev,wire_length_um,502026
+langur_bev,wire_length_um,502069
 langur_bev_eco,bench_cell_cycles,418.86
 langur_bev_eco,bench_idle_end_ns,12593.3
 langur_bev_eco,bench_idle_start_ns,3163.29

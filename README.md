@@ -47,10 +47,10 @@ It ends with a line `ci: N passed, M failed`.
 | `make signoff-stripe`, `make signoff-bev` | `signoff` on the partition or the top |
 | `make own-checks` | the project's own checks on both levels |
 | `make layout-stripe` | the partition to GDS with its change stage |
-| `make layout-bev` | the top to GDS with its bump feed points and change stage, on the partition's hand-off views |
+| `make layout-bev` | the top to GDS with its bump feed points, change stage and clock leaf split, on the partition's hand-off views |
 | `make stripe-synth`, `stripe-floorplan`, `stripe-place`, `stripe-cts`, `stripe-grt`, `stripe-route`, `stripe-eco`, `stripe-finish` | the partition to one stage |
 | `make stripe-views STRIPE_VIEW_SOURCE=3_place` | the partition's LEF and Liberty from one stage in its results folder, one corner a session |
-| `make bev-synth`, `bev-floorplan`, `bev-place`, `bev-cts`, `bev-grt`, `bev-route`, `bev-eco`, `bev-finish` | the top to one stage |
+| `make bev-synth`, `bev-floorplan`, `bev-place`, `bev-cts`, `bev-grt`, `bev-route`, `bev-eco`, `bev-leaf`, `bev-finish` | the top to one stage (`bev-leaf` splits the clock leaves that the change stage's extraction reads over 60 ps of slew at SS, and routes them again) |
 | `make bev-power-sources` | the top's bump feed points in `signoff/langur_bev.sources.toml` |
 | `make check-targets` | SLVT share, hold-buffer share, gated flops, plain flops only in synchronizers, and the partition's final utilization against 56% |
 | `make check-sram-clocks` | each SRAM's clock lead over its input registers at FF, read at its clock pin |
@@ -94,44 +94,50 @@ hold of the register FIFO's read pointer as `reg_clk` sees it until
 `STATUS` can show the run, so that one
 `STATUS` read with `PENDING`, `BUSY` and `MBIST_BUSY` at 0 means that the
 run has ended ([runs/status_hold.rst](runs/status_hold.rst)). Its top is
-laid out from the RTL on release 1.0's partition. Release 1.1 is not
-signed off: its top passes slack and every other sign-off check but one,
-clock slew at TT on one `reg_clk` leaf. The figures below come from commit
-d5e3624's flow ([runs/clock_repeater_chains.rst](runs/clock_repeater_chains.rst)).
+laid out from the RTL on release 1.0's partition and signed off:
+`signoff run signoff/langur_bev.toml` ended `SIGNOFF PASS langur_bev:
+29 passed` on run bev-leaf-3. No `--release` run has been made
+of it. The figures below come from commit d5e3624's flow to the change
+stage and commit c74831c's clock leaf split
+([runs/clock_repeater_chains.rst](runs/clock_repeater_chains.rst),
+[runs/clock_leaf_split.rst](runs/clock_leaf_split.rst)).
 
 - RTL and bench: the sweep in `+test=regs +status_order` fails on the
   RTL without the hold (6 reads of 0x004) and passes on this RTL. Dry runs
   of `.ci/run` on clean clones of commits 1172519, 782ccfe and cb96a30
   with an empty HOME ended `ci: 12 passed, 0 failed` (cb96a30's in 39
-  minutes); the commit that records this changes only the README.
+  minutes); none was made of the commits since, which change the top's
+  flow after routing, the records and the documents.
 - The partition (run stripe-clean-18, `make layout-stripe` at eight
   threads) is release 1.0's partition again, wire length 346,855 um, and
   `make signoff-stripe` ended `SIGNOFF PASS langur_stripe: 29 passed`
   (setup +8.5 ps, hold +3.6 ps).
-- The top (run bev-clean-23) is d5e3624's flow from the clock tree on, at
-  eight threads, on the placement that `make layout-bev` made from an
-  empty build folder at 782ccfe, on stripe-clean-18's hand-off views. The
-  flow's clock repeaters no longer stack in chains beside their loads,
-  which had made the frame gate's branch about 110 ps late at FF and
-  filled the partitions' outputs with hold buffers. It routed with 0
-  router violations after 20 passes. `signoff run signoff/langur_bev.toml
-  --record -j 8` on it ended `SIGNOFF FAIL langur_bev (not signed off): 28 passed; failed:
-  clocks`, and wrote its figures to `runs/signoff.csv`: setup 0 ps (a
-  lockup latch's borrowed time), hold +2.5 ps at FF in both modes, port
-  skew 25.4 ps at SS and 27.9 ps at FF (0 of 465 over), static drop
-  1.526% on VDD and 1.449% on VSS, 0 router and drc violations. Slack passes in both modes
-  at every corner; clock slew is open in `signoff/pending`: 65.7 ps at TT
-  against 60 on 15 register clock pins of one `reg_clk` leaf of the
-  register FIFO, whose routed wire is unusually resistive. A routed split
-  of that leaf (trial bev-leaf-1) did not converge in the router and was
-  stopped.
-- All ten of the project's own checks pass on bev-clean-23: hold buffers
-  are 6.06% of the top's cells (bev-clean-21: 11.52%), SLVT 1.71%, gated
-  flops 91.13%; SRAM clock leads 6 of 6 and 8 of 8; idle 3.44% and
-  parking 52.18% of full load; drop total 2.548% and 2.525% at 1.25 times
-  full load; flat timing setup 0.0 ps at SS and +29.7 ps at FF, hold
-  +5.2 ps and +2.5 ps between registers. `make handoff` ended
-  `handoff-check: PASS`.
+- The top is run bev-leaf-3 on run bev-clean-23. bev-clean-23 is
+  d5e3624's flow from the clock tree on, at eight threads, on the
+  placement that `make layout-bev` made from an empty build folder at
+  782ccfe, on stripe-clean-18's hand-off views; its clock repeaters no
+  longer stack in chains beside their loads. Its sign-off failed only
+  clock slew, 65.7 ps at TT against 60 on one `reg_clk` leaf that the
+  router had wired as a chain on M2 and M3. bev-leaf-3 is `make bev-leaf
+  FLOW_CORES=12` on its routed database after the change stage: that leaf
+  split in two, the changed nets routed again beside the routed ones with
+  0 router violations after five passes, then the final layout.
+  `signoff run signoff/langur_bev.toml --record -j 8` on it ended
+  `SIGNOFF PASS langur_bev: 29 passed; not applicable: frozen, antenna,
+  rebuilt, faults, record` in 71 minutes, and wrote its figures to
+  `runs/signoff.csv`: setup 0 ps (a
+  lockup latch's borrowed time), hold +2.6 ps at FF in both modes, clock
+  slew 42.5 ps at TT (0 of 4,852 pins over 60), port skew 26.1 ps at SS
+  and 28.4 ps at FF (0 of 465 over), static drop 1.526% on VDD and 1.449%
+  on VSS, 0 router and drc violations, lvs passes, mutants 26 of 30 and 16
+  of 20, coverage 100% of lines and 98.824% of branches.
+- All ten of the project's own checks pass on bev-leaf-3: hold buffers
+  are 6.06% of the top's cells, SLVT 1.71%, gated flops 91.13%; SRAM
+  clock leads 6 of 6 and 8 of 8; idle 3.45% and parking 52.19% of full
+  load; static drop passes; drop total 2.548% and 2.525% at 1.25 times
+  full load; flat timing setup 0.0 ps at SS (a lockup latch) and +29.4 ps
+  at FF, hold +4.7 ps at SS and +2.6 ps at FF between registers. `make
+  handoff` ended `handoff-check: PASS`.
 
 Release 1.0 is named by its build's commit, a76e8c0 (the record is commit
 6256162, [runs/release_1_0.rst](runs/release_1_0.rst)). `FRAME_CYCLES` was
@@ -222,14 +228,11 @@ stage, routing and GDS of both levels, the power grids with every rail via
 in place, the top's supply pins and bump grid, both levels signed off in
 the specification's outline with every own check met, `make signoff` and
 `make handoff` as one command each from a clean checkout, the hand-off
-views of both levels, and release 1.0.
+views of both levels, release 1.0, and release 1.1's RTL, bench and
+documents with its layout signed off at both levels.
 
-Open: release 1.1. Its RTL, bench and documents are done, its partition
-is signed off, and its top passes every sign-off check but clock slew
-(65.7 ps at TT against 60 on 15 clock pins of one `reg_clk` leaf,
-`signoff/pending`) and every own check, so its release is still to come.
-A routed split of that leaf (`flow/common/leaf_split.tcl`, not in the
-build) was tried and stopped when its router did not converge. Known weaknesses that stay: the 12 mutant
+Open: the `--release` sign-off runs of release 1.1 and its release record.
+Known weaknesses that stay: the 12 mutant
 survivors that change no port (the verification plan lists them), the SRAM
 figures that rest on abstract typical-only models, the saturation run,
 which runs by hand only (32 minutes), and the bench's 150 s of runs, over
