@@ -682,7 +682,7 @@ only from the stage where they are measured.
      - see ``clock_leaf_split.rst``
    * - bev-leaf-3
      - ``langur_bev``
-     - c74831c's ``make bev-leaf FLOW_CORES=12`` on bev-clean-23, then ``do-finish do-gds``
+     - ``make bev-leaf FLOW_CORES=12`` on bev-clean-23 with c74831c's scripts before their commit (its release list then held the first pin only), then ``do-finish do-gds``
      - clock leaf split and routing (two attempts), final layout; sign-off
      - 0 ps (sign-off, SS, a lockup latch)
      - not run (no flow timing after the split)
