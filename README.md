@@ -104,10 +104,9 @@ stage and commit c74831c's clock leaf split
 
 - RTL and bench: the sweep in `+test=regs +status_order` fails on the
   RTL without the hold (6 reads of 0x004) and passes on this RTL. Dry runs
-  of `.ci/run` on clean clones of commits 1172519, 782ccfe and cb96a30
-  with an empty HOME ended `ci: 12 passed, 0 failed` (cb96a30's in 39
-  minutes); none was made of the commits since, which change the top's
-  flow after routing, the records and the documents.
+  of `.ci/run` on clean clones of commits 1172519, 782ccfe, cb96a30 and
+  d823fe0 with an empty HOME ended `ci: 12 passed, 0 failed` (d823fe0's in
+  about 33 minutes); the commit that records this changes only the README.
 - The partition (run stripe-clean-18, `make layout-stripe` at eight
   threads) is release 1.0's partition again, wire length 346,855 um, and
   `make signoff-stripe` ended `SIGNOFF PASS langur_stripe: 29 passed`
